@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all cases sim ci signoff views clean
+.PHONY: all cases sim ci ci-function ci-early signoff views clean design-json
 
 all: cases sim
 
@@ -13,6 +13,18 @@ include model/model.mk
 include tb/tb.mk
 include tools/tools.mk
 include flow/flow.mk
+
+# Regenerate the design descriptions from the RTL tree
+design-json:
+	$(PYTHON) scripts/gen_design_json.py
+
+# Sign-off of sources and benches at both levels
+ci-function:
+	signoff run signoff/vtx_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/vtx_tile.function
+	signoff run signoff/coulee_vtx.toml --only lock,design,bench,mutants --out $(BUILD)/ci/coulee_vtx.function
+
+# Test command of the continuous integration
+ci: model-test ci-function ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Design descriptions for the sign-off, one per level."""
+
+import glob
+import json
+import sys
+
+PERIOD_NS = 1.111
+CSR_PERIOD_NS = 2.222
+
+
+def sources(*patterns):
+    files = []
+    for pattern in patterns:
+        files += sorted(glob.glob(pattern))
+    return files
+
+
+def tile():
+    return {
+        "top": "vtx_tile",
+        "files": sources("rtl/vtx_pkg.sv", "rtl/tile/*.sv"),
+        "inc": [],
+        "clocks": [{"port": "clk", "period_ns": PERIOD_NS, "target_ns": PERIOD_NS}],
+        "reset": {"port": "rst_n", "active": "low", "sync": True},
+        "bench": {
+            "top": "vtx_tile_tb",
+            "files": ["tb/vtx_tile_tb.sv"],
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": 40,
+            "timescale": "1ns/1ps",
+            "plusargs": [
+                "+test=workload",
+                "+test=normal",
+                "+test=special",
+                "+test=backpressure",
+                "+test=feedgaps",
+                "+test=reset",
+                "+test=config",
+            ],
+        },
+        "spec": "doc/interface.rst",
+        "model": "model/fit.py",
+        "macros": [],
+        "platform": "asap7",
+        "flow": {"config": "flow/settings/vtx_tile.tcl",
+                 "sdc": ["constraints/vtx_tile.func.sdc"]},
+        "goal": {"figure": "bench_cycles_per_pair", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+def top():
+    return {
+        "top": "coulee_vtx",
+        "files": sources("rtl/vtx_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"),
+        "inc": [],
+        "clocks": [
+            {"port": "clk", "period_ns": PERIOD_NS, "target_ns": PERIOD_NS},
+            {"port": "csr_clk", "period_ns": CSR_PERIOD_NS, "target_ns": CSR_PERIOD_NS},
+        ],
+        "reset": {"port": "rst_n", "active": "low", "sync": False},
+        "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": False}],
+        "bench": {
+            "top": "coulee_vtx_tb",
+            "files": ["tb/coulee_vtx_tb.sv"],
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": 40,
+            "timescale": "1ns/1ps",
+            "plusargs": [
+                "+test=workload",
+                "+test=throughput",
+                "+test=sizes",
+                "+test=errors",
+                "+test=backpressure",
+                "+test=idle_gap",
+                "+test=core_reset",
+                "+test=csr_reset",
+                "+test=reset_sweep",
+                "+test=registers",
+            ],
+        },
+        "spec": "doc/interface.rst",
+        "model": "model/engine.py",
+        "macros": ["fakeram_256x128", "fakeram7_256x32", "vtx_tile"],
+        "platform": "asap7",
+        "flow": {"config": "flow/settings/coulee_vtx.tcl",
+                 "sdc": ["constraints/coulee_vtx.func.sdc"]},
+        "goal": {"figure": "bench_cycles_per_pair", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+def write(path, content):
+    text = json.dumps(content, indent=2) + "\n"
+    with open(path, "w") as handle:
+        handle.write(text)
+    print("design: wrote %s (%d RTL files)" % (path, len(content["files"])))
+
+
+if __name__ == "__main__":
+    write("designs/vtx_tile.json", tile())
+    write("design.json", top())
+    sys.exit(0)
