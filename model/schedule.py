@@ -16,7 +16,7 @@ import sys
 import fit
 import fp32
 
-REGISTERS = 64
+REGISTERS = 32
 ROM_WORDS = 1024
 WRITE_CYCLES = 7
 LIMIT_CYCLES_PER_PAIR = 600

@@ -6,6 +6,7 @@ package vtx_pkg;
   parameter int FIT_CONTEXTS = 2;
   parameter int TILES = 8;
   parameter int EVENT_SLOTS = 32;
+  parameter int REGISTERS = 32;
   parameter int QUEUE_DEPTH = 256;
 
   // dependent issue distance in a context's own slots
