@@ -11,7 +11,7 @@ module vtx_fma (
   output logic [31:0] result
 );
 
-  // Stage 1: unpack, recode, reduce, exponent difference
+  // Stage 1 signals
   logic [23:0] multiplicand;
   logic [23:0] multiplier;
   logic [23:0] mantissa_c;
@@ -24,6 +24,7 @@ module vtx_fma (
   logic c_zero;
   logic c_infinite;
   logic c_nan;
+  logic product_zero;
   logic product_sign;
   logic addend_sign;
   logic special;
@@ -34,6 +35,7 @@ module vtx_fma (
   logic [13:0][48:0] rows;
   logic [4:0][48:0] vectors;
 
+  // Classify the operands
   vtx_fma_unpack u_unpack_a (
     .operand(a),
     .zero(a_zero),
@@ -57,7 +59,8 @@ module vtx_fma (
 
   // Flush subnormals to zero. A zero factor clears the multiplicand alone, so the multiplier reaches the
   // recoder without waiting for its exponent test.
-  assign multiplicand = {1'b1, a[22:0]} & {24{~a_zero & ~b_zero}};
+  assign product_zero = a_zero | b_zero;
+  assign multiplicand = {1'b1, a[22:0]} & {24{~product_zero}};
   assign multiplier = {1'b1, b[22:0]};
   assign mantissa_c = {1'b1, c[22:0]} & {24{~c_zero}};
 
@@ -65,6 +68,7 @@ module vtx_fma (
   assign product_sign = a[31] ^ b[31] ^ neg_prod;
   assign addend_sign = c[31] ^ neg_addend;
 
+  // Decide special results
   vtx_fma_special u_special (
     .a(a),
     .a_zero(a_zero),
@@ -83,16 +87,18 @@ module vtx_fma (
     .special_word(special_word)
   );
 
+  // Compare the exponents
   vtx_fma_exponent u_exponent (
     .exponent_a(a[30:23]),
     .exponent_b(b[30:23]),
     .exponent_c(c[30:23]),
-    .product_zero(a_zero | b_zero),
+    .product_zero(product_zero),
     .product_exponent(product_exponent),
     .distance(distance),
     .shift(shift)
   );
 
+  // Multiply in carry-save form
   vtx_fma_booth u_booth (
     .multiplicand(multiplicand),
     .multiplier(multiplier),
@@ -104,6 +110,7 @@ module vtx_fma (
     .vectors(vectors)
   );
 
+  // Stage 1 registers
   logic [4:0][48:0] stage1_product;
   logic [23:0] stage1_mantissa;
   logic [6:0] stage1_shift;
@@ -124,7 +131,7 @@ module vtx_fma (
     stage1_distance <= distance;
     stage1_product_exponent <= product_exponent;
     stage1_addend_exponent <= c[30:23];
-    stage1_product_zero <= a_zero | b_zero;
+    stage1_product_zero <= product_zero;
     stage1_addend_zero <= c_zero;
     stage1_subtract <= product_sign ^ addend_sign;
     stage1_sign <= product_sign;
@@ -132,13 +139,14 @@ module vtx_fma (
     stage1_special_word <= special_word;
   end
 
-  // Stage 2: select the frame, align the addend, merge with the product
+  // Stage 2 signals
   logic [9:0] base_exponent;
   logic addend_sticky;
   logic [74:0] addend;
   logic [74:0] window_sum;
   logic [74:0] window_carry;
 
+  // Choose the window frame
   vtx_fma_frame u_frame (
     .product_exponent(stage1_product_exponent),
     .distance(stage1_distance),
@@ -150,6 +158,7 @@ module vtx_fma (
     .addend_sticky(addend_sticky)
   );
 
+  // Align the addend
   vtx_fma_align u_align (
     .mantissa(stage1_mantissa),
     .shift(stage1_shift),
@@ -167,6 +176,7 @@ module vtx_fma (
     .carry(window_carry)
   );
 
+  // Stage 2 registers
   logic [74:0] stage2_sum;
   logic [74:0] stage2_carry;
   logic stage2_sticky;
@@ -185,10 +195,11 @@ module vtx_fma (
     stage2_special_word <= stage1_special_word;
   end
 
-  // Stage 3: carry-propagate add, magnitude
+  // Stage 3 signals
   logic [73:0] magnitude;
   logic negative;
 
+  // Add to a magnitude
   vtx_fma_add u_add (
     .sum(stage2_sum),
     .carry(stage2_carry),
@@ -196,6 +207,7 @@ module vtx_fma (
     .negative(negative)
   );
 
+  // Stage 3 registers
   logic [73:0] stage3_magnitude;
   logic stage3_sticky;
   logic stage3_sign;
@@ -212,19 +224,21 @@ module vtx_fma (
     stage3_special_word <= stage2_special_word;
   end
 
-  // Stage 4: count leading zeros, normalize, decide rounding
+  // Stage 4 signals
   logic [6:0] count;
   logic zero;
   logic [23:0] significand;
   logic round_up;
   logic [9:0] exponent;
 
+  // Count leading zeros
   vtx_fma_lzc u_lzc (
     .value(stage3_magnitude),
     .count(count),
     .zero(zero)
   );
 
+  // Normalize and decide rounding
   vtx_fma_normalize u_normalize (
     .magnitude(stage3_magnitude),
     .count(count),
@@ -235,6 +249,7 @@ module vtx_fma (
     .exponent(exponent)
   );
 
+  // Stage 4 registers
   logic [23:0] stage4_significand;
   logic stage4_round_up;
   logic [9:0] stage4_exponent;
@@ -253,9 +268,10 @@ module vtx_fma (
     stage4_special_word <= stage3_special_word;
   end
 
-  // Stage 5: round, check range, pack
+  // Stage 5 signals
   logic [31:0] packed_result;
 
+  // Round and pack
   vtx_fma_round u_round (
     .significand(stage4_significand),
     .round_up(stage4_round_up),
@@ -267,6 +283,7 @@ module vtx_fma (
     .result(packed_result)
   );
 
+  // Output register
   always_ff @(posedge clk) begin
     result <= packed_result;
   end

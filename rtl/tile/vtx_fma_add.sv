@@ -17,7 +17,7 @@ module vtx_fma_add (
   assign negative = total[74];
 
   // Form the negated total alongside. The total less one comes from a carry-save step with all ones,
-  // and its complement is the two's complement of the total.
+  // and its complement equals minus the total.
   assign less_sum = ~(sum ^ carry);
   assign less_carry = {sum[73:0] | carry[73:0], 1'b0};
   assign total_less_one = less_sum + less_carry;

@@ -10,13 +10,11 @@ module vtx_fma_exponent (
   output logic [6:0] shift
 );
 
-  logic [10:0] product_sum;
   logic distance_large;
 
   // Place the exponents in the adder window. The window is 74 bits wide, with the product in bits 47:0 and
   // the unshifted addend in bits 73:50. The product exponent is the biased exponent of window bit 73.
-  assign product_sum = {3'b000, exponent_a} + {3'b000, exponent_b} - 11'd100;
-  assign product_exponent = product_sum[9:0];
+  assign product_exponent = {2'b00, exponent_a} + {2'b00, exponent_b} - 10'd100;
   assign distance = {3'b000, exponent_a} + {3'b000, exponent_b} - {3'b000, exponent_c} - 11'd100;
 
   // Saturate the right shift

@@ -22,7 +22,7 @@ module vtx_fma_tree (
     end
   endgenerate
 
-  // Fold in the top digit
+  // Reduce the first sums
   generate
     for (i = 0; i < 2; i++) begin : gen_level2
       vtx_fma_csa #(.WIDTH(49)) u_csa (
@@ -35,6 +35,7 @@ module vtx_fma_tree (
     end
   endgenerate
 
+  // Fold in the top digit
   vtx_fma_csa #(.WIDTH(49)) u_level2_last (
     .first(level1[6]),
     .second(level1[7]),
