@@ -286,6 +286,12 @@ def special_pairs(rng):
     pairs.append(([F(1e20)] * 11 + [F(1.0)], [F(-1e20)] * 11 + [F(1.0)]))
     pairs.append(([0] * 12, [0] * 12))
 
+    # nearly parallel tracks: deep cancellation in the solve
+    pairs.append((base_a, variant(variant(base_a, 2, base_a[2] + 4096), 3, base_a[3] + 1)))
+
+    # one huge variance: reciprocal seeds near the flush boundary
+    pairs.append((variant(base_a, 5, F(3e38)), base_b))
+
     # regular pairs among them
     pairs += mix_pairs(rng, 8, 0.75)
     return pairs

@@ -105,7 +105,7 @@ module vtx_fma_tb;
         checked++;
         if ($isunknown(result) || result !== due.expected) begin
           automatic string hint = "";
-          if (pipe[1].index != '1 && result === pipe[1].expected) hint = ", which is the next vector's result";
+          if (pipe[1].index != '1 && pipe[1].expected !== due.expected && result === pipe[1].expected) hint = ", which is the next vector's result";
           error($sformatf("vector %0d: a %08h b %08h c %08h%s gives %08h, expected %08h%s", due.index,
                           due.a, due.b, due.c, flag_text(due.flags), result, due.expected, hint));
         end

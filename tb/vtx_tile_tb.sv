@@ -24,6 +24,10 @@ module vtx_tile_tb;
   localparam int BUSY_RISE = 2;
   localparam int BUSY_FALL = 8;
 
+  // binary32 infinities
+  localparam logic [31:0] PLUS_INFINITY = 32'h7F80_0000;
+  localparam logic [31:0] MINUS_INFINITY = 32'hFF80_0000;
+
   // ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -124,6 +128,8 @@ module vtx_tile_tb;
   bit reset_acted = 1'b0;
   int reset_low = 0;
   bit stalled = 1'b0;
+  int stall_run = 0;
+  int longest_stall = 0;
   logic [33:0] stalled_beat = '0;
   int ready_mode = READY_HIGH;
   int ready_phase = 5;
@@ -382,6 +388,8 @@ module vtx_tile_tb;
           end
         end
         stalled = res_valid && !res_ready;
+        stall_run = stalled ? stall_run + 1 : 0;
+        if (stall_run > longest_stall) longest_stall = stall_run;
         stalled_beat = {res_data, res_pass, res_last};
 
         // result beats
@@ -568,6 +576,20 @@ module vtx_tile_tb;
     if (figure > FIGURE_LIMIT) error($sformatf("%0.1f cycles per pair, the limit is %0d", figure, FIGURE_LIMIT));
   endtask
 
+  // Open the cuts so that every result without a NaN in chi2, x or y leaves
+  // in full, and its x, y, z and chi2 are checked too.
+  task automatic run_open_cuts();
+    int full = 0;
+    send_config(PLUS_INFINITY, MINUS_INFINITY);
+    foreach (pairs[p]) begin
+      automatic logic open_pass = !fp_is_nan(pairs[p].chi2) && !fp_is_nan(pairs[p].x) && !fp_is_nan(pairs[p].y);
+      if (open_pass) full++;
+      send_pair(p, open_pass);
+    end
+    wait_idle();
+    progress($sformatf("open cuts: %0d of %0d results in full", full, pairs.size()));
+  endtask
+
   task automatic test_special();
     int nan_results = 0;
     foreach (pairs[p]) begin
@@ -579,6 +601,7 @@ module vtx_tile_tb;
     if (nan_results == 0) error("special cases hold no NaN result");
     progress($sformatf("%0d pairs with a NaN result", nan_results));
     run_stream(1'b0);
+    run_open_cuts();
   endtask
 
   task automatic test_backpressure();
@@ -587,6 +610,8 @@ module vtx_tile_tb;
     wait_results();
     ready_mode = READY_HIGH;
     wait_idle();
+    progress($sformatf("longest wait of a result beat for res_ready: %0d cycles", longest_stall));
+    if (longest_stall < 2000) error("no result beat waited 2000 cycles for res_ready");
   endtask
 
   task automatic test_feedgaps();
@@ -749,6 +774,9 @@ module vtx_tile_tb;
     send_config(chi2_cut, r2_cut);
     foreach (pairs[p]) send_pair(p, predicted[p]);
     wait_results();
+
+    // open cuts
+    run_open_cuts();
 
     // first cuts again
     send_config(file_chi2_cut, file_r2_cut);
