@@ -30,6 +30,7 @@
     "rtl/tile/vtx_tile.sv",
     "rtl/tile/vtx_tile_feed_port.sv",
     "rtl/tile/vtx_ucode_rom.sv",
+    "rtl/top/coulee_vtx.sv",
     "rtl/top/vtx_collector.sv",
     "rtl/top/vtx_csr_bridge_core.sv",
     "rtl/top/vtx_csr_slave.sv",

@@ -1,0 +1,17 @@
+// Integrated clock gate
+
+module vtx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .CLK  (clk)
+  );
+
+endmodule
