@@ -20,7 +20,8 @@ REGISTERS = 32
 ROM_WORDS = 1024
 WRITE_CYCLES = 7
 LIMIT_CYCLES_PER_PAIR = 600
-LIMIT_LATENCY = 1100
+ENGINE_CYCLES_PER_PAIR = 75
+FEED_AND_OUTPUT_CYCLES = 100
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 ROM_PATH = os.path.join(ROOT, "rtl", "tile", "vtx_ucode_rom.sv")
@@ -317,7 +318,28 @@ def report(program):
     print("  cycles per pair       %.1f (fit latency / FIT_CONTEXTS)" % program.cycles_per_pair())
 
 
-def limit_problems(program, cycles_per_pair=LIMIT_CYCLES_PER_PAIR, latency=LIMIT_LATENCY):
+def package_parameter(name):
+    """An integer parameter of the RTL package."""
+    path = os.path.join(ROOT, "rtl", "vtx_pkg.sv")
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:3] == ["parameter", "int", name] and words[3] == "=":
+                return int(words[4])
+    raise SystemExit("no parameter %s in %s" % (name, path))
+
+
+def latency_limit(event_slots):
+    """Longest fit that the event table keeps at the engine's rate.
+
+    Alternating events of one and two passing tracks hold two entries for
+    each pair in flight, so the table holds event_slots / 2 pairs, and each
+    entry lives for a fit plus the feed and output latency.
+    """
+    return event_slots // 2 * ENGINE_CYCLES_PER_PAIR - FEED_AND_OUTPUT_CYCLES
+
+
+def limit_problems(program, cycles_per_pair, latency):
     problems = []
     if program.cycles_per_pair() > cycles_per_pair:
         problems.append("%.1f cycles per pair at FIT_CONTEXTS %d, limit %d"
@@ -380,14 +402,20 @@ def main():
     for n in (1, 2, 3):
         report(programs[n])
 
-    problems = limit_problems(programs[2])
+    chosen = package_parameter("FIT_CONTEXTS")
+    slots = package_parameter("EVENT_SLOTS")
+    limit = latency_limit(slots)
+    print("package: FIT_CONTEXTS %d, EVENT_SLOTS %d, fit latency limit %d cycles" % (chosen, slots, limit))
+    problems = []
+    for n in sorted({2, chosen}):
+        found = limit_problems(programs[n], LIMIT_CYCLES_PER_PAIR, limit if n == chosen else 10 ** 9)
+        if not found:
+            print("FIT_CONTEXTS %d within limits: %.1f <= %d cycles per pair, %d cycles latency"
+                  % (n, programs[n].cycles_per_pair(), LIMIT_CYCLES_PER_PAIR, programs[n].fit_latency()))
+        problems += found
     for problem in problems:
         print("FAIL: " + problem)
     status = 1 if problems else 0
-    if not problems:
-        print("FIT_CONTEXTS 2 within limits: %.1f <= %d cycles per pair, %d <= %d cycles latency"
-              % (programs[2].cycles_per_pair(), LIMIT_CYCLES_PER_PAIR, programs[2].fit_latency(),
-                 LIMIT_LATENCY))
     if args.path:
         for n in (1, 2, 3):
             print_path(programs[n])

@@ -143,15 +143,19 @@ class Schedules(unittest.TestCase):
             print("\n    FIT_CONTEXTS %d: %d slots, %d registers" % (n, program.length,
                                                                   program.peak_registers), end=" ")
 
-    def test_limits_at_two_contexts(self):
-        program = PROGRAMS[2]
-        self.assertLessEqual(program.cycles_per_pair(), schedule.LIMIT_CYCLES_PER_PAIR)
-        self.assertLessEqual(program.fit_latency(), schedule.LIMIT_LATENCY)
+    def test_limits_of_the_package(self):
+        chosen = schedule.package_parameter("FIT_CONTEXTS")
+        limit = schedule.latency_limit(schedule.package_parameter("EVENT_SLOTS"))
+        for n in sorted({2, chosen}):
+            program = PROGRAMS[n]
+            self.assertLessEqual(program.cycles_per_pair(), schedule.LIMIT_CYCLES_PER_PAIR)
+        self.assertLessEqual(PROGRAMS[chosen].fit_latency(), limit)
 
     def test_limits_fail_when_exceeded(self):
-        self.assertEqual(schedule.limit_problems(PROGRAMS[2]), [])
+        self.assertEqual(schedule.limit_problems(PROGRAMS[2], 600, 1100), [])
         self.assertEqual(len(schedule.limit_problems(PROGRAMS[2], 400, 800)), 2)
-        self.assertEqual(len(schedule.limit_problems(PROGRAMS[1])), 1)
+        self.assertEqual(len(schedule.limit_problems(PROGRAMS[1], 600, 2300)), 1)
+        self.assertEqual(len(schedule.limit_problems(PROGRAMS[3], 600, 1100)), 1)
 
     def test_scheduled_equals_dataflow(self):
         failures = schedule.check_equivalence(PROGRAMS, 150, seed=21)

@@ -3,9 +3,9 @@
 package vtx_pkg;
 
   // sizing
-  parameter int FIT_CONTEXTS = 2;
+  parameter int FIT_CONTEXTS = 3;
   parameter int TILES = 8;
-  parameter int EVENT_SLOTS = 32;
+  parameter int EVENT_SLOTS = 64;
   parameter int REGISTERS = 32;
   parameter int QUEUE_DEPTH = 256;
 

@@ -137,7 +137,7 @@ module coulee_vtx
   logic record_valid;
   logic [81:0] record_fields;
   logic record_pop;
-  logic [5:0] events_in_table;
+  logic [6:0] events_in_table;
   logic table_empty;
 
   // Feed bus

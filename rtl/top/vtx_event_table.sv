@@ -25,7 +25,7 @@ module vtx_event_table
   output logic [81:0] record_fields,
   input  logic        record_pop,
 
-  output logic [5:0]  events_in_table,
+  output logic [6:0]  events_in_table,
   output logic        table_empty
 );
 
@@ -49,7 +49,7 @@ module vtx_event_table
 
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
-  logic [5:0] count;
+  logic [6:0] count;
   logic [15:0] head_event;
   state_t state;
   logic complete;
@@ -101,8 +101,8 @@ module vtx_event_table
     end
   end
 
-  assign table_full = (count == 6'(SLOTS)) | ((count == 6'(SLOTS - 1)) & write_valid);
-  assign table_empty = (count == 6'd0) & ~write_valid;
+  assign table_full = (count == 7'(SLOTS)) | ((count == 7'(SLOTS - 1)) & write_valid);
+  assign table_empty = (count == 7'd0) & ~write_valid;
   assign events_in_table = count;
 
   // Open entries at the tail and close them at the head
@@ -110,19 +110,19 @@ module vtx_event_table
     if (core_rst) begin
       head <= '0;
       tail <= '0;
-      count <= 6'd0;
-      head_event <= 16'd0;
+      count <= 7'd0;
+      head_event <= 17'd0;
     end else begin
       if (write_valid) begin
         tail <= tail + 1'b1;
       end
       if (record_pop) begin
         head <= head + 1'b1;
-        head_event <= head_event + 16'd1;
+        head_event <= head_event + 17'd1;
       end
       case ({write_valid, record_pop})
-        2'b10: count <= count + 6'd1;
-        2'b01: count <= count - 6'd1;
+        2'b10: count <= count + 7'd1;
+        2'b01: count <= count - 7'd1;
         default: count <= count;
       endcase
     end
@@ -192,7 +192,7 @@ module vtx_event_table
     if (!core_rst) begin
       if (write_valid) begin
         assert (write_event == head_event + 16'(count));
-        assert (count != 6'(SLOTS) || record_pop);
+        assert (count != 7'(SLOTS) || record_pop);
       end
       if (retire_valid) begin
         assert (retire_event - head_event < 16'(count));
@@ -221,7 +221,7 @@ module vtx_event_table
     if (core_rst) begin
       complete <= 1'b0;
     end else begin
-      complete <= (state == S_WAIT) & ~record_pop & (count != 6'd0) & done[head];
+      complete <= (state == S_WAIT) & ~record_pop & (count != 7'd0) & done[head];
     end
   end
 
@@ -276,7 +276,7 @@ module vtx_event_table
       record_fields[81] <= malformed[head];
     end
     if (state == S_DRAIN) begin
-      record_fields[80] <= record_fields[79:64] != 16'd0;
+      record_fields[80] <= record_fields[79:64] != 17'd0;
     end
   end
 

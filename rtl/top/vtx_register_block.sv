@@ -28,7 +28,7 @@ module vtx_register_block
   input  logic        builder_idle,
   input  logic        table_empty,
   input  logic        queue_empty,
-  input  logic [5:0]  events_in_table,
+  input  logic [6:0]  events_in_table,
   input  logic [7:0]  count_pulse
 );
 
@@ -190,7 +190,7 @@ module vtx_register_block
       end else begin
         case (word)
           6'd0: access_read_data <= {30'd0, resync, enable};
-          6'd1: access_read_data <= {16'd0, 2'd0, events_in_table, 5'd0, resync, accepting, idle};
+          6'd1: access_read_data <= {16'd0, 1'd0, events_in_table, 5'd0, resync, accepting, idle};
           6'd2: access_read_data <= ip_chi2_cut;
           6'd3: access_read_data <= vtx_chi2_cut;
           6'd4: access_read_data <= min_r2_cut;
