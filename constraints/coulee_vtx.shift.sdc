@@ -1,0 +1,54 @@
+# Engine top, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# Shift clocks on both clock ports
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name csr_clk -period 10000 [get_ports csr_clk]
+set_clock_uncertainty -setup 67 [get_clocks csr_clk]
+set_clock_uncertainty -hold 8 [get_clocks csr_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# The kit gives the SRAMs a typical view only, so their delays are derated 10% each way.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# Shift enables
+# Shift holds scan_en high and every clock gate open, so both are constants here.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Core ports and chains 0 to 8, at 30% of the shift period
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {trk_tdata[*] trk_tvalid trk_tlast vtx_tready rst_n scan_en test_mode scan_in[0]
+  scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {trk_tready vtx_tdata[*] vtx_tvalid vtx_tlast scan_out[0] scan_out[1] scan_out[2]
+  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AXI4-Lite ports and chain 9, at 30% of the shift period
+set register [at_mean_arrival csr_clk]
+set register_inputs [get_ports {csr_awaddr[*] csr_awvalid csr_wdata[*] csr_wstrb[*] csr_wvalid csr_bready
+  csr_araddr[*] csr_arvalid csr_rready csr_rst_n scan_in[9]}]
+set register_outputs [get_ports {csr_awready csr_wready csr_bresp[*] csr_bvalid csr_arready csr_rdata[*]
+  csr_rresp[*] csr_rvalid scan_out[9]}]
+set_input_delay {*}$register -max 3000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 3000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs

@@ -1,0 +1,36 @@
+# Fit tile, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test ports held in functional mode
+# Scan and test enables are static in this mode, so their paths are cut by case analysis.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Feed bus, reset and result ready
+# Budgets count from the tile's mean clock arrival. The top's spine register drives each
+# pin across at most a tile width, so 600 ps of the period go outside and the tile keeps
+# the rest for the pin register next to each pin.
+set outside [at_mean_arrival clk]
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+
+# Result port, credit and busy
+set_output_delay {*}$outside -max 600 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

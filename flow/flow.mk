@@ -1,0 +1,160 @@
+# Layout flow by level and stage
+
+TILE := vtx_tile
+TOP := coulee_vtx
+TILE_DIR := $(BUILD)/$(TILE)
+TOP_DIR := $(BUILD)/$(TOP)
+
+FLOW_PACKAGE_RTL := rtl/vtx_pkg.sv
+FLOW_LIB_RTL = $(sort $(wildcard rtl/lib/*.sv))
+FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(sort $(wildcard rtl/tile/*.sv))
+FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
+  tile-views tile-image top-synth top-floorplan top-pdn top-scan top-place top-timing top-check top-image \
+  tile-early top-early ci-flow flow-clean
+FORCE:
+
+# Content stamps
+# A stage runs again when the hash of its inputs changes, whatever their dates say.
+define stamp
+	@mkdir -p $(@D)
+	@( sha256sum $(1) && echo '$(2)' ) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+# Run one layout stage
+# $(1) level, $(2) script, $(3) log name, $(4) extra environment
+define layout
+	@mkdir -p $($(1)_DIR)/logs
+	@echo "flow: $(3) of $($(1))"
+	@set -o pipefail; FLOW_DIR=flow SETTINGS=flow/settings/$($(1)).tcl DESIGN=$($(1)) \
+	  STAGE_DIR=$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+	  MACRO_LEFS='$($(1)_MACRO_LEFS)' SLOW_LIBS='$(SS_LIBS)' MACRO_LIBS='$($(1)_MACRO_LIBS)' \
+	  NETLIST=$($(1)_DIR)/synth/synth.v SDC_FUNC=constraints/$($(1)).func.sdc $(4) \
+	  $(PNR_RUN) $(2) 2>&1 | tee $($(1)_DIR)/logs/$(3).log
+endef
+
+TILE_MACRO_LEFS :=
+TILE_MACRO_LIBS :=
+TILE_SDC := constraints/$(TILE).func.sdc constraints/$(TILE).shift.sdc
+FLOW_COMMON := flow/flow.mk flow/load.tcl tools/tools.mk
+
+# Tile synthesis
+# The microcode table stays a module of its own. Flattened, synthesis simplifies the
+# sequencer for program counters that are never reached, which equivalence cannot prove.
+TILE_KEEP_MODULES := vtx_ucode_rom
+$(TILE_DIR)/synth.hash: FORCE
+	$(call stamp,$(FLOW_TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(TILE_KEEP_MODULES) $(THREADS))
+$(TILE_DIR)/synth/synth.v: $(TILE_DIR)/synth.hash
+	@mkdir -p $(@D) $(TILE_DIR)/logs
+	@echo "flow: synthesis of $(TILE)"
+	@set -o pipefail; DESIGN=$(TILE) SYNTH_OUT=$(@D) SYNTH_LIBS='$(SS_LIBS)' RTL_FILES='$(FLOW_TILE_RTL)' \
+	  SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' SYNTH_SDC=constraints/$(TILE).func.sdc SYNTH_SDC_DIR=/opt/signoff $(SYNTH_RUN) 2>&1 | tee $(TILE_DIR)/logs/synth.log
+tile-synth: $(TILE_DIR)/synth/synth.v
+
+# Tile floorplan, power grid, scan swap and placement
+$(TILE_DIR)/floorplan.hash: FORCE $(TILE_DIR)/synth.hash
+	$(call stamp,$(TILE_DIR)/synth.hash flow/vtx_tile/floorplan.tcl flow/settings/$(TILE).tcl $(FLOW_COMMON),$(THREADS))
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/synth/synth.v
+	$(call layout,TILE,flow/vtx_tile/floorplan.tcl,floorplan)
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+
+$(TILE_DIR)/pdn.hash: FORCE $(TILE_DIR)/floorplan.hash
+	$(call stamp,$(TILE_DIR)/floorplan.hash flow/vtx_tile/pdn.tcl,)
+$(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.hash $(TILE_DIR)/floorplan.odb
+	$(call layout,TILE,flow/vtx_tile/pdn.tcl,pdn)
+tile-pdn: $(TILE_DIR)/pdn.odb
+
+$(TILE_DIR)/scan.hash: FORCE $(TILE_DIR)/pdn.hash
+	$(call stamp,$(TILE_DIR)/pdn.hash flow/scan.tcl,)
+$(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.hash $(TILE_DIR)/pdn.odb
+	$(call layout,TILE,flow/scan.tcl,scan)
+tile-scan: $(TILE_DIR)/scan.odb
+
+$(TILE_DIR)/place.hash: FORCE $(TILE_DIR)/scan.hash
+	$(call stamp,$(TILE_DIR)/scan.hash flow/place.tcl,)
+$(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/scan.odb
+	$(call layout,TILE,flow/place.tcl,place)
+tile-place: $(TILE_DIR)/place.odb
+
+# Tile timing by mode
+$(TILE_DIR)/reports/place.%.rpt: $(TILE_DIR)/place.odb constraints/$(TILE).%.sdc flow/timing.tcl
+	$(call layout,TILE,flow/timing.tcl,timing.$*,MODE=$* SDC=constraints/$(TILE).$*.sdc)
+tile-timing: $(TILE_DIR)/reports/place.func.rpt $(TILE_DIR)/reports/place.shift.rpt
+
+# Tile equivalence of the placed netlist against the RTL
+TILE_EQUIV_DIR = $(TILE_DIR)/equiv
+$(TILE_EQUIV_DIR)/pass: $(TILE_DIR)/place.odb $(TILE_DIR)/synth/synth.v tools/equiv.$(TILE).yaml flow/equiv_netlist.tcl
+	@rm -rf $(TILE_EQUIV_DIR) && mkdir -p $(TILE_EQUIV_DIR)/in
+	$(call layout,TILE,flow/equiv_netlist.tcl,equiv_netlist,NETLIST_OUT=$(TILE_EQUIV_DIR)/in/net.v)
+	@echo "flow: reference of $(TILE)"
+	@$(EQUIV_REF) --top $(TILE) -o $(TILE_EQUIV_DIR)/in/ref.v --remove-port scan_out $(FLOW_TILE_RTL) \
+	  > $(TILE_DIR)/logs/equiv_ref.log 2>&1 || (tail $(TILE_DIR)/logs/equiv_ref.log; exit 1)
+	@cp -r $(TILE_DIR)/synth/hints $(TILE_EQUIV_DIR)/in/hints
+	@sed -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	  tools/equiv.$(TILE).yaml > $(TILE_EQUIV_DIR)/job.yaml
+	@echo "flow: equivalence of $(TILE)"
+	@set -o pipefail; cd $(realpath $(TILE_DIR))/equiv && $(EQUIV_RUN) job.yaml 2>&1 | tee ../logs/equiv.log
+	@touch $@
+tile-equiv: $(TILE_EQUIV_DIR)/pass
+
+# Top synthesis, with the tile as a box
+TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+$(TOP_DIR)/synth.hash: FORCE
+	$(call stamp,$(FLOW_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(THREADS))
+$(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.hash
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "flow: synthesis of $(TOP)"
+	@set -o pipefail; DESIGN=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS='$(SS_LIBS) $(SRAM_LIBS)' RTL_FILES='$(FLOW_TOP_RTL)' \
+	  SYNTH_BLACKBOXES=$(TILE) SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTH_RUN) 2>&1 | tee $(TOP_DIR)/logs/synth.log
+top-synth: $(TOP_DIR)/synth/synth.v
+
+# Tile abstract and timing views, one corner a session
+TILE_VIEW_DIR := $(TILE_DIR)/views
+TILE_VIEW_STAGE ?= place
+TILE_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
+$(TILE_VIEW_DIR)/model.sdc: constraints/$(TILE).func.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+$(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_DIR)/model.sdc flow/views.tcl
+	$(call layout,TILE,flow/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' VIEW_DIR=$(TILE_VIEW_DIR) \
+	  VIEW_STAGE=$(TILE_VIEW_STAGE) MODEL_SDC=$(TILE_VIEW_DIR)/model.sdc)
+$(TILE_VIEW_DIR)/$(TILE).lef: $(TILE_VIEW_DIR)/$(TILE)_SS.lib
+tile-views: $(TILE_VIEWS)
+
+
+# Floorplan and scan check of the placed tile
+# The check also runs once on the unstitched scan database, where it must fail.
+CHECK_SCRIPT := scripts/check_floorplan.tcl
+define floorplan_check
+	@mkdir -p $($(1)_DIR)/logs
+	@set -o pipefail; TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+	  SETTINGS=flow/settings/$($(1)).tcl DESIGN=$($(1)) CHECK_DB=$(2) $(3) \
+	  $(PNR_RUN) $(CHECK_SCRIPT) 2>&1 | tee $($(1)_DIR)/logs/$(4).log
+endef
+tile-check: $(TILE_DIR)/place.odb
+	$(call floorplan_check,TILE,$(TILE_DIR)/place.odb,,check)
+tile-check-bad: $(TILE_DIR)/scan.odb
+	@if $(MAKE) --no-print-directory tile-check-on-scan; then echo "check: passed an unstitched database"; exit 1; \
+	else echo "check: failed on the unstitched database, as it must"; fi
+tile-check-on-scan:
+	$(call floorplan_check,TILE,$(TILE_DIR)/scan.odb,,check_bad)
+.PHONY: tile-check-bad tile-check-on-scan
+
+# Picture of the placed tile
+$(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl
+	@echo "flow: picture of $(TILE)"
+	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_DIR)/place.def \
+	  IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
+tile-image: $(TILE_DIR)/$(TILE)_place.png
+
+# Continuous integration: synthesis of both levels, the tile through placement, its
+# equivalence and its floorplan check
+TILE_LOGS = $(foreach stage,floorplan pdn scan place timing.func timing.shift,$(TILE_DIR)/logs/$(stage).log)
+ci-flow:
+	@$(MAKE) --no-print-directory top-synth tile-timing
+	@$(LOG_CHECK) $(TILE_LOGS)
+	@$(MAKE) --no-print-directory tile-equiv
+	@$(MAKE) --no-print-directory tile-check

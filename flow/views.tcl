@@ -1,0 +1,27 @@
+# Tile views for the top
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+source $::env(SETTINGS)
+set design $::env(DESIGN)
+set view_dir $::env(VIEW_DIR)
+set corner $::env(CORNER)
+read_db $::env(STAGE_DIR)/$::env(VIEW_STAGE).odb
+
+# Write the abstract once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+
+# Write the timing model of this corner
+# The constraints lose their driving cells first, since those name the slow library.
+read_sdc $::env(MODEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+puts "views: $design at $corner written to $view_dir"

@@ -1,0 +1,7 @@
+run,level,stage,netlist_cells,die_um,wns_func_ps,tns_func_ps,hold_func_ps,wns_shift_ps,overflow,drc,placed_area_um2,record
+top-first-place,coulee_vtx,global route,20723,392.7 x 302.9,66.8,0.0,5.0,6359.5,0,not run,5322,
+top-scan-tile-last,coulee_vtx,global route,25785,432.4 x 342.9,-40.9,-40.9,5.1,6113.9,0,not run,,top-scan-order.rst
+top-scan-tile-first,coulee_vtx,placement,25785,432.4 x 342.9,-131.6,-131.6,0.1,6202.4,,not run,,top-scan-order.rst
+top-scan-tile-middle,coulee_vtx,placement,25785,432.4 x 342.9,-28.6,-36.2,1.7,6373.0,,not run,,top-scan-order.rst
+top-scan-nearest,coulee_vtx,placement,25785,432.4 x 342.9,43.5,0.0,5.1,6377.5,,not run,6534,top-scan-order.rst
+top-trial,coulee_vtx,global route,26256,441.9 x 342.9,-36.4,-36.4,5.1,6429.7,0,not run,6544,top-placed-trial.rst
