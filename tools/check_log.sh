@@ -1,9 +1,9 @@
 #!/bin/bash
 # Log check of the layout tool
-#
-# Fails when a log holds a message that the flow must never pass: a constraint that names
-# nothing or does nothing, an open supply, or an illegal placement.
+
 set -u
+
+# Fail on constraints that match nothing, open supplies and illegal placement
 codes='STA-0349|STA-0350|STA-0363|STA-0366|STA-0471|STA-0391|PSM-0069|DPL-0036|DPL-0044|GPL-0301'
 status=0
 if [ $# -eq 0 ]; then

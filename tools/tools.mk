@@ -26,7 +26,6 @@ lib_group = $(foreach vt,$(VT_TAGS),\
 SS_LIBS := $(call lib_group,SS)
 FF_LIBS := $(call lib_group,FF)
 TT_LIBS := $(call lib_group,TT)
-SRAM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
