@@ -13,6 +13,8 @@ include model/model.mk
 include tb/tb.mk
 include tools/tools.mk
 include flow/flow.mk
+-include flow/top.mk
+-include scripts/checks/checks.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:

@@ -1,7 +1,12 @@
-# Placed netlist for the equivalence check
+# Netlists for the equivalence check
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/place.odb
+if {[info exists ::env(NETLIST_IN)]} {
+  read_verilog $::env(NETLIST_IN)
+  link_design $design
+} else {
+  read_db $::env(STAGE_DIR)/place.odb
+}
 set block [ord::get_db_block]
 
 # Remove the scan outputs

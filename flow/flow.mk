@@ -11,8 +11,7 @@ FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(sort $(wildcard rtl/tile/*.sv))
 FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
-  tile-views tile-image top-synth top-floorplan top-pdn top-scan top-place top-timing top-check top-image \
-  tile-early top-early ci-flow flow-clean
+  tile-views tile-image tile-early top-synth ci-flow
 FORCE:
 
 # Content stamps
@@ -84,18 +83,29 @@ $(TILE_DIR)/reports/place.%.rpt: $(TILE_DIR)/place.odb constraints/$(TILE).%.sdc
 tile-timing: $(TILE_DIR)/reports/place.func.rpt $(TILE_DIR)/reports/place.shift.rpt
 
 # Tile equivalence of the placed netlist against the RTL
+# The proof runs in two jobs: the RTL against the synthesized netlist with the synthesis
+# hints, then the synthesized netlist against the placed one register by register. Both
+# netlists of the second job lose their scan outputs, which only the placed one drives.
 TILE_EQUIV_DIR = $(TILE_DIR)/equiv
-$(TILE_EQUIV_DIR)/pass: $(TILE_DIR)/place.odb $(TILE_DIR)/synth/synth.v tools/equiv.$(TILE).yaml flow/equiv_netlist.tcl
+EQUIV_LIBS = $(foreach lib,$(SS_LIBS),'$(lib)',)
+define equiv_job
+	@sed -e "s|@LIBS@|$(EQUIV_LIBS)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" $(1) > $(TILE_EQUIV_DIR)/$(2).yaml
+	@echo "flow: equivalence job $(2) of $(TILE)"
+	@set -o pipefail; cd $(realpath $(TILE_DIR))/equiv && $(EQUIV_RUN) $(2).yaml 2>&1 | tee ../logs/equiv.$(2).log
+endef
+$(TILE_EQUIV_DIR)/pass: $(TILE_DIR)/place.odb $(TILE_DIR)/synth/synth.v tools/equiv.$(TILE).yaml \
+  tools/equiv.$(TILE).layout.yaml flow/equiv_netlist.tcl
 	@rm -rf $(TILE_EQUIV_DIR) && mkdir -p $(TILE_EQUIV_DIR)/in
-	$(call layout,TILE,flow/equiv_netlist.tcl,equiv_netlist,NETLIST_OUT=$(TILE_EQUIV_DIR)/in/net.v)
 	@echo "flow: reference of $(TILE)"
-	@$(EQUIV_REF) --top $(TILE) -o $(TILE_EQUIV_DIR)/in/ref.v --remove-port scan_out $(FLOW_TILE_RTL) \
+	@$(EQUIV_REF) --top $(TILE) -o $(TILE_EQUIV_DIR)/in/ref.v $(FLOW_TILE_RTL) \
 	  > $(TILE_DIR)/logs/equiv_ref.log 2>&1 || (tail $(TILE_DIR)/logs/equiv_ref.log; exit 1)
+	@cp $(TILE_DIR)/synth/synth.v $(TILE_EQUIV_DIR)/in/synth.v
 	@cp -r $(TILE_DIR)/synth/hints $(TILE_EQUIV_DIR)/in/hints
-	@sed -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
-	  tools/equiv.$(TILE).yaml > $(TILE_EQUIV_DIR)/job.yaml
-	@echo "flow: equivalence of $(TILE)"
-	@set -o pipefail; cd $(realpath $(TILE_DIR))/equiv && $(EQUIV_RUN) job.yaml 2>&1 | tee ../logs/equiv.log
+	$(call layout,TILE,flow/equiv_netlist.tcl,equiv_synth,NETLIST_IN=$(TILE_DIR)/synth/synth.v \
+	  NETLIST_OUT=$(TILE_EQUIV_DIR)/in/synth_functional.v)
+	$(call layout,TILE,flow/equiv_netlist.tcl,equiv_placed,NETLIST_OUT=$(TILE_EQUIV_DIR)/in/placed_functional.v)
+	$(call equiv_job,tools/equiv.$(TILE).yaml,rtl)
+	$(call equiv_job,tools/equiv.$(TILE).layout.yaml,layout)
 	@touch $@
 tile-equiv: $(TILE_EQUIV_DIR)/pass
 
@@ -158,3 +168,7 @@ ci-flow:
 	@$(LOG_CHECK) $(TILE_LOGS)
 	@$(MAKE) --no-print-directory tile-equiv
 	@$(MAKE) --no-print-directory tile-check
+
+# Constraints and taps of the placed tile under the early sign-off
+tile-early: $(TILE_DIR)/place.odb
+	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/place.def --out $(TILE_DIR)/early
