@@ -1,0 +1,34 @@
+# Engine top testbench
+
+TOP_RTL ?= rtl/vtx_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+TOP_BENCH := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_R.sv \
+  tb/coulee_vtx_tb.sv
+TOP_TESTS := workload throughput sizes errors backpressure idle_gap core_reset csr_reset reset_sweep registers
+TOP_PERIOD_NS := 1.111
+TOP_SIM_DIR := $(BUILD)/sim/top
+
+.PHONY: sim sim-top
+
+include tb/tile.mk
+
+sim: sim-top sim-fma sim-tile
+
+# Run every top test, then fail if any log lacks BENCH PASS or holds BENCH FAIL.
+sim-top:
+	@mkdir -p $(TOP_SIM_DIR)
+	@failed=""; \
+	for test in $(TOP_TESTS); do \
+	  log=$(TOP_SIM_DIR)/$$test.log; \
+	  echo "sim-top: +test=$$test"; \
+	  start=$$(date +%s); \
+	  $(SIM_TOP_CMD) $(TOP_RTL) $(TOP_BENCH) +test=$$test +period_ns=$(TOP_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FIGURE|BENCH|\[.*\] ERROR)' $$log; \
+	  echo "sim-top: $$test took $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-top: failed:$$failed (logs in $(TOP_SIM_DIR))"; exit 1; fi; \
+	echo "sim-top: all $(words $(TOP_TESTS)) tests passed"
