@@ -1,0 +1,300 @@
+# Project checks beside the sign-off command
+
+include tools/checks/checks.mk
+
+CHECKS := scripts/checks
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_TILE := vtx_tile
+CHECK_TOP := coulee_vtx
+CHECK_LEVELS := $(CHECK_TILE) $(CHECK_TOP)
+CHECK_PACKAGE := rtl/vtx_pkg.sv
+LEVEL ?= $(CHECK_TILE)
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+CHECK_PERIOD_NS := 1.111
+RUN_STEP = $(PYTHON) $(CHECKS)/run_step.py --level $(LEVEL)
+CHECK_FAIL = $(PYTHON) $(CHECKS)/check_result.py --level $(LEVEL)
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks checks-selftest check-vt check-leakage check-utilization check-four-state check-scan-shift \
+  check-clock-insertion check-flat-timing check-idle-ratio check-clock-slew CHECK_FORCE
+CHECK_FORCE:
+
+# Layout sessions and simulations of the checks run on few threads
+check-%: THREADS = $(CHECK_THREADS)
+checks checks-selftest: THREADS = $(CHECK_THREADS)
+
+# Keep the Python byte code out of the source tree
+check-% checks checks-selftest $(CHECK_DIR)/%: export PYTHONDONTWRITEBYTECODE = 1
+
+# Files of a level
+# The routed netlist, parasitics and DEF are those that the layout flow leaves in final/.
+synth_netlist = $(BUILD)/$(1)/synth/synth.v
+placed_db = $(BUILD)/$(1)/place.odb
+routed_def = $(BUILD)/$(1)/final/$(1).def
+routed_netlist = $(BUILD)/$(1)/final/$(1).v
+routed_spef = $(BUILD)/$(1)/final/$(1).spef
+first_found = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
+# Views and structure of each level
+CHECK_LEFS_$(CHECK_TILE) := $(TECH_LEF) $(CELL_LEFS)
+CHECK_LEFS_$(CHECK_TOP) := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/$(CHECK_TILE)/views/$(CHECK_TILE).lef
+CHECK_MACRO_LIBS_$(CHECK_TOP) := $(SRAM_LIBS)
+CHECK_CHAINS_$(CHECK_TILE) := 4
+CHECK_CHAINS_$(CHECK_TOP) := 10
+CHECK_BLOCK_$(CHECK_TOP) := $(CHECK_TILE)
+CHECK_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+LEVEL_BLOCK = $(CHECK_BLOCK_$(LEVEL))
+level_sdc = $(or $(SDC_$(2)),constraints/$(1).$(2).sdc)
+
+# Routed flat design: the level's netlist and parasitics, and its block's under each instance
+routed_files = $(foreach level,$(1) $(CHECK_BLOCK_$(1)),$(call routed_netlist,$(level)) $(call routed_spef,$(level)))
+routed_missing = $(filter-out $(wildcard $(call routed_files,$(1))),$(call routed_files,$(1)))
+FLAT_ENV = CHECK_LEVEL=$(LEVEL) \
+  CHECK_NETLISTS='$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call routed_netlist,$(level)))' \
+  CHECK_SPEF='$(call routed_spef,$(LEVEL))' \
+  CHECK_BLOCK_SPEFS='$(foreach block,$(LEVEL_BLOCK),$(block) $(call routed_spef,$(block)))'
+
+# Run-time copies of the kit's cell models, with the project's own models in place of some
+CELL_MODELS = $(CHECK_DIR)/cells/cells.f
+$(CELL_MODELS): $(CHECKS)/cell_models.py $(wildcard tb/models/ICG*.sv)
+	@$(PYTHON) $(CHECKS)/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D) \
+	  --override $(wildcard tb/models/ICG*.sv)
+
+# Threshold-voltage shares
+VT_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(BUILD)/$(LEVEL)/place.def $(call synth_netlist,$(LEVEL))))
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) $(CHECKS)/vt_share.py --level $(LEVEL) --db $(VT_DB) --out $(CHECK_DIR)/vt-share.$(LEVEL).txt
+
+# Leakage at the typical corner
+LEAKAGE_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL)) $(call synth_netlist,$(LEVEL))))
+LEAKAGE_DIR = $(CHECK_DIR)/leakage
+check-leakage:
+	@mkdir -p $(LEAKAGE_DIR) && rm -f $(LEAKAGE_DIR)/$(LEVEL).json
+	@echo "leakage: $(LEVEL) from $(LEAKAGE_DB)"
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(LEAKAGE_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
+	  CHECK_LIBS='$(TT_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_REPORT=$(LEAKAGE_DIR)/$(LEVEL).json \
+	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/leakage.$(LEVEL).txt \
+	  -- $(PNR_RUN) $(CHECKS)/leakage.tcl
+	@$(PYTHON) $(CHECKS)/leakage.py --level $(LEVEL) --report $(LEAKAGE_DIR)/$(LEVEL).json --source $(LEAKAGE_DB) \
+	  $(if $(LEVEL_BLOCK),--note "$(LEVEL_BLOCK) instances not included") --out $(CHECK_DIR)/leakage.$(LEVEL).txt
+
+# Standard-cell utilization, 58% within one point on the tile
+UTILIZATION_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL))))
+UTILIZATION_TARGET_$(CHECK_TILE) := --target 58 --tolerance 1
+UTILIZATION_DIR = $(CHECK_DIR)/utilization
+check-utilization:
+	@mkdir -p $(UTILIZATION_DIR) && rm -f $(UTILIZATION_DIR)/$(LEVEL).rpt
+	@echo "utilization: $(LEVEL) from $(UTILIZATION_DB)"
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(UTILIZATION_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' CHECK_LIBS='' \
+	  CHECK_REPORT=$(UTILIZATION_DIR)/$(LEVEL).rpt \
+	  $(RUN_STEP) --check utilization --log $(UTILIZATION_DIR)/$(LEVEL).log --out $(CHECK_DIR)/utilization.$(LEVEL).txt \
+	  -- $(PNR_RUN) $(CHECKS)/utilization.tcl
+	@$(PYTHON) $(CHECKS)/utilization.py --level $(LEVEL) --report $(UTILIZATION_DIR)/$(LEVEL).rpt \
+	  $(UTILIZATION_TARGET_$(LEVEL)) --source $(UTILIZATION_DB) --out $(CHECK_DIR)/utilization.$(LEVEL).txt
+
+# Four-state reset run of the synthesized netlists
+FOUR_STATE_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call synth_netlist,$(level))))
+FOUR_STATE_DIR = $(CHECK_DIR)/four_state
+check-four-state: $(CELL_MODELS)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@echo "four-state: $(LEVEL) from $(FOUR_STATE_NETLISTS)"
+	@$(RUN_STEP) --check four-state --log $(FOUR_STATE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/four-state.$(LEVEL).txt \
+	  -- $(CHECK_SIM) four_state_$(LEVEL)_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(FOUR_STATE_NETLISTS) \
+	  $(CHECKS)/four_state_$(LEVEL)_tb.sv
+	@$(PYTHON) $(CHECKS)/sim_result.py --check four-state --level $(LEVEL) --log $(FOUR_STATE_DIR)/$(LEVEL).log \
+	  --out $(CHECK_DIR)/four-state.$(LEVEL).txt
+
+# Scan shift through every chain of the stitched netlists
+# Each level's stitched netlist is written from its routed DEF, or its placed database until then.
+scan_db = $(call first_found,$(call routed_def,$(1)) $(call placed_db,$(1)))
+SCAN_DIR = $(CHECK_DIR)/scan_shift
+SCAN_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(SCAN_DIR)/$(level).v))
+scan_source = $(if $(filter $(1),$(LEVEL)),$(or $(DB),$(call scan_db,$(1))),$(call scan_db,$(1)))
+check-scan-shift: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@$(if $(NETLIST),true,$(foreach level,$(LEVEL) $(LEVEL_BLOCK),\
+	  echo "scan-shift: stitched netlist of $(level) from $(call scan_source,$(level))" && \
+	  CHECK_LEVEL=$(level) CHECK_DB=$(call scan_source,$(level)) CHECK_LEFS='$(CHECK_LEFS_$(level))' CHECK_LIBS='' \
+	  CHECK_NETLIST=$(SCAN_DIR)/$(level).v $(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(level).netlist.log \
+	  --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl &&) true)
+	@$(PYTHON) $(CHECKS)/scan_chains.py --level $(LEVEL) --chains $(CHECK_CHAINS_$(LEVEL)) --netlist $(SCAN_NETLISTS) \
+	  --plusargs $(SCAN_DIR)/$(LEVEL).plusargs --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt
+	@$(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(LEVEL).log --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt \
+	  -- $(CHECK_SIM) scan_shift_$(LEVEL)_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(SCAN_NETLISTS) \
+	  $(CHECKS)/scan_shift_checker.sv $(CHECKS)/scan_shift_$(LEVEL)_tb.sv $$(cat $(SCAN_DIR)/$(LEVEL).plusargs)
+	@$(PYTHON) $(CHECKS)/sim_result.py --check scan-shift --level $(LEVEL) --log $(SCAN_DIR)/$(LEVEL).log \
+	  --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt
+
+# Clock insertion delay and skew at each corner
+# With routed files the level is read flat with its parasitics. Until then the tile's placed
+# database is read alone, with estimated wires and no clock tree, and DB= picks another.
+CLOCK_DIR = $(CHECK_DIR)/clock_insertion
+CLOCK_DB = $(or $(DB),$(if $(and $(call routed_missing,$(LEVEL)),$(filter $(LEVEL),$(CHECK_TILE))),$(call placed_db,$(LEVEL))))
+CLOCK_SOURCE = $(or $(CLOCK_DB),$(call routed_files,$(LEVEL)))
+check-clock-insertion:
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/$(LEVEL).*.rpt
+	@$(if $(or $(CLOCK_DB),$(if $(call routed_missing,$(LEVEL)),,routed)),true,$(CHECK_FAIL) --check clock-insertion \
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt)
+	@echo "clock-insertion: $(LEVEL) from $(CLOCK_SOURCE)"
+	@$(foreach corner,$(CHECK_CORNERS),\
+	  CHECK_DB=$(CLOCK_DB) $(FLAT_ENV) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
+	  CHECK_LIBS='$($(corner)_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_SDC=$(call level_sdc,$(LEVEL),func) \
+	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_CLOCK=clk CHECK_CORNER=$(corner) \
+	  CHECK_REPORT=$(CLOCK_DIR)/$(LEVEL).$(corner).rpt \
+	  $(RUN_STEP) --check clock-insertion --log $(CLOCK_DIR)/$(LEVEL).$(corner).log \
+	  --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_insertion.tcl &&) true
+	@$(PYTHON) $(CHECKS)/clock_insertion.py --level $(LEVEL) \
+	  --reports $(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/$(LEVEL).$(corner).rpt) \
+	  --source "$(CLOCK_SOURCE)" --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt
+
+# Setup and hold of the flat top in both modes at the slow and fast corners
+FLAT_DIR = $(CHECK_DIR)/flat_timing
+check-flat-timing: LEVEL = $(CHECK_TOP)
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.rpt
+	@$(if $(call routed_missing,$(LEVEL)),$(CHECK_FAIL) --check flat-timing \
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt,true)
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	  $(FLAT_ENV) CHECK_LIBS='$($(corner)_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_SDC=$(call level_sdc,$(LEVEL),$(mode)) \
+	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_REPORT=$(FLAT_DIR)/$(mode).$(corner).rpt \
+	  CHECK_PATHS=$(FLAT_DIR)/$(mode).$(corner).paths \
+	  $(RUN_STEP) --check flat-timing --log $(FLAT_DIR)/$(mode).$(corner).log --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt \
+	  -- $(PNR_RUN) $(CHECKS)/flat_timing.tcl &&)) true
+	@$(PYTHON) $(CHECKS)/flat_timing.py --level $(LEVEL) \
+	  --reports $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode).$(corner).rpt)) \
+	  --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt
+
+# Idle power against the sustained run, from the top testbench's workload on the netlists
+# The workload starts from a random state, because four states leave X where silicon has a value.
+# Routed netlists are read with their parasitics once they exist. Until then the synthesized
+# ones are read without wires, and their clock pins take IDLE_CLOCK_SLEW_PS in place of the
+# slew of an unbuffered clock net. Only the middle IDLE_BUSY_SLICE_NS of the busy window is
+# dumped, to keep the dump near half a gigabyte (0 dumps all of it).
+IDLE_DIR = $(CHECK_DIR)/idle_ratio
+IDLE_BUSY_SLICE_NS ?= 4444
+IDLE_ROUTED = $(if $(call routed_missing,$(CHECK_TOP)),,yes)
+IDLE_NETLISTS = $(foreach level,$(CHECK_TOP) $(CHECK_TILE),$(if $(IDLE_ROUTED),$(call routed_netlist,$(level)),$(call synth_netlist,$(level))))
+IDLE_CLOCK_SLEW_PS ?= 60
+IDLE_CLOCK_SLEW = $(if $(IDLE_ROUTED),,$(IDLE_CLOCK_SLEW_PS))
+IDLE_UNROUTED = synthesized netlists without wires or clock tree and $(IDLE_CLOCK_SLEW_PS) ps at every clock pin
+IDLE_ACTIVITY = $(if $(IDLE_ROUTED),routed netlists with parasitics,$(IDLE_UNROUTED))
+IDLE_VCD ?= $(IDLE_DIR)/workload.vcd
+IDLE_WINDOWS ?= $(IDLE_DIR)/windows
+IDLE_WORKLOAD = +test=workload +period_ns=$(CHECK_PERIOD_NS)
+check-idle-ratio: LEVEL = $(CHECK_TOP)
+check-idle-ratio: $(filter $(IDLE_DIR)/workload.vcd,$(IDLE_VCD))
+	@mkdir -p $(IDLE_DIR) && rm -f $(IDLE_DIR)/power.*.json
+	@$(if $(wildcard $(IDLE_VCD)),true,$(CHECK_FAIL) --check idle-ratio --fail "no dump $(IDLE_VCD)" \
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt)
+	@while read window from to; do \
+	  CHECK_LEVEL=$(LEVEL) CHECK_NETLISTS='$(IDLE_NETLISTS)' \
+	  CHECK_SPEF='$(if $(IDLE_ROUTED),$(call routed_spef,$(CHECK_TOP)))' \
+	  CHECK_BLOCK_SPEFS='$(if $(IDLE_ROUTED),$(CHECK_TILE) $(call routed_spef,$(CHECK_TILE)))' \
+	  CHECK_LIBS='$(TT_LIBS) $(SRAM_LIBS)' CHECK_CLOCK_SLEW=$(IDLE_CLOCK_SLEW) \
+	  CHECK_WINDOW=$$window CHECK_FROM=$$from CHECK_TO=$$to \
+	  CHECK_SCOPES=power_dump/bench/dut CHECK_VCD=$(IDLE_VCD) CHECK_REPORT=$(IDLE_DIR)/power \
+	  $(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/power.$$window.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	  -- $(PNR_RUN) $(CHECKS)/idle_power.tcl || exit 1; \
+	done < $(IDLE_WINDOWS)
+	@$(PYTHON) $(CHECKS)/idle_ratio.py --level $(LEVEL) --reports $(IDLE_DIR)/power \
+	  --activity "$(IDLE_ACTIVITY), busy window $(if $(filter 0,$(IDLE_BUSY_SLICE_NS)),whole,middle $(IDLE_BUSY_SLICE_NS) ns)" \
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt
+
+# Record the netlists and testbench that the dump came from
+$(IDLE_DIR)/sources.hash: CHECK_FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(IDLE_NETLISTS) tb/coulee_vtx_tb.sv $(CHECKS)/power_probe.py > $@.new 2>&1 || true
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Run the workload once for its windows, then again with the dump
+$(IDLE_DIR)/workload.vcd: LEVEL = $(CHECK_TOP)
+$(IDLE_DIR)/workload.vcd: $(IDLE_DIR)/sources.hash $(CELL_MODELS)
+	@rm -f $@ $(IDLE_DIR)/windows
+	@$(if $(filter-out $(wildcard $(IDLE_NETLISTS)),$(IDLE_NETLISTS)),$(CHECK_FAIL) --check idle-ratio \
+	  --fail "no netlist $(filter-out $(wildcard $(IDLE_NETLISTS)),$(IDLE_NETLISTS))" \
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt,true)
+	@echo "idle-ratio: workload on $(IDLE_NETLISTS)"
+	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/workload.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	  -- $(CHECK_SIM_RANDOM_START) coulee_vtx_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
+	  tb/coulee_vtx_tb.sv $(IDLE_WORKLOAD)
+	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/workload.log \
+	  --busy-slice-ns $(IDLE_BUSY_SLICE_NS) --plusargs $(IDLE_DIR)/windows.plusargs --windows $(IDLE_DIR)/windows.part
+	@$(PYTHON) $(CHECKS)/power_probe.py --bench coulee_vtx_tb --netlist $(firstword $(IDLE_NETLISTS)) --level $(LEVEL) \
+	  --block $(CHECK_TILE) --out $(IDLE_DIR)/power_dump.sv
+	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/dump.log --timeout 1800 --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	  -- $(CHECK_SIM_RANDOM_START) power_dump $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
+	  tb/coulee_vtx_tb.sv $(IDLE_DIR)/power_dump.sv $(IDLE_WORKLOAD) $$(cat $(IDLE_DIR)/windows.plusargs) +dump_file=$@.part
+	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/dump.log --same-as $(IDLE_DIR)/workload.log
+	@mv $(IDLE_DIR)/windows.part $(IDLE_DIR)/windows
+	@mv $@.part $@
+
+# Clock-path slew at every clock pin, where the constraints limit it
+# Routed files are read flat as for the insertion delay, and DB= reads a database with estimated wires.
+SLEW_DIR = $(CHECK_DIR)/clock_slew
+SLEW_SDC = $(foreach mode,$(CHECK_MODES),$(call level_sdc,$(LEVEL),$(mode)))
+SLEW_LIMITED = $(shell grep -l -e '-clock_path' $(SLEW_SDC) 2>/dev/null)
+SLEW_REPORTS = $(if $(SLEW_LIMITED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt)))
+check-clock-slew:
+	@mkdir -p $(SLEW_DIR) && rm -f $(SLEW_DIR)/$(LEVEL).*.rpt
+	@$(if $(and $(SLEW_LIMITED),$(if $(DB),,$(call routed_missing,$(LEVEL)))),$(CHECK_FAIL) --check clock-slew \
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt,true)
+	@$(if $(SLEW_LIMITED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	  CHECK_DB=$(DB) $(FLAT_ENV) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
+	  CHECK_LIBS='$($(corner)_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_SDC=$(call level_sdc,$(LEVEL),$(mode)) \
+	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	  CHECK_REPORT=$(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt \
+	  $(RUN_STEP) --check clock-slew --log $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).log \
+	  --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_slew.tcl &&)) true,true)
+	@$(PYTHON) $(CHECKS)/clock_slew.py --level $(LEVEL) \
+	  --sdc $(foreach mode,$(CHECK_MODES),$(mode)=$(call level_sdc,$(LEVEL),$(mode))) \
+	  --reports $(SLEW_REPORTS) --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
+
+# Every check at every level, going on past a failure
+CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-utilization/$(level) \
+  check-four-state/$(level) check-scan-shift/$(level) check-clock-insertion/$(level) check-clock-slew/$(level)) \
+  check-flat-timing/$(CHECK_TOP) check-idle-ratio/$(CHECK_TOP)
+checks:
+	@failed=""; \
+	for run in $(CHECK_RUNS); do \
+	  $(CHECK_MAKE) $${run%/*} LEVEL=$${run#*/} || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: every check passed"
+
+# Each check on a deliberately bad input, which it must fail with its FAIL line
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+SELFTEST_INPUTS = $(SELFTEST_DIR)/inputs
+SELFTEST = $(CHECK_MAKE) CHECK_DIR=$(SELFTEST_DIR)
+checks-selftest: LEVEL = $(CHECK_TILE)
+checks-selftest:
+	@mkdir -p $(SELFTEST_INPUTS)
+	@CHECK_LEVEL=$(CHECK_TILE) CHECK_DB=$(call placed_db,$(CHECK_TILE)) CHECK_LEFS='$(CHECK_LEFS_$(CHECK_TILE))' CHECK_LIBS='' \
+	  CHECK_NETLIST=$(SELFTEST_INPUTS)/stitched.v \
+	  $(RUN_STEP) --check checks-selftest --log $(SELFTEST_INPUTS)/stitched.log -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl
+	@$(PYTHON) $(CHECKS)/bad_inputs.py --netlist $(call synth_netlist,$(CHECK_TILE)) --scan-netlist $(SELFTEST_INPUTS)/stitched.v \
+	  --tile-sdc constraints/$(CHECK_TILE).func.sdc --top-sdc constraints/$(CHECK_TOP).func.sdc --windows $(IDLE_DIR)/windows \
+	  --out $(SELFTEST_INPUTS)
+	@failed=""; \
+	expect_fail() { \
+	  name=$$1; shift; echo "checks-selftest: $$name on a bad input"; \
+	  if "$$@" > $(SELFTEST_DIR)/$$name.log 2>&1; then \
+	    echo "checks-selftest: $$name passed a bad input, see $(SELFTEST_DIR)/$$name.log"; failed="$$failed $$name"; \
+	  elif ! grep -q "^$$name: FAIL" $(SELFTEST_DIR)/$$name.log; then \
+	    echo "checks-selftest: $$name failed without its FAIL line"; failed="$$failed $$name"; \
+	  else grep "^$$name: FAIL" $(SELFTEST_DIR)/$$name.log | tail -1 | sed 's/^/checks-selftest:   /'; fi; \
+	}; \
+	expect_fail vt-share $(SELFTEST) check-vt LEVEL=$(CHECK_TILE) DB=$(SELFTEST_INPUTS)/slvt.v; \
+	expect_fail leakage $(SELFTEST) check-leakage LEVEL=$(CHECK_TILE) DB=$(SELFTEST_INPUTS)/empty.v; \
+	expect_fail utilization $(SELFTEST) check-utilization LEVEL=$(CHECK_TILE) DB=$(BUILD)/$(CHECK_TILE)/floorplan.odb; \
+	expect_fail four-state $(SELFTEST) check-four-state LEVEL=$(CHECK_TILE) NETLIST=$(SELFTEST_INPUTS)/no_reset.v; \
+	expect_fail scan-shift $(SELFTEST) check-scan-shift LEVEL=$(CHECK_TILE) NETLIST=$(SELFTEST_INPUTS)/scan_enable_cut.v; \
+	expect_fail clock-insertion $(SELFTEST) check-clock-insertion LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)); \
+	expect_fail flat-timing $(SELFTEST) check-flat-timing SDC_func=$(SELFTEST_INPUTS)/fast_clock.sdc; \
+	expect_fail idle-ratio $(SELFTEST) check-idle-ratio IDLE_VCD=$(IDLE_VCD) IDLE_WINDOWS=$(SELFTEST_INPUTS)/windows_swapped; \
+	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)) \
+	  SDC_func=$(SELFTEST_INPUTS)/slew_limit.sdc; \
+	if [ -n "$$failed" ]; then echo "checks-selftest: failed:$$failed"; exit 1; fi; \
+	echo "checks-selftest: every check failed its bad input"
