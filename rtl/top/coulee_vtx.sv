@@ -51,8 +51,13 @@ module coulee_vtx
   localparam int RST_OUTPUT = 4;
   localparam int RST_SPINES = 5;
 
+  // Stream holds, one for each stream port
+  localparam int HOLD_COPIES = 2;
+  localparam int HOLD_INPUT = 0;
+  localparam int HOLD_OUTPUT = 1;
+
   logic [RESET_COPIES-1:0] core_rst;
-  logic stream_hold;
+  logic [HOLD_COPIES-1:0] stream_hold;
   logic tile_reset_stage;
   logic tile_clock_force;
   logic core_ready;
@@ -194,7 +199,8 @@ module coulee_vtx
   assign scan_out = '0;
 
   vtx_reset_control #(
-    .COPIES (RESET_COPIES)
+    .COPIES      (RESET_COPIES),
+    .HOLD_COPIES (HOLD_COPIES)
   ) u_reset_control (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -289,7 +295,7 @@ module coulee_vtx
   vtx_track_input u_track_input (
     .clk             (clk),
     .core_rst        (core_rst[RST_INPUT]),
-    .stream_hold     (stream_hold),
+    .stream_hold     (stream_hold[HOLD_INPUT]),
     .trk_tdata       (trk_tdata),
     .trk_tvalid      (trk_tvalid),
     .trk_tlast       (trk_tlast),
@@ -570,7 +576,7 @@ module coulee_vtx
   vtx_output u_output (
     .clk           (clk),
     .core_rst      (core_rst[RST_OUTPUT]),
-    .stream_hold   (stream_hold),
+    .stream_hold   (stream_hold[HOLD_OUTPUT]),
     .record_valid  (record_valid),
     .record_fields (record_fields),
     .record_pop    (record_pop),

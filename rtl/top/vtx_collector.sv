@@ -138,9 +138,13 @@ module vtx_collector
   end
 
   // Assemble x, y, z and chi2
+  // Each word has its own enable: a variable part-select on the left is
+  // read differently by the mutation tools and broke their baseline run.
   always_ff @(posedge clk) begin
-    if (in_valid && !in_last) begin
-      assembly[32*in_index[1:0] +: 32] <= in_data;
+    for (int w = 0; w < 4; w++) begin
+      if (in_valid && !in_last && in_index[1:0] == 2'(w)) begin
+        assembly[32*w +: 32] <= in_data;
+      end
     end
   end
 
@@ -220,12 +224,12 @@ module vtx_collector
     end
   end
 
-  // Keep the head in entry 0 so that the output reads it from flops
+  // Keep the head in entry 0 so that the output reads it from flops. Entry 0 takes entry 1
+  // when both are full and the SRAM word otherwise, so that the pop from the output only
+  // enables the load and selects none of its 160 bits.
   always_ff @(posedge clk) begin
-    if (prefetch_read) begin
-      prefetch[0] <= (prefetch_write && prefetch_count == 2'd1) ? {queue_read_tag, queue_read_data} : prefetch[1];
-    end else if (prefetch_write && prefetch_count == 2'd0) begin
-      prefetch[0] <= {queue_read_tag, queue_read_data};
+    if (prefetch_read || (prefetch_write && prefetch_count == 2'd0)) begin
+      prefetch[0] <= (prefetch_count == 2'd2) ? prefetch[1] : {queue_read_tag, queue_read_data};
     end
     if (prefetch_write && (prefetch_count - {1'b0, prefetch_read}) == 2'd1) begin
       prefetch[1] <= {queue_read_tag, queue_read_data};

@@ -45,7 +45,7 @@ module vtx_event_store (
 
   logic [255:0] pass_mask [2];
   logic [127:0] sram_read_data [2][3];
-  logic read_bank_data;
+  logic [2:0] read_bank_data;
 
   // Bank states
   always_ff @(posedge clk) begin
@@ -124,13 +124,16 @@ module vtx_event_store (
     end
   end
 
-  // Select the bank that was read
+  // Select the bank that was read, with a copy of the select for each beat, because each
+  // copy drives 128 multiplexers into both track registers of the builder
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_bank_data <= read_bank;
+      read_bank_data <= {3{read_bank}};
     end
   end
 
-  assign read_data = {sram_read_data[read_bank_data][2], sram_read_data[read_bank_data][1], sram_read_data[read_bank_data][0]};
+  for (genvar s = 0; s < 3; s++) begin : g_read
+    assign read_data[128*s +: 128] = sram_read_data[read_bank_data[s]][s];
+  end
 
 endmodule

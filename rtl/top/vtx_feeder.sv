@@ -28,8 +28,14 @@ module vtx_feeder
   output logic               feeder_idle
 );
 
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 128 / GROUPS;
+
+  logic [5:0] beat_select [GROUPS];
+  logic [GROUPS-1:0] config_select;
   logic sending;
-  logic [2:0] beat;
+  logic first_beat;
+  logic last_beat;
   logic [2:0] target;
   logic config_load;
   logic config_pending;
@@ -40,7 +46,6 @@ module vtx_feeder
   logic start_config;
   logic [2:0] choice;
   logic [TILES-1:0] choice_select;
-  logic [127:0] beat_data;
 
   // Pick the next tile holding a credit, round robin
   always_comb begin
@@ -73,28 +78,36 @@ module vtx_feeder
     end
   end
 
-  // Sequence six beats a pair, one cycle after the take
+  // Sequence six beats a pair, one cycle after the take, with a one-hot beat select.
+  // Each group of 32 data bits has its own copy of the selects, to keep their fanout low.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      sending <= 1'b0;
-      beat <= 3'd0;
-      config_load <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        beat_select[g] <= 6'd0;
+      end
+      config_select <= '0;
       last_tile <= 3'(TILES - 1);
     end else begin
-      config_load <= start_config;
+      for (int g = 0; g < GROUPS; g++) begin
+        beat_select[g] <= pair_take ? 6'b000001 : {beat_select[g][4:0], 1'b0};
+      end
+      config_select <= {GROUPS{start_config}};
       if (pair_take) begin
-        sending <= 1'b1;
-        beat <= 3'd0;
-        target <= choice;
         last_tile <= choice;
-      end else if (sending) begin
-        beat <= beat + 3'd1;
-        if (beat == 3'd5) begin
-          sending <= 1'b0;
-        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (pair_take) begin
+      target <= choice;
+    end
+  end
+
+  assign sending = |beat_select[0];
+  assign first_beat = beat_select[0][0];
+  assign last_beat = beat_select[0][5];
+  assign config_load = config_select[0];
 
   // Return credits
   always_ff @(posedge clk) begin
@@ -113,17 +126,6 @@ module vtx_feeder
   end
 
   // Drive the fork stage
-  always_comb begin
-    case (beat)
-      3'd0: beat_data = track_i[127:0];
-      3'd1: beat_data = track_i[255:128];
-      3'd2: beat_data = track_i[383:256];
-      3'd3: beat_data = track_j[127:0];
-      3'd4: beat_data = track_j[255:128];
-      default: beat_data = track_j[383:256];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (core_rst) begin
       feed_select <= '0;
@@ -133,19 +135,44 @@ module vtx_feeder
     end else begin
       feed_select <= config_load ? '1 : (sending ? (TILES'(1) << target) : '0);
       feed_cfg <= config_load;
-      feed_last <= config_load | (sending & (beat == 3'd5));
+      feed_last <= config_load | last_beat;
       tile_wake <= start_config ? '1 : (pair_take ? choice_select : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (config_load) begin
-      feed_data <= {64'd0, min_r2_cut, vtx_chi2_cut};
-    end else if (sending) begin
-      feed_data <= beat_data;
-    end
-    if (sending && beat == 3'd0) begin
+    if (first_beat) begin
       feed_tag <= pair_tag;
+    end
+  end
+
+  // Select each beat's data by group, the cuts in the two low groups of the config beat
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_BITS-1:0] beat_word;
+    logic [GROUP_BITS-1:0] config_word;
+
+    always_comb begin
+      beat_word = '0;
+      for (int b = 0; b < 3; b++) begin
+        beat_word = beat_word | ({GROUP_BITS{beat_select[g][b]}} & track_i[128*b + GROUP_BITS*g +: GROUP_BITS]);
+        beat_word = beat_word | ({GROUP_BITS{beat_select[g][b + 3]}} & track_j[128*b + GROUP_BITS*g +: GROUP_BITS]);
+      end
+    end
+
+    if (g == 0) begin : g_chi2
+      assign config_word = vtx_chi2_cut;
+    end else if (g == 1) begin : g_r2
+      assign config_word = min_r2_cut;
+    end else begin : g_zero
+      assign config_word = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (config_select[g]) begin
+        feed_data[GROUP_BITS*g +: GROUP_BITS] <= config_word;
+      end else if (|beat_select[g]) begin
+        feed_data[GROUP_BITS*g +: GROUP_BITS] <= beat_word;
+      end
     end
   end
 

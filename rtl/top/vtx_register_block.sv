@@ -48,7 +48,10 @@ module vtx_register_block
   logic write_access;
   logic read_access;
   logic write_legal;
-  logic clear_counters;
+  logic clear_write;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] latch_clear;
+  logic [2:0] cut_rst;
 
   // Decode the word address in the cycle before the access
   always_ff @(posedge clk) begin
@@ -93,31 +96,39 @@ module vtx_register_block
     end
   end
 
-  // Register the clear, which reaches every counter flop
+  // Copy the reset, and the clear with it, once for each counter and cut register, so that
+  // no single flop reaches hundreds of them. These resets arrive one cycle late, which
+  // nothing can see while the core reset lasts.
+  assign clear_write = write_access & write_legal & (word == 6'd0) & access_data[2];
+
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      clear_counters <= 1'b0;
-    end else begin
-      clear_counters <= write_access & write_legal & (word == 6'd0) & access_data[2];
-    end
+    counter_clear <= {COUNTERS{core_rst | clear_write}};
+    latch_clear <= {COUNTERS{core_rst}};
+    cut_rst <= {3{core_rst}};
   end
 
   // Cut registers
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (cut_rst[0]) begin
       ip_chi2_cut <= 32'h0000_0000;
+    end else if (write_access && write_legal && word == 6'd2) begin
+      ip_chi2_cut <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_rst[1]) begin
       vtx_chi2_cut <= FP_PINF;
+    end else if (write_access && write_legal && word == 6'd3) begin
+      vtx_chi2_cut <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_rst[2]) begin
       min_r2_cut <= 32'h0000_0000;
-    end else if (write_access && write_legal) begin
-      if (word == 6'd2) begin
-        ip_chi2_cut <= access_data;
-      end
-      if (word == 6'd3) begin
-        vtx_chi2_cut <= access_data;
-      end
-      if (word == 6'd4) begin
-        min_r2_cut <= access_data;
-      end
+    end else if (write_access && write_legal && word == 6'd4) begin
+      min_r2_cut <= access_data;
     end
   end
 
@@ -142,7 +153,7 @@ module vtx_register_block
       end
 
       always_ff @(posedge clk) begin
-        if (core_rst || clear_counters) begin
+        if (counter_clear[k]) begin
           counter[k][16*s +: 16] <= 16'd0;
         end else if (carry_in) begin
           counter[k][16*s +: 16] <= counter[k][16*s +: 16] + 16'd1;
@@ -151,7 +162,7 @@ module vtx_register_block
 
       if (s < SEGMENTS - 1) begin : g_flag
         always_ff @(posedge clk) begin
-          if (core_rst || clear_counters) begin
+          if (counter_clear[k]) begin
             segment_full[k][s] <= 1'b0;
           end else if (carry_in) begin
             segment_full[k][s] <= counter[k][16*s +: 16] == 16'hFFFE;
@@ -160,9 +171,9 @@ module vtx_register_block
       end
     end
 
-    // Latch the high word on a low-word read
+    // Latch the high word on a low-word read, kept across a clear
     always_ff @(posedge clk) begin
-      if (core_rst || clear_counters) begin
+      if (latch_clear[k]) begin
         high_latch[k] <= 32'd0;
       end else if (read_access && counter_word && !word[0] && counter_index == 3'(k)) begin
         high_latch[k] <= counter[k][63:32];

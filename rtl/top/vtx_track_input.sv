@@ -43,33 +43,11 @@ module vtx_track_input (
   output logic         count_resync
 );
 
-  // Ordered IEEE a <= b, false on NaN, -0 equal to +0
-  function automatic logic float_le(input logic [31:0] a, input logic [31:0] b);
-    logic a_nan;
-    logic b_nan;
-    logic both_zero;
-    a_nan = (&a[30:23]) & (|a[22:0]);
-    b_nan = (&b[30:23]) & (|b[22:0]);
-    both_zero = (a[30:0] == 31'd0) & (b[30:0] == 31'd0);
-    if (a_nan || b_nan) begin
-      float_le = 1'b0;
-    end else if (both_zero) begin
-      float_le = 1'b1;
-    end else begin
-      case ({a[31], b[31]})
-        2'b00: float_le = a[30:0] <= b[30:0];
-        2'b10: float_le = 1'b1;
-        2'b01: float_le = 1'b0;
-        default: float_le = a[30:0] >= b[30:0];
-      endcase
-    end
-  endfunction
-
   logic [127:0] entry_data [2];
   logic [1:0] entry_last;
   logic write_pointer;
   logic read_pointer;
-  logic data_pointer;
+  logic [3:0] data_pointer;
   logic [1:0] entry_count;
   logic [1:0] entry_count_next;
   logic push;
@@ -92,13 +70,28 @@ module vtx_track_input (
   logic track_stored;
   logic track_dropped;
   logic partial_end;
+  logic [8:0] track_increment;
+  logic [15:0] dropped_increment;
   logic [8:0] tracks_after;
   logic [15:0] dropped_after;
 
+  logic [1:0] entry_sign;
+  logic [1:0] entry_nan;
+  logic [1:0] entry_zero;
+  logic [1:0] entry_high_less;
+  logic [1:0] entry_high_equal;
+  logic [1:0] entry_low_less_equal;
+  logic [1:0] entry_low_greater_equal;
   logic stage_track;
   logic stage_end;
   logic stage_bank;
-  logic [31:0] stage_ip_chi2;
+  logic stage_sign;
+  logic stage_nan;
+  logic stage_zero;
+  logic stage_high_less;
+  logic stage_high_equal;
+  logic stage_low_less_equal;
+  logic stage_low_greater_equal;
   logic [8:0] stage_tracks;
   logic [15:0] stage_dropped;
   logic stage_malformed;
@@ -109,6 +102,12 @@ module vtx_track_input (
   logic [8:0] cut_tracks;
   logic [15:0] cut_dropped;
   logic cut_malformed;
+  logic cut_nan;
+  logic cut_zero;
+  logic magnitude_less_equal;
+  logic magnitude_greater_equal;
+  logic pass_ordered;
+  logic pass_now;
   logic [8:0] passing;
   logic [14:0] pairs;
 
@@ -128,7 +127,7 @@ module vtx_track_input (
     if (core_rst) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      data_pointer <= 1'b0;
+      data_pointer <= 4'd0;
       entry_count <= 2'd0;
     end else begin
       if (push) begin
@@ -158,10 +157,13 @@ module vtx_track_input (
     end
   end
 
-  // Select the head beat, the wide data through a copy of the read pointer
+  // Select the head beat, each word of the wide data through a copy of the read pointer
   assign head_valid = entry_count != 2'd0;
-  assign head_data = entry_data[data_pointer];
   assign head_last = entry_last[read_pointer];
+
+  for (genvar w = 0; w < 4; w++) begin : g_head
+    assign head_data[32*w +: 32] = entry_data[data_pointer[w]][32*w +: 32];
+  end
 
   // Discard through the next TLAST while resync is set
   assign discard = resync & ~resync_seen & ~event_open;
@@ -183,8 +185,11 @@ module vtx_track_input (
   assign track_stored = track_complete & ~track[8];
   assign track_dropped = track_complete & track[8];
   assign partial_end = pop & ~discard & head_last & (beat != 2'd2);
-  assign tracks_after = track + {8'd0, track_stored};
-  assign dropped_after = dropped + {15'd0, track_dropped & (dropped != 16'hFFFF)};
+  // Increment from the counters alone, so that the late pop only selects the result
+  assign track_increment = track + 9'd1;
+  assign dropped_increment = (dropped == 16'hFFFF) ? dropped : dropped + 16'd1;
+  assign tracks_after = track_stored ? track_increment : track;
+  assign dropped_after = track_dropped ? dropped_increment : dropped;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -229,17 +234,54 @@ module vtx_track_input (
     end
   end
 
+  // Compare the IP cut with the ipchi2 word of each buffered beat, in two 16-bit halves
+  // of the magnitude, so that the head only selects the flags and the cut stage combines them
+  for (genvar e = 0; e < 2; e++) begin : g_compare
+    logic [31:0] ip_chi2;
+
+    assign ip_chi2 = entry_data[e][127:96];
+    assign entry_sign[e] = ip_chi2[31];
+    assign entry_nan[e] = (&ip_chi2[30:23]) & (|ip_chi2[22:0]);
+    assign entry_zero[e] = ip_chi2[30:0] == 31'd0;
+    assign entry_high_less[e] = ip_chi2_cut[30:16] < ip_chi2[30:16];
+    assign entry_high_equal[e] = ip_chi2_cut[30:16] == ip_chi2[30:16];
+    assign entry_low_less_equal[e] = ip_chi2_cut[15:0] <= ip_chi2[15:0];
+    assign entry_low_greater_equal[e] = ip_chi2_cut[15:0] >= ip_chi2[15:0];
+  end
+
   always_ff @(posedge clk) begin
     if (pop && !discard) begin
       stage_bank <= fill_bank;
-      stage_ip_chi2 <= head_data[127:96];
+      stage_sign <= entry_sign[read_pointer];
+      stage_nan <= entry_nan[read_pointer];
+      stage_zero <= entry_zero[read_pointer];
+      stage_high_less <= entry_high_less[read_pointer];
+      stage_high_equal <= entry_high_equal[read_pointer];
+      stage_low_less_equal <= entry_low_less_equal[read_pointer];
+      stage_low_greater_equal <= entry_low_greater_equal[read_pointer];
       stage_tracks <= tracks_after;
       stage_dropped <= dropped_after;
       stage_malformed <= partial_end;
     end
   end
 
-  // Apply the IP cut
+  // Apply the IP cut as an ordered compare, false on NaN and with -0 equal to +0
+  assign cut_nan = (&ip_chi2_cut[30:23]) & (|ip_chi2_cut[22:0]);
+  assign cut_zero = ip_chi2_cut[30:0] == 31'd0;
+  assign magnitude_less_equal = stage_high_less | (stage_high_equal & stage_low_less_equal);
+  assign magnitude_greater_equal = ~stage_high_less & (~stage_high_equal | stage_low_greater_equal);
+
+  always_comb begin
+    case ({ip_chi2_cut[31], stage_sign})
+      2'b00: pass_ordered = magnitude_less_equal;
+      2'b10: pass_ordered = 1'b1;
+      2'b01: pass_ordered = 1'b0;
+      default: pass_ordered = magnitude_greater_equal;
+    endcase
+  end
+
+  assign pass_now = stage_track & ~cut_nan & ~stage_nan & ((cut_zero & stage_zero) | pass_ordered);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       cut_track <= 1'b0;
@@ -252,7 +294,7 @@ module vtx_track_input (
 
   always_ff @(posedge clk) begin
     if (stage_track || stage_end) begin
-      cut_pass <= stage_track & float_le(ip_chi2_cut, stage_ip_chi2);
+      cut_pass <= pass_now;
       cut_bank <= stage_bank;
       cut_tracks <= stage_tracks;
       cut_dropped <= stage_dropped;
@@ -260,14 +302,22 @@ module vtx_track_input (
     end
   end
 
-  // Count passing tracks and pairs
+  // Count passing tracks and pairs alongside the cut, so that the event summary leaves
+  // from flops. The last track of an event is counted in the cycle that its end reaches
+  // the cut stage, and the next event's first track comes at least two cycles later.
   always_ff @(posedge clk) begin
     if (core_rst || cut_end) begin
       passing <= 9'd0;
       pairs <= 15'd0;
-    end else if (cut_track && cut_pass) begin
+    end else if (pass_now) begin
       passing <= passing + 9'd1;
       pairs <= pairs + {6'd0, passing};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      assert (!(cut_end && stage_track));
     end
   end
 
@@ -278,8 +328,8 @@ module vtx_track_input (
   assign event_done = cut_end;
   assign event_bank = cut_bank;
   assign event_tracks = cut_tracks;
-  assign event_pairs = pairs + ((cut_track && cut_pass) ? {6'd0, passing} : 15'd0);
-  assign event_no_pairs = (passing == 9'd0) | ((passing == 9'd1) & ~(cut_track & cut_pass));
+  assign event_pairs = pairs;
+  assign event_no_pairs = passing[8:1] == 8'd0;
   assign event_dropped = cut_dropped;
   assign event_malformed = cut_malformed;
 
