@@ -102,8 +102,10 @@ module vtx_csr_slave (
   assign open_port = core_pin_sync_n & core_ready_sync;
 
   // Count quiet acknowledge cycles before a new request
+  // The count also stays cleared while rst_n is low: the core's acknowledge is only reset
+  // once the delayed core reset arrives, so it is unknown until then.
   always_ff @(posedge csr_clk) begin
-    if (csr_reset || acknowledge_sync) begin
+    if (csr_reset || acknowledge_sync || !core_pin_sync_n) begin
       quiet_count <= 2'd0;
     end else if (state == S_DRAIN && quiet_count != 2'd3) begin
       quiet_count <= quiet_count + 2'd1;
