@@ -5,18 +5,23 @@ COULEE-VTX design review
 The plan was checked by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the area, timing, clock and power budgets.
 Each row below gives a case that failed, its severity, the fix now in the plan
-and the interface specification, and the test or run that covers it. Rows
-DR-1 to DR-14 come from the review of the plan, and R2-1 to R2-6 from a second
-pass over the fixed plan. A row stays open until its test exists and passes.
+and the interface specification, the test or run that covers it, and its
+status. Rows DR-1 to DR-14 come from the review of the plan, R2-1 to R2-6 from
+a second pass over the fixed plan, and A-1 from the later change to three fit
+contexts.
 
-The top bench is ``tb/coulee_vtx_tb.sv`` and the tile bench
-``tb/vtx_tile_tb.sv``. A test is named by its bench and its ``+test=`` run, for
-example top ``core_reset``. The model's unit tests run with
-``make model-test``. Every test listed is planned.
+The top bench is ``tb/coulee_vtx_tb.sv`` (``make sim-top``) and the tile bench
+``tb/vtx_tile_tb.sv`` (``make sim-tile``). A test is named by its bench and its
+``+test=`` run, for example top ``core_reset``. The model's unit tests run with
+``make model-test``, the FMA bench with ``make sim-fma`` and the project's own
+checks with the ``make check-*`` targets. Every bench run named below passes on
+the current RTL, and so does ``make model-test``. A row is marked "passes" when
+its tests exist and pass, "run" when a run record covers it, and "open" with
+what is still missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 26 22 8
+   :widths: 6 26 8 24 26 10
 
    * - ID
      - Failing case
@@ -29,11 +34,13 @@ example top ``core_reset``. The model's unit tests run with
        reset left the gate shut and the tile unreset, and the first beat after
        an idle gap reached a tile whose gate was still closed.
      - serious
-     - The enable is the OR of the stretched core reset, the early feed
-       select, ``res_busy`` and ``test_mode``.
-     - Four-state reset simulation (planned). Top ``idle_gap``, top
-       ``core_reset``, tile ``feedgaps`` (planned).
-     - open
+     - The enable is the OR of the stretched core reset, an early wake from
+       the feeder, ``res_busy`` and ``test_mode``.
+     - Top ``idle_gap`` (nine events, each after 2,000 idle cycles), top
+       ``core_reset``, tile ``feedgaps`` (``res_busy`` rise and fall), and
+       the four-state reset run of the synthesized netlists at both levels
+       (``make check-four-state``).
+     - passes
    * - DR-2
      - An event with fewer than two passing tracks formed no pair, so its bank
        was never released and the input stopped after two such events.
@@ -42,26 +49,28 @@ example top ``core_reset``. The model's unit tests run with
        bank when its walk ends.
      - Top ``sizes``: events of 40, 3, 0, 1 and 3 passing tracks and a
        single-beat event give records with 780, 3, 0, 0, 3 and 0 pairs, then a
-       normal event (planned).
-     - open
+       normal event. Every record is compared in full.
+     - passes
    * - DR-3
      - A four-entry event table held a one-pair stream to about 232 cycles a
        pair.
      - serious
-     - The table is sized by Little's law (now 32 entries, see R2-2), and the
+     - The table is sized by Little's law (64 entries, see A-1), and the
        covered event mixes are stated.
-     - Top ``throughput`` on one-pair and three-pair streams, at most 75
-       cycles a pair (planned).
-     - open
+     - Top ``throughput``: 50.0 cycles a pair on the one-pair and the
+       three-pair streams.
+     - passes
    * - DR-4
      - An end-of-event record could leave before the event's last vertex had
        passed the queue SRAM and the prefetch register.
      - serious
-     - Each table entry counts its vertices still queued, and the record waits
-       until the count is zero.
+     - When the oldest event is complete, the table notes the number of
+       vertices written into the queue, and the record waits until the output
+       has taken that many.
      - Top ``backpressure``: a three-vertex event with ``vtx_tready`` high,
-       then low for 3,000 cycles around retirement (planned).
-     - open
+       then low for 3,000 cycles around retirement. Every top run fails on a
+       record that comes before a vertex of its event.
+     - passes
    * - DR-5
      - For up to three ``csr_clk`` cycles the AXI4-Lite side completed
        handshakes after the register block was in reset.
@@ -69,80 +78,87 @@ example top ``core_reset``. The model's unit tests run with
      - ``rst_n`` is synchronized into ``csr_clk`` to clear the readies, the
        core reset is delayed, and the side reopens only on the core's
        synchronized out-of-reset status.
-     - Top ``reset_sweep``: ``rst_n`` at every ``clk`` phase of each
-       ``csr_clk`` cycle of a write and a read, both release orders
-       (planned).
-     - open
+     - Top ``reset_sweep``: ``rst_n`` at every ``clk`` edge of a write to
+       ``control``, a write to a cut and a read, and both resets in four
+       orders of assertion and release. The monitor fails on any handshake
+       after the readies must have fallen.
+     - passes
    * - DR-6
      - A core reset in mid-event restarted the beat count, so tracks were built
        from parts of two records and false vertices left.
      - serious
      - After a core reset the input discards beats through the next
        ``trk_tlast`` while ``control.resync`` is set.
-     - Top ``core_reset``: ``rst_n`` at each beat position of a track with
-       the source running, no vertex from the cut event and an exact next
-       event (planned).
-     - open
+     - Top ``core_reset``: ``rst_n`` after each beat of a track with the
+       source running, no vertex from the cut event and exact records and
+       counters afterwards.
+     - passes
    * - DR-7
      - Four 162-bit result ports, the feed bus and 64 static cut wires needed
        about 890 east-west tracks in a 12 um spine.
      - serious
      - 32-bit result ports and cuts sent as a configuration beat, 356 wires
-       against 748 tracks.
-     - Global route of the top with tile abstracts, overflow per layer in the
-       spines, and the floorplan check (planned).
-     - open
+       against 739 tracks in an 11.88 um spine.
+     - One global route of the placed top with the tile abstracts, no
+       overflow on any layer, and the floorplan check of the placed top
+       (``runs/top-placed-trial.rst``).
+     - run, detailed routing of the top not yet run
    * - DR-8
      - An outline sized from the synthesized area at 58% would sit at 70 to
        80% after the scan swap, repair and the clock tree.
      - serious
      - The outline is sized from the scan netlist area times the measured
-       growth, about 142 um by 71 um at the estimate.
-     - Floorplan check at global placement and the routed tile's utilization
-       (planned).
-     - open
+       growth of 1.06, 145.26 um by 72.63 um.
+     - Floorplan check of the placed tile (``runs/tile_floorplan_check.rst``)
+       and the routed tile at 58.2% (``runs/tile_route_first.rst``).
+     - run, outline fixed at RTL freeze
    * - DR-9
      - RVT clock buffers gave 565 to 650 ps of insertion delay against
        600 ps.
      - serious
      - LVT clock buffers and root gates, wire estimate from M5, 240 ps in the
        tile and at most 300 ps at the top.
-     - Clock insertion and skew script across both levels, not built yet
-       (planned).
-     - open
+     - The routed tile reads a mean clock arrival of 183 ps at SS
+       (``runs/tile_signoff_first.rst``).
+     - open, the top's clock tree and the check across both levels
+       (``make check-clock-insertion``) need the routed top
    * - DR-10
      - A fit is bound by its dependent chain, so a tile takes about 456 to 525
        cycles a pair, not 440.
      - minor
-     - Throughput derivation corrected. The scheduler reports the critical
-       path and length and fails above 600 cycles a pair.
-     - Scheduler report in ``make model-test``. Tile ``workload`` prints
-       ``cycles_per_pair`` (planned).
-     - open
+     - Throughput derived from the scheduled program. The scheduler reports
+       the critical path and length and fails above 600 cycles a pair or
+       above the latency bound of the event table.
+     - ``make schedule-report`` (400 cycles a pair at three contexts, 430 at
+       two) and tile ``workload`` (399.9 cycles a pair).
+     - passes
    * - DR-11
      - A model FMA in double precision rounds twice and gives 0x4B800002 for
        a = 0x3F800001, b = 0x3F7FFFFE, c = 0x4B800001.
      - minor
      - The model's FMA is exact in integers with one rounding. The
        simulations use the project's own SRAM models.
-     - ``make model-test`` with this triple, expecting 0x4B800001 (planned).
-     - open
+     - ``make model-test`` with this triple, expecting 0x4B800001, and
+       ``make sim-fma`` on the model's vectors.
+     - passes
    * - DR-12
      - The hold buffers of about 1,000 SRAM inputs (about 5,000 cells) were
        missing from the top's cell budget.
      - minor
      - Counted in the top's budget and in the width of the event store's
        channel.
-     - The top's hold repair count and placed cell count (planned).
-     - open
+     - The top synthesizes to about 23,700 cells (``make top-synth``), and
+       the placed trial sizes the event store channel for the buffers
+       (``runs/top-placed-trial.rst``).
+     - open, the top's hold repair has not been run
    * - DR-13
      - Holding ``trk_tready`` low during the AXI4-Lite reset needed that reset
        in the core domain.
      - minor
      - ``trk_tready`` depends on the core reset only.
-     - Top ``csr_reset``: AXI4-Lite reset alone in mid-traffic, both streams
-       uninterrupted (planned).
-     - open
+     - Top ``csr_reset``: AXI4-Lite reset alone in mid-traffic, which fails
+       unless track beats are taken during the reset.
+     - passes
    * - DR-14
      - A cut write taken between two tracks of an event changed the IP cut
        inside it.
@@ -150,8 +166,8 @@ example top ``core_reset``. The model's unit tests run with
      - ``status.idle`` requires that no event is partly received, and a
        disable takes effect at the next event boundary.
      - Top ``registers``: a cut write at every track boundary while
-       disabling, SLVERR until the event has left (planned).
-     - open
+       disabling, SLVERR until the event's end-of-event record has left.
+     - passes
    * - R2-1
      - A register write caught by a core reset was carried out after the
        reset.
@@ -159,31 +175,36 @@ example top ``core_reset``. The model's unit tests run with
      - A core reset delay of 32 cycles lets an accepted transfer complete
        first, and the core side ignores a request that was high across its
        reset until it has seen it low.
-     - Top ``reset_sweep`` and ``core_reset`` (planned).
-     - open
+     - Top ``reset_sweep`` (the register holds its reset value and the engine
+       stays disabled) and top ``core_reset``.
+     - passes
    * - R2-2
      - Alternating events of one and two passing tracks filled a 16-entry
        table and missed 75 cycles a pair.
      - serious
-     - 32 entries. The scheduler fails above a fit latency of 1,100 cycles.
-     - Top ``throughput`` on the alternating stream (planned).
-     - open
+     - 32 entries at two contexts, 64 at three (A-1). The scheduler fails
+       above the latency bound of the table.
+     - Top ``throughput`` on the alternating stream: 50.0 cycles a pair.
+     - passes
    * - R2-3
      - A core reset between the two beats of a vertex left the output
        misaligned.
      - serious
      - A reset record with TLAST follows every core reset, and the receiver
        discards an incomplete vertex at TLAST.
-     - Top ``core_reset`` with a reset during a vertex record (planned).
-     - open
+     - Top ``core_reset`` with a reset between the two beats of a vertex
+       record.
+     - passes
    * - R2-4
      - An AXI4-Lite reset alone could present a cleared address and data to
        the core.
      - serious
      - The crossing's address, data and direction registers have no reset and
        load only when the request and the acknowledge have both fallen.
-     - Top ``csr_reset`` and ``reset_sweep`` (planned).
-     - open
+     - Top ``csr_reset`` (the reset at each ``csr_clk`` cycle of a write and
+       of a read) and top ``reset_sweep`` (a core reset, then an AXI4-Lite
+       reset, with a write in flight).
+     - passes
    * - R2-5
      - The flush at the smallest normal number was ambiguous between the model
        and the RTL.
@@ -191,13 +212,22 @@ example top ``core_reset``. The model's unit tests run with
      - Round with an unbounded exponent, then flush below
        2\ :sup:`-126`.
      - ``make model-test`` with a = 0x3F7FFFFF, b = 0x00800000, c = 0
-       giving 0. Tile ``special`` (planned).
-     - open
+       giving 0, ``make sim-fma``, and tile ``special``.
+     - passes
    * - R2-6
      - Writing ``control.resync`` back as 1 in a read-modify-write could
        discard the end of an event.
      - serious
      - Writing 1 has no effect. Only a core reset sets the bit.
-     - Top ``registers``: a disable written with resync = 1 in mid-event
-       (planned).
-     - open
+     - Top ``registers``: a disable written with resync = 1 in mid-event, and
+       the event completes.
+     - passes
+   * - A-1
+     - At three fit contexts a fit takes 1,200 cycles, and with a 32-entry
+       table the alternating stream would give about 81 cycles a pair.
+     - serious
+     - 64 entries, a power of two because the entry index is the low bits of
+       the event number. The scheduler's latency bound is 32 x 75 - 100 =
+       2,300 cycles.
+     - Top ``throughput`` on the alternating stream: 50.0 cycles a pair.
+     - passes

@@ -11,32 +11,46 @@ clock and test it. The ports and registers are specified in
 Status
 ======
 
-Nothing is signed off yet. The RTL, the benches and the flow are being written,
-and the layout of both levels is in progress. No view has been delivered and
-no figure below is measured. Sign-off uses the ``signoff`` command with the
-configurations in ``signoff/``, and the tools that run each step are listed in
-``tools/README.rst``.
+Nothing is signed off yet. The RTL and the benches of both levels exist, and
+every bench run passes on the current RTL. The layout is in progress. The tile
+has been routed and run through the whole sign-off, which it passed except for
+the record of the run (``runs/tile_signoff_first.rst``). The top has been taken
+through placement only (``runs/top-placed-trial.rst``). What the sign-off does
+not yet pass is listed in ``signoff/pending``, one row each. Sign-off uses the
+``signoff`` command with the configurations in ``signoff/``, and the tools that
+run each step are listed in ``tools/README.rst``.
 
 Views
 =====
 
-``make views`` builds the hand-off views of each level from a clean checkout.
+Each view is built by the ``make`` target given with it. The tile's views
+exist, and the top's stop at its placed database. Files other than the SDC are
+in ``build/coulee_vtx/`` and ``build/vtx_tile/``.
 
-================== ============================== ==============================
-view               ``coulee_vtx``                 ``vtx_tile``
-================== ============================== ==============================
-GDS                merged layout, tiles included  layout
-LEF                abstract, pins and obstruction abstract used by the top
-                   up to M9
-Liberty            timing model at SS, FF and TT  timing model at SS, FF and TT
-netlist            scan-inserted Verilog          scan-inserted Verilog
-SPEF               extracted parasitics           extracted parasitics
-SDC                ``func`` and ``shift``         ``func`` and ``shift``
-================== ============================== ==============================
+=========== ======================================== ========================================
+view        ``coulee_vtx``                           ``vtx_tile``
+=========== ======================================== ========================================
+GDS         not built yet                            ``final/vtx_tile.gds``
+                                                     (``make tile-gds``)
+LEF         not built yet                            ``views/vtx_tile.lef``
+                                                     (``make tile-views``)
+Liberty     not built yet                            ``views/vtx_tile_SS.lib``,
+                                                     ``vtx_tile_TT.lib`` and
+                                                     ``vtx_tile_FF.lib``
+                                                     (``make tile-views``)
+netlist     ``synth/synth.v``, synthesized with      ``final/vtx_tile.v``, routed and
+            the tile as a box (``make top-synth``)   scan-inserted (``make tile-gds``)
+DEF         ``place.def``, placed                    ``final/vtx_tile.def``, routed
+            (``make top-place``)                     (``make tile-gds``)
+SPEF        not built yet                            ``final/vtx_tile.spef``
+                                                     (``make tile-gds``)
+SDC         ``constraints/coulee_vtx.func.sdc``      ``constraints/vtx_tile.func.sdc``
+            and ``.shift.sdc``                       and ``.shift.sdc``
+=========== ======================================== ========================================
 
-SS is 0.63 V at 100 C and is the setup corner. FF is the hold corner, and TT is
-used for leakage. You need the tile's views only for a flat analysis of the
-engine.
+The tile's Liberty views are timed on its extracted wires. SS is 0.63 V at 100 C
+and is the setup corner. FF is the hold corner, and TT is used for leakage. You
+need the tile's views only for a flat analysis of the engine.
 
 Clocks and resets
 =================
@@ -65,25 +79,29 @@ Clock insertion
 
 The core insertion delay from the ``clk`` pin to every register and SRAM clock
 pin is at most 600 ps, with a skew of at most 100 ps, and the budget aims at
-about 540 ps. Balance your ``clk`` branches to the engines against the
-measured figure, which will be given with the views.
+about 540 ps. The routed tile reads a mean clock arrival of 183 ps at SS with
+15 ps of skew (``runs/tile_signoff_first.rst``). The top's clock tree is not
+built yet. Balance your ``clk`` branches to the engines against the measured
+figure of the whole engine, which will be given with its views.
 
 Pins and placement
 ==================
 
-============================= =========
-pins                          edge
-============================= =========
-``trk_*``, ``clk``, ``rst_n`` west
-``vtx_*``                     east
-``csr_*``                     north
-``scan_*``, ``test_mode``     south
-============================= =========
+============================= ========= ==========
+pins                          edge      layers
+============================= ========= ==========
+``trk_*``, ``clk``, ``rst_n`` west      M4, M6
+``vtx_*``                     east      M4, M6
+``csr_*``                     north     M5, M7
+``scan_*``, ``test_mode``     south     M5, M7
+============================= ========= ==========
 
-The outline is about 420 um by 330 um and is fixed at RTL freeze. Place the
-engine with its west edge toward the track-fit block. The engine routes signals
-up to M7, and M8 and M9 carry its power mesh, so its LEF obstructs every
-routing layer over its area.
+The placed trial of the engine is 441.94 um by 342.90 um, built around the
+first placed tile (``runs/top-placed-trial.rst``). The outline follows the
+tile's, which has since become smaller, and it is fixed at RTL freeze. Place
+the engine with its west edge toward the track-fit block. The engine routes
+signals up to M7, and M8 and M9 carry its power mesh, so its LEF obstructs
+every routing layer over its area.
 
 Power
 =====
@@ -92,10 +110,14 @@ The supply pins are ``VDD`` and ``VSS`` on the M9 mesh, which you connect to a
 bump array over the engine. The engine's static IR-drop limit of 3% per rail
 is taken entirely inside the engine, 2% at its top level and 1% inside each
 tile, measured from its M9 pins. Any drop in your grid above M9 is not in
-that budget. Each SRAM is analysed as a 3 mW load.
+that budget. Each SRAM is analysed as a 3 mW load. The routed tile reads 0.35%
+of static drop (``runs/tile_signoff_first.rst``), and the top has not been
+analysed yet.
 
 When the engine is idle its root clock gates stop the tiles' clocks, and its
 standard-cell power falls to at most 15% of its figure under sustained load.
+The estimate from the synthesized netlists is about 3.5%
+(``make check-idle-ratio``).
 
 Scan
 ====
@@ -103,5 +125,8 @@ Scan
 The engine has 10 scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``,
 shifted at 100 MHz with ``scan_en`` high. Set ``test_mode`` to 1 for scan. It
 forces every clock gate on and does nothing else. No chain mixes the two clock
-domains, so no lockup latch is needed at the ports. The assignment of chains to
-domains and the chain lengths come with the scan netlist.
+domains, so no lockup latch is needed at the ports. Chains 0 to 8 are in the
+``clk`` domain and chain 9 in the ``csr_clk`` domain. On the placed top the
+chains are 8,705 flops long on chains 0 to 7, 8,708 on chain 8 and 97 on chain
+9, and a scan shift through all of them passes (``make check-scan-shift``).
+The final lengths come with the engine's scan netlist.

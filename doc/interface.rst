@@ -89,8 +89,9 @@ Core reset alone
   ordinary response (OKAY, or SLVERR by the rules below), and its response is
   delivered. The core reset then takes effect, so every register holds its reset
   value afterwards, whatever that transfer wrote.
-* From at most 4 ``clk`` cycles after ``rst_n`` falls until the core is out of
-  reset, ``trk_tready`` and ``vtx_tvalid`` are low. Beats that were offered but
+* From at most 5 ``clk`` cycles after ``rst_n`` falls (two synchronizer stages
+  and the port register, at the worst phase) until the core is out of reset,
+  ``trk_tready`` and ``vtx_tvalid`` are low. Beats that were offered but
   not taken are simply not transferred. A vertex whose first beat had already
   left is cut, and the receiver rule below discards it.
 * Everything in flight is lost: the event being received, both banks, the event
@@ -103,8 +104,9 @@ AXI4-Lite reset alone
 
 * The core keeps running. Both streams are unaffected and the counters keep
   counting.
-* While ``csr_rst_n`` is low the ready outputs, ``csr_bvalid`` and
-  ``csr_rvalid`` are low.
+* From at most 3 ``csr_clk`` cycles after ``csr_rst_n`` falls until it has
+  risen again and passed its synchronizer, the ready outputs, ``csr_bvalid``
+  and ``csr_rvalid`` are low.
 * A transfer in flight is abandoned without a response. A write in flight may
   or may not have taken effect. A read in flight has no effect, except that a
   read of a counter's low word may have latched that counter's high word.
@@ -164,15 +166,17 @@ IP cut
 ------
 
 A track passes when ``ip_chi2_cut`` <= ``ipchi2`` as an ordered compare. The
-compare is false when either value is a NaN, and -0 equals +0. Every stored
+compare is false when either value is a NaN, and -0 equals +0. Subnormal values
+are compared as they are. Every stored
 track is kept in the event store, and only passing tracks are paired.
 
 Ready
 -----
 
-``trk_tready`` is low while the core is in reset, while both banks are full and
-while the engine is disabled (the effective enable, ``status.accepting``, is
-0). A bank is full from the end of its event until the pair builder has walked
+``trk_tready`` is low while the core is in reset, while the engine is disabled
+(the effective enable, ``status.accepting``, is 0), and while both banks are full
+and the two-beat input buffer behind them has filled. Up to two beats are
+therefore taken after the second bank fills, and they wait in that buffer. A bank is full from the end of its event until the pair builder has walked
 it. Overflow never stops the stream, because dropped tracks are still taken.
 
 Resync
@@ -294,9 +298,10 @@ address  name              access        reset        content
 0x08     ``ip_chi2_cut``   RW when idle  0x00000000   IP cut, binary32
 0x0C     ``vtx_chi2_cut``  RW when idle  0x7F800000   vertex chi2 cut, binary32
 0x10     ``min_r2_cut``    RW when idle  0x00000000   minimum r\ :sup:`2`, binary32
-0x14     ``config``        RO            0x56540208   7:0 tiles (8), 15:8
-                                                      ``FIT_CONTEXTS``, 31:16 0x5654
-0x20+8k  counter k, low    RO            0            bits 31:0 of counter k;
+0x14     ``config``        RO            0x56540308   7:0 tiles (8), 15:8
+                                                      ``FIT_CONTEXTS`` (3), 31:16
+                                                      0x5654
+0x20+8k  counter k, low    RO            0            bits 31:0 of counter k,
                                                       reading latches bits 63:32
 0x24+8k  counter k, high   RO            0            the latched bits 63:32
 ======== ================= ============= ============ ================================
@@ -326,25 +331,29 @@ bits   name            function
 0      idle            see below
 1      accepting       the effective enable at the input
 2      resync          the same as ``control.resync``
-15:8   events          events in the event table, 0 to 32
+14:8   events          events in the event table, 0 to 64
 ====== =============== =====================================================
 
 Enable and idle
 ---------------
 
-When the effective enable rises from 0 to 1, the feeder sends the cuts to every
-tile before any further pair, and the input starts taking beats (or
+When ``control.enable`` is written from 0 to 1, the feeder sends the cuts to
+every tile before any further pair, and the input starts taking beats (or
 discarding them, while resync is set). Writing 0 to ``control.enable`` while an
 event is partly received lets that event complete, and the effective enable
 falls after its last beat. If no event is partly received, it falls at once.
-A stream that resync is discarding is not an event, so a disable during resync
-takes effect at once and leaves resync set. Writing 1 while the effective
-enable is still 1 cancels a pending disable, and no configuration beat is sent.
+A stream that resync is discarding ends at its TLAST like an event, so a
+disable during resync takes effect after that TLAST, which also clears resync. Writing 1 while the effective
+enable is still 1 cancels a pending disable. The configuration beat that this
+write sends carries the values that the tiles already hold.
 
 ``status.idle`` is 1 when the effective enable is 0, no event is partly
 received, and the banks, the event table, the tiles and the output queue are
 all empty. Because the cuts can be written only then, a cut never changes
 inside an event, and the tiles always hold the values of the cut registers.
+Note that ``status.idle`` does not wait for the output register. The last
+beats of the stream (at most three) can still wait there for ``vtx_tready``
+while ``status.idle`` is 1.
 
 Counters
 --------
@@ -378,11 +387,19 @@ wait at the end of their programs, credits stop, the pair builder stops, both
 banks fill and ``trk_tready`` falls. Register access continues throughout. No
 record is lost, and the chain drains once ``vtx_tready`` returns.
 
+While ``vtx_tready`` is low the collector takes at most 259 vertices, which
+fill the queue, its two-entry prefetch and the output register. Events whose
+end-of-event record has not left are held in the event table (64 entries) and
+in the two banks, the input register and the output register, one in each. In
+the top bench's ``backpressure`` run, with events of two passing tracks, the
+input stopped with 68 events held, and the collector with 259 vertices.
+
 Special values
 ==============
 
-Track words may hold any binary32 value. Subnormals are read as zeros of their
-sign. NaNs and infinities follow the FMA and reciprocal rules of the plan, so a
+Track words may hold any binary32 value. The FMA and the reciprocal seed read
+subnormals as zeros of their sign, while the IP cut and the vertex cut
+compares take them as they are. NaNs and infinities follow the FMA and reciprocal rules of the plan, so a
 NaN input gives the canonical NaN 0x7FC00000 and propagates. A track with a NaN
 ``ipchi2`` fails the IP cut.
 
@@ -434,8 +451,9 @@ Tile reset
 The tile registers ``rst_n`` once, so its own reset follows the pin by one
 cycle. Its clock must run while ``rst_n`` is low and for at least 8 cycles
 after it rises. The reset clears the contexts, the pair buffer, the result port,
-the credit and ``res_busy``, and sets the tile's copies of the cuts to the
-reset values of the cut registers. The tile accepts feed beats from the second
+the credit and ``res_busy``. The tile's copies of the cuts are data registers
+without reset, so they keep their values until the next configuration beat,
+which the engine sends on every enable. The tile accepts feed beats from the second
 ``clk`` cycle after ``rst_n`` rises. The engine's feeder sends none before the
 engine is enabled.
 
@@ -457,7 +475,7 @@ ready.
   credit count starts at 1 after reset, falls by one for each pair sent and
   rises by one for each ``feed_credit`` pulse. The tile pulses ``feed_credit``
   for one cycle each time its landing slot moves into a context. A tile can
-  therefore hold ``FIT_CONTEXTS`` + 1 pairs.
+  therefore hold ``FIT_CONTEXTS`` + 1 pairs, four in the built engine.
 
 Result port
 -----------
@@ -477,7 +495,7 @@ failing pair   1       tag                            1            0
 Every pair sent to a tile gives exactly one result, and the beats of one result
 are consecutive in the order shown, apart from cycles with ``res_ready`` low.
 Results leave in the order in which their contexts reach the end of the
-program.
+program. The tile queues up to ``FIT_CONTEXTS`` results ahead of the port.
 
 ``res_busy`` is 1 from the cycle after a feed beat enters the tile's input
 registers until the tile holds nothing: no pair in the landing slot or a
@@ -497,7 +515,8 @@ bits    field          function
                        6 and 7 not used by the program
 28      ``neg_prod``   negate the product
 27      ``neg_addend`` negate the addend
-26:21   ``dst``        destination register, or the OUT selector
+26:21   ``dst``        destination register (0 to 31), or the OUT
+                       selector
 20:14   ``src_a``      operand *a*
 13:7    ``src_b``      operand *b*
 6:0     ``src_c``      operand *c*
@@ -521,7 +540,8 @@ address    operand
 94 to 127  +0.0
 ========== ================================================
 
-The semantics and timing of each operation are given in the plan.
+A destination of 32 to 63 writes no register. The semantics and timing of
+each operation are given in the plan.
 
 Where requests meet
 ===================
@@ -577,7 +597,7 @@ resource, with the outcome.
    * - Two contexts of a tile reaching the end of the program.
      - They cannot end in the same cycle, because each issue slot belongs to one
        context. Results leave in the order the contexts end. A context waits at
-       the end while the result port is busy.
+       the end while the tile's result queue is full.
    * - Two contexts waiting for the pair in the landing slot.
      - The context whose issue slot comes first takes it.
    * - A configuration beat and a pair on the feed bus.
@@ -588,7 +608,9 @@ resource, with the outcome.
      - The builder waits until an end-of-event record frees an entry.
    * - An end-of-event record and a vertex record at the output.
      - The end-of-event record waits for every vertex of its own event. Its
-       order against vertices of later events is free.
+       order against vertices of later events is free. The engine also lets
+       it wait for the vertices of later events that were queued before it
+       became ready to leave.
    * - A core reset and an accepted AXI4-Lite transfer.
      - The transfer completes with its ordinary response before the core resets.
        The register then holds its reset value.

@@ -14,7 +14,9 @@ This document is the specification of the engine's structure, arithmetic,
 throughput, clocking, power and floorplan. Everything that you can see at the
 ports and registers is specified in the interface specification
 (``doc/interface.rst``), and the cases found by the design review and the tests
-that cover them are listed in ``doc/design_review.rst``.
+that cover them are listed in ``doc/design_review.rst``. A figure that comes
+from a run names the run: a bench test (``+test=`` name), a ``make`` target, or
+a run record in ``runs/``. Figures marked as estimates are not measured.
 
 Design overview
 ===============
@@ -22,13 +24,13 @@ Design overview
 The design has two levels. ``vtx_tile`` is the hardened fit tile, placed eight
 times. ``coulee_vtx`` is the top, which contains the event store, the pair
 builder, the event table, the feeder, the collector, the register block and the
-eight tile macros. Both levels are signed off separately, with
+eight tile macros. Each level has its own sign-off configuration,
 ``signoff/vtx_tile.toml`` and ``signoff/coulee_vtx.toml``, each of which
 includes the locked limits file of its name.
 
-The common constants are in ``rtl/vtx_pkg.sv``: ``FIT_CONTEXTS`` (2),
-``TILES`` (8), ``EVENT_SLOTS`` (32), ``QUEUE_DEPTH`` (256), the microcode word
-``ucode_t`` and the operand map.
+The common constants are in ``rtl/vtx_pkg.sv``: ``FIT_CONTEXTS`` (3),
+``TILES`` (8), ``EVENT_SLOTS`` (64), ``REGISTERS`` (32), ``QUEUE_DEPTH`` (256),
+the microcode word ``ucode_t`` and the operand map.
 
 Data flow
 ---------
@@ -36,9 +38,10 @@ Data flow
 The data moves through the following stages.
 
 1. **Track input.** A track is three 128-bit beats holding twelve binary32
-   words. The input checks the framing, applies the impact-parameter (IP) cut
-   to each track as it arrives and writes the track into the filling bank of
-   the event store.
+   words. The input takes each beat into a two-entry skid buffer at the pins,
+   checks the framing, applies the impact-parameter (IP) cut to each track in a
+   two-stage compare and writes the track into the filling bank of the event
+   store.
 2. **Event store.** It has two banks of three ``fakeram_256x128`` SRAMs. Beat *b* of
    track *t* is written to SRAM *b* of the filling bank at address *t*, so one
    read of a bank's three SRAMs returns a whole track. One bank fills while the
@@ -46,21 +49,24 @@ The data moves through the following stages.
 3. **Pair builder and event table.** The builder walks the pass mask and forms
    every pair *i* < *j* of passing tracks, *i* in the outer loop. It holds
    track *i* in a register while *j* runs, so each pair costs one SRAM read.
-   Before the walk it opens the event's entry in the 32-entry event table with
+   Before the walk it opens the event's entry in the 64-entry event table with
    the expected pair count n(n-1)/2 for *n* passing tracks, and it waits while
-   the table is full. The bank is released when the walk ends, at once for an
-   event without a pair.
+   the table is full. The entry index is the low six bits of the event number.
+   The bank is released when the walk ends, at once for an event without a
+   pair.
 4. **Feeder.** It sends each pair as six beats on the shared 128-bit feed bus to
-   one tile that holds a credit, chosen round robin. When the engine is
-   enabled it first broadcasts one configuration beat that carries the vertex
-   cuts to every tile, so no static cut wires cross the spines.
+   one tile that holds a credit, chosen round robin. Each time ``control.enable``
+   is written from 0 to 1 it first broadcasts one configuration beat that
+   carries the vertex cuts to every tile, so no static cut wires cross the
+   spines.
 5. **Tiles.** Each tile fits its pairs and returns one result for every pair,
    passing or not, on a 32-bit result port.
 6. **Collector.** It takes results from the tiles round robin, counts every
    retired pair against its event, and queues passing vertices in a 256-entry
-   queue built from one ``fakeram_256x128`` and one ``fakeram7_256x32``. Each
-   event ends with an end-of-event record that leaves in event order after the
-   event's last vertex.
+   queue built from one ``fakeram_256x128`` and one ``fakeram7_256x32``, with a
+   two-entry prefetch at the read side. Each event ends with an end-of-event
+   record that leaves in event order after the event's last vertex (see
+   `Record order`_).
 7. **Register block.** All registers are in the core clock domain. AXI4-Lite
    transfers cross from ``csr_clk`` one at a time through a four-phase request
    and acknowledge handshake with two-flop synchronizers.
@@ -70,13 +76,26 @@ fills, the tiles hold their results, credits stop, the pair builder stops and
 ``trk_tready`` falls. Only vertices need queue space, so the chain always
 drains once ``vtx_tready`` returns.
 
+Record order
+------------
+
+The output port sends the second beat of a started vertex first, then a
+pending reset record, then an end-of-event record that is ready, then the next
+vertex. An end-of-event record is ready when its event is the oldest in the
+table, every expected pair of it has retired and the vertices queued up to that
+moment have left the queue. At that moment the table notes how many vertices
+have been written into the queue, and the record waits until the output has
+taken that many. Every vertex of the event is among them, so the record
+follows the event's last vertex. It may also wait for vertices of later events
+that were queued before it.
+
 The tile
 ========
 
 A tile contains a pair buffer, a register file, one FMA pipe with a reciprocal
-seed table, and a sequencer that runs one fixed microcode program for every
-context. A context is the state of one fit in progress: its registers, its pair
-slot, its program counter and its pass flag.
+seed table, a sequencer that runs one fixed microcode program for every
+context, and a result queue. A context is the state of one fit in progress: its
+registers, its pair slot, its program counter and its pass flag.
 
 Pair buffer
 -----------
@@ -92,12 +111,14 @@ context.
 Register file
 -------------
 
-Each context has 32 registers of 32 bits, built from flip-flops, with three
-read ports and one write port shared by all contexts. The scheduled program
-needs 29 registers at one context and 28 at two, so the 64 words first planned
-would leave half the flops without a reader. At two contexts the register file
-holds 2,048 flops and the pair buffer 2,400 (three slots of 25 words). The read multiplexers and the FMA are
-the tile's critical logic.
+Each context has 32 registers of 32 bits (``REGISTERS``), built from
+flip-flops, with three read ports and one write port shared by all contexts.
+The scheduled program needs 29 registers at one context and 28 at two and
+three, so the 64 words first planned would leave half the flops without a
+reader. Operand addresses 32 to 63 read the same 32 registers. At three
+contexts the register file holds 3,072 flops and the pair buffer 3,200 (four
+slots of 25 words). The read multiplexers, the microcode ROM and the FMA are
+the tile's critical logic (``runs/tile_place_first.rst``).
 
 FMA pipe and dependent issue
 ----------------------------
@@ -122,8 +143,9 @@ Each context issues at most one instruction in its own slot, in order, from
 the shared microcode ROM (``vtx_ucode_rom``, at most 1,024 words). Because a
 context issues only every ``FIT_CONTEXTS`` cycles, the scheduler keeps every
 consumer at least ``OWN_LATENCY`` = ceil(7 / ``FIT_CONTEXTS``) of the context's
-own slots after its producer. With fixed latency and in-order issue, no
-write-after-read or write-after-write hazard can occur.
+own slots after its producer, which is 3 slots (9 cycles) at three contexts.
+With fixed latency and in-order issue, no write-after-read or write-after-write
+hazard can occur.
 
 The operations are the following. The bit layout of the microcode word and the
 operand map are given in the interface specification.
@@ -144,28 +166,30 @@ operand map are given in the interface specification.
    * - CMPLE
      - The pass flag is cleared unless *a* <= *b* as an ordered compare, which
        is false when either operand is a NaN and treats -0 as equal to +0.
-       The pass flag is set to 1 when the context starts its program.
+       Subnormal operands are compared as they are, without a flush. The
+       pass flag is set to 1 when the context starts its program.
    * - OUT
      - With ``dst`` = 0 the result words x, y and z take *a*, *b* and *c*. With
        ``dst`` = 1 the result word chi2 takes *a*.
    * - END
-     - Hands the result (x, y, z, chi2, tag, pass flag) to the result port,
+     - Hands the result (x, y, z, chi2, tag, pass flag) to the result queue,
        then takes the pair in the landing slot and restarts at address 0, or
        waits for a pair.
 
 FMA and RCP results are written at the end of cycle issue+6, and CMPLE and OUT
 complete by then too. The scheduler places END at least ``OWN_LATENCY`` own
-slots after the last OUT and CMPLE. A context stalls at END (its program
-counter holds) while the result port cannot take its result. Stalls only ever
-delay a context, so they never change a result.
+slots after the last OUT and CMPLE. At END the result moves into the tile's
+result queue, which holds ``FIT_CONTEXTS`` results ahead of the result port. A
+context stalls at END (its program counter holds) while that queue is full.
+Stalls only ever delay a context, so they never change a result.
 
 Fit program
 -----------
 
-The program is generated by the scheduler in ``model/``, which also emits the
-ROM (``rtl/tile/vtx_ucode_rom.sv``) for ``FIT_CONTEXTS`` 1, 2 and 3. It seeds
-the vertex from the two tracks' closest approach in z and runs four
-Gauss-Newton iterations. Each iteration propagates both tracks to the vertex z,
+The program has 376 operations. It is scheduled by ``model/schedule.py``,
+which also emits the ROM (``rtl/tile/vtx_ucode_rom.sv``) with a schedule for
+each ``FIT_CONTEXTS`` value of 1, 2 and 3. The program seeds the vertex from
+the two tracks' closest approach in z and runs four Gauss-Newton iterations. Each iteration propagates both tracks to the vertex z,
 weights them by the reciprocals of the propagated variances, accumulates the
 3x3 normal matrix and gradient, solves by cofactors with one reciprocal of the
 determinant, and updates the vertex. The program then computes chi2 and
@@ -180,7 +204,8 @@ Arithmetic
 ==========
 
 The RTL and the reference model compute every operation bit-exactly as defined
-here. Results match the model bit for bit.
+here. The FMA bench (``make sim-fma``) replays 4,302 vectors of the model on
+``vtx_fma``, and the tile bench compares every result word with the model.
 
 FMA
 ---
@@ -233,41 +258,54 @@ seed is accurate to about 7 bits, and two Newton steps bring it to the full
 Throughput
 ==========
 
-The tile must retire a pair every 600 cycles or fewer and the engine a pair
-every 75 cycles or fewer, both at ``FIT_CONTEXTS`` = 2. The figures below are
-estimates from the size of the fit program. The benches measure the real ones
-(``FIGURE cycles_per_pair``), and the scheduler prints the program's critical
-path and length.
+The requirement states that the tile must retire a pair every 600 cycles or
+fewer and the engine a pair every 75 cycles or fewer, both at
+``FIT_CONTEXTS`` = 2. The engine is built at ``FIT_CONTEXTS`` = 3 (see
+`Sizing parameter FIT_CONTEXTS`_). The scheduler prints the program's critical
+path and length for each value (``make schedule-report``), and the benches
+measure the built design (``FIGURE cycles_per_pair``).
 
 Tile
 ----
 
-A fit is about 440 FMA-pipe operations, and its longest dependent chain is about
-114 operations. At two contexts a context owns every second cycle, and a
-dependent step costs ``OWN_LATENCY`` = 4 own slots, which is 8 cycles.
+The fit program has 376 operations, and its longest dependent chain has 102
+operations, which is 101 dependent steps. At three contexts a context owns
+every third cycle, and a dependent step costs ``OWN_LATENCY`` = 3 own slots,
+which is 9 cycles.
 
-* The chain alone needs 114 x 4 = 456 own slots, which is 912 cycles.
-* The issue of 440 operations needs 440 own slots, which is 880 cycles.
+* The chain alone needs 101 x 3 = 303 own slots.
+* The issue of 376 operations needs 376 own slots.
 
-A fit is therefore bound by latency, not by issue. Counting the gaps the
-schedule cannot fill, the program is about 456 to 525 own slots long (L). Each
-context takes 2L cycles for a fit, about 912 to 1,050 cycles, and the two
-contexts run side by side, so the tile retires one pair every L cycles, 456 to
-525 cycles against the limit of 600. The scheduler fails when L exceeds 600 at
-two contexts, or when the fit latency 2L exceeds 1,100 cycles (see the event
-table below), which makes 550 cycles the working bound for the tile.
+At three contexts a fit is therefore bound by issue, not by latency. The
+schedule leaves 24 slots empty, so the program is L = 400 own slots long. Each
+context takes 3L = 1,200 cycles for a fit, the three contexts run side by side,
+and the tile retires one pair every L = 400 cycles against the limit of 600.
+The tile bench measures 399.9 cycles a pair (tile ``+test=workload``).
+
+At two contexts the chain needs 101 x 4 = 404 own slots, so the fit is bound
+by latency. The program is 430 slots long, a fit takes 860 cycles and the tile
+retires a pair every 430 cycles, so the requirement's figures at two contexts
+hold by the scheduler. At one context the program is 714 slots long and the
+tile misses 600 cycles a pair.
+
+The scheduler fails when L exceeds 600 at two contexts or at the built value,
+or when the fit latency at the built value exceeds the bound that the event
+table allows (see `Event table`_).
 
 Engine
 ------
 
-Eight tiles retire a pair every L/8 cycles, 57 to 66 cycles against the limit
-of 75. The other stages have more headroom:
+Eight tiles retire a pair every L/8 = 50 cycles against the limit of 75. The
+top bench measures 50.0 cycles a pair on every covered mix (top
+``+test=workload`` and ``+test=throughput``). The other stages have more
+headroom:
 
 * The feed bus carries one pair in 6 cycles.
 * The event store needs one read for each pair.
 * The input takes 3 cycles for each track. A stream whose events bring more
   than 25 received tracks for each pair formed is therefore limited by the
-  input, not by the tiles.
+  input, not by the tiles, and misses 75 cycles a pair. Above about 17 tracks
+  for each pair the input is already slower than the tiles' 50 cycles.
 
 Event table
 -----------
@@ -280,18 +318,26 @@ time an entry is held. The worst stated mix alternates events of one and two
 passing tracks. Only the second kind forms a pair, so the table holds two
 events for every pair in flight.
 
-* At 75 cycles a pair, 32 entries allow 16 pairs in flight, which covers an
-  entry time of 16 x 75 = 1,200 cycles.
+* At 75 cycles a pair, a table of ``EVENT_SLOTS`` entries allows
+  ``EVENT_SLOTS``/2 pairs in flight, which covers an entry time of
+  ``EVENT_SLOTS``/2 x 75 cycles.
 * The entry time is the fit latency plus the feed path (SRAM read, feeder,
   fork and spine registers, six beats into the landing slot) and the output
   path (result beats, spine register, collector, queue). These two paths take a
   few tens of cycles, and 100 cycles are budgeted for them.
-* The fit latency must therefore stay at or below 1,100 cycles, and the
-  scheduler fails above it.
+* The fit latency must therefore stay at or below ``EVENT_SLOTS``/2 x 75 - 100
+  cycles.
 
-With sixteen pairs in flight on sixteen contexts, round robin gives each tile
-two pairs, so no pair waits in a landing slot. Streams of one-pair events need
-only 16 entries, and streams of three-pair events about 6.
+A table of 32 entries allows 16 x 75 - 100 = 1,100 cycles, which two contexts
+meet (860) and three do not (1,200). At three contexts a 32-entry table would
+hold the alternating mix to about (1,200 + 100) / 16 = 81 cycles a pair. The
+table therefore has 64 entries, a power of two because the entry index is the
+low bits of the event number. The bound is 32 x 75 - 100 = 2,300 cycles
+(``model/schedule.py``), and the fit latency of 1,200 cycles is well inside it.
+With 64 entries and an entry time of about 1,300 cycles the table alone would
+allow about 41 cycles a pair on the alternating mix, so the tiles set the rate
+there. Streams of one-pair events need about 18 entries at 75 cycles a pair, and
+streams of three-pair events about 6.
 
 Covered event mixes
 -------------------
@@ -299,10 +345,14 @@ Covered event mixes
 The 75-cycle figure holds for sustained streams of the following kinds, and
 the top bench measures each one:
 
-* events of 3 passing tracks (3 pairs each),
-* events of 2 passing tracks (1 pair each),
-* events of 1 and 2 passing tracks, alternating,
-* a mixed stream of events of 2 to 20 passing tracks.
+=============================================== =============== ===================
+stream                                          case            cycles a pair
+=============================================== =============== ===================
+events of 3 passing tracks (3 pairs each)       ``pairs3``      50.0 (``throughput``)
+events of 2 passing tracks (1 pair each)        ``pairs1``      50.0 (``throughput``)
+events of 1 and 2 passing tracks, alternating   ``alternate``   50.0 (``throughput``)
+events of 2 to 20 passing tracks                ``mixed``       50.0 (``workload``)
+=============================================== =============== ===================
 
 A stream with more than two events for each pair (for example long runs of
 events with fewer than two passing tracks) is limited by the event table, and
@@ -312,25 +362,27 @@ input, as derived above.
 Sizing parameter FIT_CONTEXTS
 -----------------------------
 
-``FIT_CONTEXTS`` is planned at 2, and 1 to 3 are accepted. Each context adds a
-64-word register file and a pair slot (2,848 flops), so the parameter moves the
-tile's area more than anything else. At 1 a dependent step costs 7 cycles and a
-fit about 114 x 7 = 798 cycles, so the tile misses 600 cycles a pair. At 3 the
-tile is bound by issue at about 440 cycles a pair, but a fit takes at least
-3 x 440 = 1,320 cycles, beyond the 1,100 cycles the event table is sized for.
-The throughput figures are therefore stated for 2 only, and 1 and 3 are area
-points.
+``FIT_CONTEXTS`` is 3, and 1 to 3 are accepted, because the ROM holds a
+schedule for each. Each context adds a 32-word register file and a pair slot
+(1,824 flops), so the parameter moves the tile's area more than anything else.
+The first syntheses of the tile with the 32-word register file gave the cell
+counts below, and 3 is nearest the plan's estimate of about 26,000 cells.
 
-The cell counts will be entered from the first synthesis.
+============= ============ ============= ============= =========================
+FIT_CONTEXTS  tile cells   cycles a      fit latency   limits
+                           pair          (cycles)
+============= ============ ============= ============= =========================
+1             14,633       714           714           misses 600 a pair
+2             19,916       430           860           met, with 32 entries
+3             26,539       400           1,200         met, with 64 entries
+============= ============ ============= ============= =========================
 
-============= ============== ============= ============== ===================
-FIT_CONTEXTS  tile cells     tile area     tile flops     source
-============= ============== ============= ============== ===================
-2             about 26,000   about 4,500   about 7,000    plan estimate
-                             um\ :sup:`2`
-2             not yet        not yet       not yet        first synthesis
-              measured       measured      measured
-============= ============== ============= ============== ===================
+The cell counts come from synthesis of the tile at SS (``make tile-synth``),
+one run for each value, and the cycles from the scheduler. The plan's estimate
+at the start was about 26,000 cells, 4,500 um\ :sup:`2` and 7,000 flops. The
+current tile synthesizes to 26,785 cells, 4,870 um\ :sup:`2` and 8,547 flops,
+with the microcode ROM kept as a module of its own
+(``runs/tile_place_first.rst``).
 
 Clocks, resets and modes
 ========================
@@ -363,7 +415,9 @@ The root clock gates of the tiles are forced on while any stage of this
 pipeline is asserted and for 8 ``clk`` cycles after the last stage releases,
 because a synchronous reset needs a running clock. The 8 cycles cover the
 tile's own reset register and the gate's enable latch with margin. The core
-reports that it is out of reset only after all of this has ended.
+reports that it is out of reset only after all of this has ended. Both stream
+ports are held (``trk_tready`` and ``vtx_tvalid`` low) from the synchronized
+``rst_n`` until then.
 
 On the AXI4-Lite side, ``rst_n`` synchronized into ``csr_clk``, or
 ``csr_rst_n`` synchronized, clears the ready outputs at once. The side reopens
@@ -399,7 +453,10 @@ the fall (the best phase of the ``clk`` synchronizer plus the delay), which
 leaves 7 cycles of margin. The acknowledge-low crossing that follows happens on
 the ``csr_clk`` side only and does not depend on the core. In addition, the
 core side of the handshake ignores a request that was high across its reset
-until it has seen the request low, so a request can never be taken twice.
+until it has seen the request low, so a request can never be taken twice. If
+the core's status fell to "in reset" before an accepted transfer was
+acknowledged, the AXI4-Lite side would answer it with SLVERR and data 0. The
+delay keeps that from happening at any phase.
 
 Minimum reset lengths
 ---------------------
@@ -437,10 +494,13 @@ The engine has two modes, ``func`` and ``shift``. In scan shift both clocks run
 at 100 MHz on their own ports. Every flop is replaced by an ASAP7 scan flop
 (SDFH, whose output is inverted), and the chains never mix the two clock
 domains, so no lockup latch is needed. The tile has 4 chains and the top 10.
-Clock gates are ICG cells behind ``vtx_clock_gate``, with their test enable tied
-to ``test_mode``. ``test_mode`` forces every clock gate on and does nothing
-else. SRAMs, clock gates and synchronizers are instantiated only through their
-wrappers in ``rtl/lib/``.
+At the top, chains 0 to 7 each run through the four chains of one tile and a share of the
+core flops, chain 8 holds the other core flops and chain 9 the ``csr_clk``
+flops (``runs/top-scan-order.rst``). Clock gates are ICG cells behind
+``vtx_clock_gate``, with their test enable tied to ``test_mode``.
+``test_mode`` forces every clock gate on and does nothing else. SRAMs, clock
+gates and synchronizers are instantiated only through their wrappers in
+``rtl/lib/``.
 
 Clock tree
 ==========
@@ -455,17 +515,22 @@ top's trunk (about 350 um from the west edge) with the root gate another 260 to
 345 ps, which exceeds 600 ps. Clock buffers and root gates are therefore LVT
 cells, and the tree's wire estimate is taken from M5. The budget is:
 
-========================================== ==============
-part                                       budget at SS
-========================================== ==============
-tile, from its clock pin to its flops      about 240 ps
-top trunk and root gate                    at most 300 ps
-total                                      at most 540 ps
+========================================== ============== =====================
+part                                       budget at SS   measured at SS
+========================================== ============== =====================
+tile, from its clock pin to its flops      about 240 ps   183 ps mean, 15 ps
+                                                          skew
+top trunk and root gate                    at most 300 ps not built yet
+total                                      at most 540 ps not built yet
 margin to the 600 ps limit                 60 ps
-========================================== ==============
+========================================== ============== =====================
 
-The top's own flops and the SRAM clock pins are balanced to the tiles' flops,
-so the skew budget of 100 ps is spent only on variation between the branches.
+The tile's figures are from its routed sign-off run
+(``runs/tile_signoff_first.rst``). The top's own flops and the SRAM clock pins
+are balanced to the tiles' flops, so the skew budget of 100 ps is spent only on
+variation between the branches. The top's clock tree has not been built, so
+the figure across both levels (``make check-clock-insertion``) is not yet
+available.
 
 Power
 =====
@@ -474,39 +539,44 @@ IR drop
 -------
 
 The static IR-drop limit of 3% per rail is shared because the drops of the two
-levels add. The tile is allowed 1%, measured from its M6 supply pins. The top
-is allowed 2%, fed from a bump array on M9. Each of the eight SRAMs is modelled
-as a 3 mW load, 24 mW in all.
+levels add. The tile is allowed 1%, measured from its M6 supply pins, and its
+routed sign-off run gives 0.35% with ideal supplies at the points where the
+top's M7 straps cross those pins (``runs/tile_signoff_first.rst``). The top is
+allowed 2%, fed from a bump array on M9. Each of the eight SRAMs is modelled as
+a 3 mW load, 24 mW in all. The top has not been analysed yet.
 
 Idle power and root clock gates
 -------------------------------
 
 Standard-cell power in the bench's idle interval must be at most 15% of its
-figure in the sustained run, measured on the whole engine. The tiles hold about
-208,000 of the engine's 225,000 cells, so the root clock gates must stop their
-clocks whenever a tile is empty. The enable of tile *k*'s gate is the OR of:
+figure in the sustained run, measured on the whole engine. The eight tiles hold
+about 240,000 routed cells (30,068 each, ``runs/tile_route_first.rst``)
+against about 24,000 in the top, so the root clock gates must stop the tiles'
+clocks whenever a tile is empty. The enable of tile *k*'s gate is registered
+and is the OR of:
 
 * the stretched core reset (any reset pipeline stage, plus 8 cycles),
-* the feed select for tile *k*, taken early enough that the gate is open at the
-  edge at which the tile's pin register takes the first beat, and held until
-  the tile's ``res_busy`` is high,
+* a wake pulse from the feeder, given with the take of a pair for tile *k* or
+  the start of a configuration beat, one cycle ahead of the first beat at the
+  fork, and stretched over 10 cycles, which covers the six beats and the
+  tile's own delay in raising ``res_busy``,
 * ``res_busy`` of tile *k*, which stays high until every output register of the
-  tile is idle,
-* ``test_mode``.
+  tile is idle.
 
-In the idle interval only the top's own logic, the clock trunk and the leakage
-of every cell remain, so the ratio depends on leakage as well, which the Vt
-recovery below also serves.
+``test_mode`` opens the gate through its test enable. In the idle interval only
+the top's own logic, the clock trunk and the leakage of every cell remain. The
+idle ratio is about 3.5% (``make check-idle-ratio``). This is an estimate,
+because it rests on the synthesized netlists without wires or clock tree.
 
 Vt mix
 ------
 
 SLVT may be at most 32% and RVT must be at least 30% of the standard cells at
-each level, tap, fill and decap cells excluded. Synthesis puts the flops on RVT,
-which is about 27% of the tile (7,000 of 26,000 cells), so a Vt recovery step
-after routing must move at least another 3% of the cells back to RVT by slack.
-Clock buffers and root gates are LVT. The SLVT demand gathers in the FMA and
-in the register file's read multiplexers.
+each level, tap, fill and decap cells excluded. Synthesis maps at SS with all
+three Vt flavours and keeps the flops and clock gates on RVT. Clock buffers
+and root gates are LVT. The routed tile has 93.1% RVT, 6.0% LVT and 0.9% SLVT,
+and the placed top 96.9% RVT and 1.3% SLVT (``make check-vt``), so no Vt
+recovery step is needed.
 
 Floorplan
 =========
@@ -514,45 +584,65 @@ Floorplan
 Tile outline
 ------------
 
-The tile is a 2:1 rectangle at 58% utilization, routed on M1 to M6.
-Utilization is the standard-cell area, taps included and fill and decap
+The tile is a 2:1 rectangle at 58% utilization, with signal routing on M2 to
+M6. Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the core area, measured on the routed tile within one point.
-Cell area grows after synthesis, so the outline is sized from the scan
-netlist:
+Cell area grows after synthesis, so the floorplan stage sizes the outline from
+the scan netlist's area times a growth factor for repair and the clock tree.
 
-============================================ =========================
-step                                         area (um\ :sup:`2`)
-============================================ =========================
-synthesized cell area (estimate)             4,500
-scan swap, DFFHQN to SDFH, about +12%        5,040
-repair and clock tree, +8 to +24%            5,440 to 6,250
-at the middle of that range, +16%            5,850
-core area at 58%                             10,100
-============================================ =========================
+============================================ ============= =====================
+step                                         estimate      measured
+============================================ ============= =====================
+synthesized cell area (um\ :sup:`2`)         4,500         4,870
+after the scan swap, DFFHQN to SDFH          5,040         5,493
+growth to the routed tile                    1.16          1.06
+routed cell area (um\ :sup:`2`)              5,850         5,838
+core area at 58% (um\ :sup:`2`)              10,100        10,084
+outline (um)                                 142 x 71      145.26 x 72.63
+============================================ ============= =====================
 
-A 2:1 outline of 10,100 um\ :sup:`2` is about 142 um by 71 um, which is 263
-rows of 0.27 um. The figure is recomputed from the growth measured on the first
-routed run, and the outline is then fixed at RTL freeze.
+The measured column comes from synthesis of the tile (``make tile-synth``) and
+the tile runs (``runs/tile_place_first.rst`` and
+``runs/tile_route_first.rst``). The first placed run used the estimated growth
+of 1.16 and gave an outline of 151.74 x 75.87 um, which routed at 53.0%. With
+the measured growth of 1.06 the outline is 145.26 x 72.63 um and the routed
+tile is at 58.2%. The outline follows the netlist until RTL freeze, and it is
+then fixed for 58% routed utilization.
 
-All 213 signal pins of the tile (172 inputs, 41 outputs) lie on its north
-edge, on M5. Every tile port is registered next to its pin. The tile's supply
-pins are its M6 stripes.
+All 213 signal pins of the tile (172 inputs, 41 outputs) lie on its south
+edge, on M5. From west to east they are the feed bus and ``feed_credit``, then
+``rst_n``, ``clk``, ``test_mode`` and ``scan_en``, then the result port,
+``res_busy`` and the scan chains. Every port of the feed bus and the result
+port is registered next to its pin, except ``res_ready``, which only enables
+registers. The tile's supply pins are its M6 stripes.
 
 Top outline
 -----------
 
-The top is about 420 um by 330 um (1.3:1). The tiles stand in four rows of two,
-long edges horizontal, with rows numbered from the north:
+The tiles stand in four rows of two, long edges horizontal, with rows
+numbered from the north:
 
 * Rows 1 and 2 face each other across the north spine, and rows 3 and 4 across
-  the south spine, so every tile's pin edge faces a spine. Rows 1 and 3 are
+  the south spine, so every tile's pin edge faces a spine. Rows 2 and 4 are
   mirrored about the x axis.
 * Every channel between tiles, the spines included, is at most 12 um wide.
-  The height is 4 x 71 um of tiles plus three channels of 12 um, 320 um, plus
-  the edge margins.
-* The width is 2 x 142 um of tiles plus the 12 um channel between the columns,
-  296 um, plus about 75 um on the west for the event store, the pair builder
-  and the feeder, and about 50 um on the east for the collector.
+* The event store, the pair builder and the feeder stand west of the tiles,
+  and the collector with its queue SRAMs east of them.
+
+The placed trial of the top (``runs/top-placed-trial.rst``) used the abstract
+of the first placed tile, 151.20 x 75.60 um, and gave the following figures.
+The outline follows the tile's, so it shrinks with the tile, and it is fixed
+at RTL freeze.
+
+=============================== ==========================
+item                            placed trial
+=============================== ==========================
+die                             441.94 x 342.90 um (1.29:1)
+north and south spines          11.88 um
+channel between tile columns    11.66 um
+channel between rows 2 and 3    5.94 um
+event store channel             9.94 um
+=============================== ==========================
 
 ::
 
@@ -569,27 +659,29 @@ long edges horizontal, with rows numbered from the north:
         west edge: trk_*, clk, rst_n     east edge: vtx_*
                       south edge: scan ports
 
-The pair builder and the feeder sit west of the tiles, where the feed bus forks
-into the two spines through a register stage. Each spine has a second register
-stage in the channel between the tile columns, for the feed bus and the result
-ports.
+The feeder's output register is the fork stage of the feed bus. It drives the
+west column of each spine directly and feeds a second register stage in the
+channel between the tile columns, which drives the east column, returns the
+east column's credits and takes the west column's results. The east column's
+results pass a register stage beside each tile. The second stage of the tile
+reset is also in each spine.
 
 Spine tracks
 ------------
 
-Only the horizontal layers M2, M4 and M6 run east to west in a spine. In a
-12 um spine this kit offers:
+Only the horizontal layers M2, M4 and M6 run east to west in a spine. In the
+11.88 um spines of the placed trial this kit offers:
 
 ======= ============================== ========
 layer   track pattern                  tracks
 ======= ============================== ========
-M2      7 tracks in each 0.27 um row   311
-M4      48 nm pitch                    250
-M6      64 nm pitch                    187
-total                                  748
+M2      7 tracks in each 0.27 um row   307
+M4      48 nm pitch                    247
+M6      64 nm pitch                    185
+total                                  739
 ======= ============================== ========
 
-A spine serves four tiles and carries:
+A spine serves four tiles and carries at most:
 
 ====================================================== ========
 signals                                                wires
@@ -602,26 +694,34 @@ scan chains, ``scan_en``, ``test_mode``                34
 total                                                  356
 ====================================================== ========
 
-The 310 functional wires and the 356 in total are each under half of the 748
+The 310 functional wires and the 356 in total are each under half of the 739
 tracks. Wider result ports (162 bits) and static cut wires would have needed
 about 890 wires, which is why the result port is 32 bits wide and the cuts
-travel as a configuration beat.
+travel as a configuration beat. One global route of the placed trial had no
+overflow on any layer, and at most 58 nets on M2, 70 on M4 and 44 on M6 cross
+the middle of a spine segment (``runs/top-placed-trial.rst``).
 
 SRAMs and hold buffers
 ----------------------
 
-The event store's six ``fakeram_256x128`` (16.7 um by 84 um each) stand in two
-columns of three at the west edge, 252 um tall, next to the track stream pins.
-Their pins are on the macro's west edge, so the west column is mirrored about
-the y axis and both columns face a shared channel. The collector's
-``fakeram_256x128`` and ``fakeram7_256x32`` stand east of the tiles beside the
-vertex stream pins, pins facing west.
+The event store's six ``fakeram_256x128`` stand in two columns of three at the
+west edge, next to the track stream pins. Their pins are on the macro's west
+edge, so the west column is mirrored about the y axis and both columns face a
+shared channel. The collector's ``fakeram_256x128`` and ``fakeram7_256x32``
+stand east of the tiles beside the vertex stream pins, pins facing west.
 
 Every SRAM input needs about 50 ps of hold time, a few buffers on each input.
 The SRAMs have about 1,000 inputs (6 x 138 in the event store, 138 + 42 in the
-collector), so about 5,000 hold buffers are counted in the top's budget beyond
-its 12,000 cells of logic, and most of them go into the event store's shared
-channel, which is sized for them.
+collector), so about 5,000 hold buffers are expected (an estimate), and most of
+them go into the event store's shared channel, which the floorplan stage sizes
+for five buffers an input. The hold repair of the top has not been run.
+
+The plan estimated the top's own logic at 12,000 cells. Synthesis of the
+current RTL with the tile as a box gives about 23,700 cells and 9,580 flops
+(``make top-synth``). The event table alone held 4,876 flops in the placed
+trial (``runs/top-placed-trial.rst``). The locked limit is 24,000 cells, twice
+the estimate, and the sign-off's size check allows 1.5 times that (36,000),
+which leaves room for the hold buffers.
 
 Pin sides and layers
 --------------------
@@ -635,10 +735,10 @@ pins                            edge         layers
 ``scan_*``, ``test_mode``       south        M5, M7
 =============================== ============ ===================
 
-The register block and its synchronizers sit in the north-west corner under
-the AXI4-Lite pins. Top signals route up to M7, so M7 is the only signal layer
-over the tiles. The top's power mesh uses M8 and M9 and reaches the tiles' M6
-supply pins through M7. The outlines of both levels are fixed at RTL freeze.
+The AXI4-Lite pins lie on the north edge, west of the tiles. Top signals route
+up to M7, so M7 is the only signal layer over the tiles. The top's power mesh
+uses M8 and M9 and reaches the tiles' M6 supply pins through M7. The outlines
+of both levels are fixed at RTL freeze.
 
 Port budgets
 ============
@@ -661,33 +761,42 @@ all, ``shift``    3,000 ps        33 or 67 ps    about 6,900 ps
 
 Every tile port is registered, so a tile port path runs from a spine register
 at the top to the tile's pin register, or back. The usable period is
-1,111 - 33 = 1,078 ps. The tile's part is short (the pin, a few microns of wire,
-a buffer and the register's setup or clock-to-output), while the top's part
-crosses up to about 150 um of spine. The top therefore gets 70% of the period.
-The tile's constraints set an input delay and an output delay of 778 ps (70%
-of 1,111 ps) on every signal port, which leaves the tile 1,078 - 778 = 300 ps
-from pin to register and from register to pin. Both
-registers are balanced to the same mean clock arrival, so the same split holds
-in the flat timing of the top.
+1,111 - 33 = 1,078 ps. The top's part crosses at most a tile width of wire
+from the spine register, and the tile's part is short (the pin, a few microns
+of wire, a buffer and the register's setup or clock-to-output). The tile's
+constraints (``constraints/vtx_tile.func.sdc``) and its sign-off configuration
+(``signoff/vtx_tile.toml``) therefore set an input delay and an output delay of
+600 ps on every signal port in ``func``, which leaves the tile 1,078 - 600 =
+478 ps from pin to register and from register to pin. In ``shift`` the delay is
+3,000 ps each way. Both registers are balanced to the same mean clock arrival,
+so the same split holds in the flat timing of the top.
 
 Verification and sign-off
 =========================
 
 A Python reference model in ``model/`` fits pairs bit-exactly, operation by
 operation in the order of the schedule, and writes the expected results for the
-benches into ``tests/cases/``. Its FMA is computed exactly in integers with one
-rounding. The kit's SRAM models OR each write into the old word, so the
-simulations use the project's own models of the macros in ``tb/models/``.
+benches into ``tests/cases/`` (``make cases``). Its FMA is computed exactly in
+integers with one rounding, and its unit tests run with ``make model-test``.
+The kit's SRAM models OR each write into the old word, so the simulations use
+the project's own models of the macros in ``tb/models/``.
 
-The tile bench (``tb/vtx_tile_tb.sv``) and the top bench
-(``tb/coulee_vtx_tb.sv``) are self-checking against the model and are written
-from this specification and the interface specification. Both print
-``FIGURE cycles_per_pair`` in their workload run, and the top bench's idle
-interval and sustained run give the activity for the idle ratio.
+The tile bench (``tb/vtx_tile_tb.sv``, ``make sim-tile``) and the top bench
+(``tb/coulee_vtx_tb.sv``, ``make sim-top``) are self-checking against the model
+and are written from this specification and the interface specification. The
+tile bench has the runs ``workload``, ``normal``, ``special``,
+``backpressure``, ``feedgaps``, ``reset`` and ``config``. The top bench has the
+runs ``workload``, ``throughput``, ``sizes``, ``errors``, ``backpressure``,
+``idle_gap``, ``core_reset``, ``csr_reset``, ``reset_sweep`` and
+``registers``. Every run of both benches and the FMA bench passes on the
+current RTL. Both benches print ``FIGURE cycles_per_pair`` in their
+``workload`` run, and the top bench's idle interval and sustained run give the
+activity for the idle ratio.
 
 The project needs the ``signoff`` command, configured in ``signoff/`` for each
-level, for its sign-off. The project's own scripts in ``scripts/`` measure what
-that command does not: utilization, Vt shares, TT leakage, the idle ratio,
-insertion delay and skew across both levels, flat timing and a scan shift
-simulation through every chain. The tools that run each step of the flow are
-listed in ``tools/README.rst``.
+level, for its sign-off. The project's own checks in ``scripts/checks/``
+(``make checks``) measure what that command does not: Vt shares, TT leakage,
+utilization, a four-state reset run, a scan shift through every chain, clock
+insertion and skew across both levels, flat timing, the idle ratio and clock
+slew. The tools that run each step of the flow are listed in
+``tools/README.rst``.
