@@ -31,6 +31,7 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Synthesis
 # Flops and inferred clock gates stay on RVT, and SDF cells come only with the scan swap.
@@ -44,7 +45,9 @@ SYNTH_RUN = $(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route, and pictures
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS := tools/hooks
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads 1
+STREAM_RUN = klayout -zz
 
 # Equivalence
 EQUIV_JOB := tools/equiv.yaml
