@@ -11,7 +11,7 @@ FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(sort $(wildcard rtl/tile/*.sv))
 FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
-  tile-views tile-image tile-early top-synth ci-flow
+  tile-cts tile-route tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
 FORCE:
 
 # Content stamps
@@ -30,7 +30,7 @@ define layout
 	@set -o pipefail; FLOW_DIR=flow SETTINGS=flow/settings/$($(1)).tcl DESIGN=$($(1)) \
 	  STAGE_DIR=$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	  MACRO_LEFS='$($(1)_MACRO_LEFS)' SLOW_LIBS='$(SS_LIBS)' MACRO_LIBS='$($(1)_MACRO_LIBS)' \
-	  NETLIST=$($(1)_DIR)/synth/synth.v SDC_FUNC=constraints/$($(1)).func.sdc $(4) \
+	  NETLIST=$($(1)_DIR)/synth/synth.v SDC_FUNC=constraints/$($(1)).func.sdc LAYOUT_HOOKS=$(PNR_HOOKS) $(4) \
 	  $(PNR_RUN) $(2) 2>&1 | tee $($(1)_DIR)/logs/$(3).log
 endef
 
@@ -44,7 +44,7 @@ FLOW_COMMON := flow/flow.mk flow/load.tcl tools/tools.mk
 # sequencer for program counters that are never reached, which equivalence cannot prove.
 TILE_KEEP_MODULES := vtx_ucode_rom
 $(TILE_DIR)/synth.hash: FORCE
-	$(call stamp,$(FLOW_TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(TILE_KEEP_MODULES) $(THREADS))
+	$(call stamp,$(FLOW_TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(TILE_KEEP_MODULES))
 $(TILE_DIR)/synth/synth.v: $(TILE_DIR)/synth.hash
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	@echo "flow: synthesis of $(TILE)"
@@ -54,7 +54,7 @@ tile-synth: $(TILE_DIR)/synth/synth.v
 
 # Tile floorplan, power grid, scan swap and placement
 $(TILE_DIR)/floorplan.hash: FORCE $(TILE_DIR)/synth.hash
-	$(call stamp,$(TILE_DIR)/synth.hash flow/vtx_tile/floorplan.tcl flow/settings/$(TILE).tcl $(FLOW_COMMON),$(THREADS))
+	$(call stamp,$(TILE_DIR)/synth.hash flow/vtx_tile/floorplan.tcl flow/settings/$(TILE).tcl $(FLOW_COMMON),)
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/synth/synth.v
 	$(call layout,TILE,flow/vtx_tile/floorplan.tcl,floorplan)
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -76,6 +76,42 @@ $(TILE_DIR)/place.hash: FORCE $(TILE_DIR)/scan.hash
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/scan.odb
 	$(call layout,TILE,flow/place.tcl,place)
 tile-place: $(TILE_DIR)/place.odb
+
+# Tile clock tree, routing and final database
+# These stages time setup at SS and hold at FF in one session, on wires estimated from
+# the extraction rules.
+TILE_CORNERS = FAST_LIBS='$(FF_LIBS)' EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_HOOK_FILES = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+$(TILE_DIR)/cts.hash: FORCE $(TILE_DIR)/place.hash
+	$(call stamp,$(TILE_DIR)/place.hash flow/cts.tcl constraints/$(TILE).func.sdc $(LAYOUT_HOOK_FILES),)
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.hash $(TILE_DIR)/place.odb
+	$(call layout,TILE,flow/cts.tcl,cts,$(TILE_CORNERS))
+tile-cts: $(TILE_DIR)/cts.odb
+
+$(TILE_DIR)/route.hash: FORCE $(TILE_DIR)/cts.hash
+	$(call stamp,$(TILE_DIR)/cts.hash flow/route.tcl,)
+$(TILE_DIR)/route.odb: $(TILE_DIR)/route.hash $(TILE_DIR)/cts.odb
+	$(call layout,TILE,flow/route.tcl,route,$(TILE_CORNERS))
+tile-route: $(TILE_DIR)/route.odb
+
+TILE_FINAL_DIR := $(TILE_DIR)/final
+$(TILE_DIR)/final.hash: FORCE $(TILE_DIR)/route.hash
+	$(call stamp,$(TILE_DIR)/route.hash flow/final.tcl,)
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.hash $(TILE_DIR)/route.odb
+	$(call layout,TILE,flow/final.tcl,final,$(TILE_CORNERS) FINAL_DIR=$(TILE_FINAL_DIR))
+
+# Stream the routed tile into the kit's cell layouts
+# The technology file names its LEF files relative to the DEF, so a run-time copy names them in full.
+TILE_GDS := $(TILE_FINAL_DIR)/$(TILE).gds
+$(TILE_FINAL_DIR)/stream.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+$(TILE_GDS): $(TILE_DIR)/final.odb $(TILE_FINAL_DIR)/stream.lyt flow/stream.py
+	@echo "flow: GDS of $(TILE)"
+	@set -o pipefail; $(STREAM_RUN) -rd def=$(TILE_FINAL_DIR)/$(TILE).def -rd tech=$(TILE_FINAL_DIR)/stream.lyt \
+	  -rd cells='$(CELL_GDS)' -rd out=$@ -r flow/stream.py 2>&1 | tee $(TILE_DIR)/logs/stream.log
+tile-final: $(TILE_GDS)
+tile-gds: $(TILE_GDS)
 
 # Tile timing by mode
 $(TILE_DIR)/reports/place.%.rpt: $(TILE_DIR)/place.odb constraints/$(TILE).%.sdc flow/timing.tcl
@@ -123,14 +159,15 @@ top-synth: $(TOP_DIR)/synth/synth.v
 
 # Tile abstract and timing views, one corner a session
 TILE_VIEW_DIR := $(TILE_DIR)/views
-TILE_VIEW_STAGE ?= place
+TILE_VIEW_STAGE ?= final
 TILE_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
 $(TILE_VIEW_DIR)/model.sdc: constraints/$(TILE).func.sdc
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
+TILE_VIEW_SPEF = $(if $(filter final,$(TILE_VIEW_STAGE)),VIEW_SPEF=$(TILE_FINAL_DIR)/$(TILE).spef)
 $(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_DIR)/model.sdc flow/views.tcl
 	$(call layout,TILE,flow/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' VIEW_DIR=$(TILE_VIEW_DIR) \
-	  VIEW_STAGE=$(TILE_VIEW_STAGE) MODEL_SDC=$(TILE_VIEW_DIR)/model.sdc)
+	  VIEW_STAGE=$(TILE_VIEW_STAGE) MODEL_SDC=$(TILE_VIEW_DIR)/model.sdc $(TILE_VIEW_SPEF))
 $(TILE_VIEW_DIR)/$(TILE).lef: $(TILE_VIEW_DIR)/$(TILE)_SS.lib
 tile-views: $(TILE_VIEWS)
 
@@ -160,6 +197,13 @@ $(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl
 	  IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
 tile-image: $(TILE_DIR)/$(TILE)_place.png
 
+# Picture of the routed tile
+$(TILE_DIR)/$(TILE)_route.png: $(TILE_DIR)/final.odb flow/image.tcl
+	@echo "flow: picture of the routed $(TILE)"
+	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_FINAL_DIR)/$(TILE).def \
+	  IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_route.log
+tile-image-route: $(TILE_DIR)/$(TILE)_route.png
+
 # Continuous integration: synthesis of both levels, the tile through placement, its
 # equivalence and its floorplan check
 TILE_LOGS = $(foreach stage,floorplan pdn scan place timing.func timing.shift,$(TILE_DIR)/logs/$(stage).log)
@@ -168,6 +212,12 @@ ci-flow:
 	@$(LOG_CHECK) $(TILE_LOGS)
 	@$(MAKE) --no-print-directory tile-equiv
 	@$(MAKE) --no-print-directory tile-check
+
+# Whole sign-off of the routed tile
+# SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
+tile-signoff: $(TILE_GDS) $(TILE_VIEWS)
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
 # Constraints and taps of the placed tile under the early sign-off
 tile-early: $(TILE_DIR)/place.odb

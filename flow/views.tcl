@@ -18,10 +18,19 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
-# Write the timing model of this corner
+# Time the routed tile on its extracted wires, a placed one on estimates
 # The constraints lose their driving cells first, since those name the slow library.
-read_sdc $::env(MODEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  read_sdc $::env(MODEL_SDC)
+}
+
+# Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "views: $design at $corner written to $view_dir"

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at SS with ideal clocks after
-placement unless noted. Figures of the top rest on the typical-only SRAM models and on
-the tile's placed timing view, so they are estimates.
+placement unless noted. Routed rows give setup at SS and hold at FF on extracted wires,
+from the sign-off where one ran and from the layout tool's own extraction otherwise.
+Figures of the top rest on the typical-only SRAM models and on the tile's placed timing
+view, so they are estimates.
 
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
 Run                               Level       Stage        WNS func   TNS func   Hold      Overflow   DRC        Cell area
@@ -13,4 +15,7 @@ Run                               Level       Stage        WNS func   TNS func  
 ``tile_floorplan_check``          vtx_tile    placement    n/a        n/a        n/a       n/a        not run    n/a
 ``tile_equivalence``              vtx_tile    placement    n/a        n/a        n/a       n/a        not run    n/a
 ``early_constraints``             both        early        n/a        n/a        n/a       n/a        not run    n/a
+``tile_route_first`` (1.16)       vtx_tile    routed       +85.0 ps   0          +16.0 ps  0          0          5,803 um2
+``tile_signoff_first`` (first)    vtx_tile    sign-off     +100.0 ps  0          +14.0 ps  0          0          5,838 um2
+``tile_signoff_first`` (second)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
