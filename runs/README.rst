@@ -18,4 +18,5 @@ Run                               Level       Stage        WNS func   TNS func  
 ``tile_route_first`` (1.16)       vtx_tile    routed       +85.0 ps   0          +16.0 ps  0          0          5,803 um2
 ``tile_signoff_first`` (first)    vtx_tile    sign-off     +100.0 ps  0          +14.0 ps  0          0          5,838 um2
 ``tile_signoff_first`` (second)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
+``tile_signoff_first`` (record)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========

@@ -85,7 +85,21 @@ Utilization, taps in            58.2%            58.3%
 The setup slack moved with the new placement that the input buffers and the slew repair
 gave, and stays well above the 15 ps margin of the flow.
 
-The ``record`` check needs a row in ``runs/signoff.csv``, which a run with ``--record``
-writes. The DRC deck ran on 36 of the die's 120 windows, as the sign-off does for a die
-of this size. Neither run checked flat timing with the top, which needs the top's routed
-database.
+Recorded run
+------------
+
+A third whole run on the same database, with ``--record``, wrote the tile's figures to
+``runs/signoff.csv`` and passed::
+
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vtx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The flow was then run again from synthesis with the final scripts and gave the same DEF
+byte for byte. The placed netlist is still proved equal to the RTL (``make tile-equiv``),
+and the project's own checks on the routed DEF read 58.26% utilization, RVT 93.1%, LVT
+6.0% and SLVT 0.9% of 30,190 cells, 14.2 uW of leakage at TT, and a clean scan shift
+through all four chains.
+
+The DRC deck ran on 36 of the die's 120 windows, as the sign-off does for a die of this
+size. Flat timing with the top and the insertion delay across both levels were not
+checked, because they need the top's routed database.
