@@ -39,6 +39,7 @@ module coulee_vtx_tb;
   localparam logic [31:0] CONFIG_VALUE = {16'h5654, 8'(FIT_CONTEXTS), 8'(TILES)};
   localparam logic [31:0] VTX_CUT_RESET = 32'h7F80_0000;
   localparam logic [31:0] FP_MINUS_INF = 32'hFF80_0000;
+  localparam logic [31:0] FP_PLUS_INF = 32'h7F80_0000;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -399,6 +400,18 @@ module coulee_vtx_tb;
     return passing * (passing - 1) / 2;
   endfunction
 
+  // every stored track of an event meets two IP cuts alike
+  function automatic bit same_passing_tracks(int event_index, logic [31:0] cut_a, logic [31:0] cut_b);
+    logic [127:0] beat;
+    for (int t = 0; t < event_tracks(event_index) && t < 256; t++) begin
+      beat = case_beats[case_events[event_index].first_beat + 3 * t + 2][127:0];
+      if (float_le(cut_a, beat[127:96]) != float_le(cut_b, beat[127:96])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Expected results
 
@@ -411,6 +424,8 @@ module coulee_vtx_tb;
     bit no_vertices;
     bit open_vertices;
     int extra_vertices;
+    logic [31:0] vertex_cut;
+    int vertices_expected;
   } open_event_t;
 
   bit extra_seen [logic [31:0]];
@@ -453,19 +468,33 @@ module coulee_vtx_tb;
     entry.no_vertices = 1'b0;
     entry.open_vertices = 1'b0;
     entry.extra_vertices = 0;
+    entry.vertex_cut = source_case.vtx_cut;
 
     // With a vertex chi2 cut of -inf no pair passes, so any IP cut gives a known record.
     // With the reset vertex cuts every case vertex passes, and other vertices are
-    // checked for their tag alone.
+    // checked for their tag alone. The IP cut may differ from the case's if it passes
+    // the same tracks.
     if (tile_vtx_cut == FP_MINUS_INF) begin
       entry.no_vertices = 1'b1;
       entry.vertices_left = 0;
       entry.pairs = event_pairs(event_index, tile_ip_cut);
-    end else if (tile_vtx_cut == VTX_CUT_RESET && tile_r2_cut == 32'h0 && tile_ip_cut == source_case.ip_cut) begin
+    end else if (tile_vtx_cut == VTX_CUT_RESET && tile_r2_cut == 32'h0
+                 && same_passing_tracks(event_index, tile_ip_cut, source_case.ip_cut)) begin
       entry.open_vertices = 1'b1;
-    end else if (tile_ip_cut != source_case.ip_cut || tile_vtx_cut != source_case.vtx_cut || tile_r2_cut != source_case.r2_cut) begin
+    end else if (tile_ip_cut == source_case.ip_cut && tile_r2_cut == source_case.r2_cut
+                 && float_le(tile_vtx_cut, source_case.vtx_cut)) begin
+      // A vertex chi2 cut at or below the case's passes exactly the case vertices within it.
+      entry.vertex_cut = tile_vtx_cut;
+      entry.vertices_left = 0;
+      for (int v = 0; v < case_events[event_index].vertices; v++) begin
+        if (float_le(case_vertices[case_events[event_index].first_vertex + v].chi2, tile_vtx_cut)) begin
+          entry.vertices_left++;
+        end
+      end
+    end else begin
       fail($sformatf("event of case %s sent while the tiles hold other cuts", source_case.name));
     end
+    entry.vertices_expected = entry.vertices_left;
     for (int v = 0; v < case_events[event_index].vertices; v++) begin
       seen_pool.push_back(1'b0);
     end
@@ -528,6 +557,10 @@ module coulee_vtx_tb;
       return;
     end
     want = case_vertices[event_entry.first_vertex + found];
+    if (!float_le(want.chi2, open_events[slot].vertex_cut)) begin
+      fail($sformatf("vertex %h with chi2 %h passed the vertex chi2 cut %h", tag, want.chi2, open_events[slot].vertex_cut));
+      return;
+    end
     if (seen_pool[open_events[slot].seen_base + found]) begin
       fail($sformatf("vertex with tag %h arrived twice", tag));
       return;
@@ -556,9 +589,7 @@ module coulee_vtx_tb;
     want = event_entry.end_record;
     want[15:0] = entry.number;
     want[31:16] = 16'(entry.pairs);
-    if (entry.no_vertices) begin
-      want[47:32] = '0;
-    end
+    want[47:32] = 16'(entry.vertices_expected);
     if (entry.open_vertices) begin
       want[47:32] = 16'(event_entry.vertices + entry.extra_vertices);
     end
@@ -608,6 +639,11 @@ module coulee_vtx_tb;
   int source_gap_percent = 0;
   int source_stall_cycles = 0;
   int source_longest_stall = 0;
+
+  // stream of zero beats for resync to discard, sent when no event waits
+  int blank_beats = 0;
+  bit blank_last = 1'b0;
+  bit source_blank = 1'b0;
 
   // record sink
   int sink_ready_percent = 100;
@@ -715,6 +751,25 @@ module coulee_vtx_tb;
     end
   endfunction
 
+  // a zero beat, which only resync may take
+  function automatic void take_blank_beat(logic last);
+    beats_accepted++;
+    if (reset_low_cycles > 0) begin
+      if (reset_low_cycles > RESET_REACH_CYCLES) begin
+        fail("blank beat accepted during the core reset");
+      end
+      return;
+    end
+    if (!input_resync || (!input_open && !input_closing)) begin
+      fail("blank beat accepted while resync is clear or the engine is disabled");
+      return;
+    end
+    expected_counter[C_RESYNC]++;
+    if (last) begin
+      input_resync = 1'b0;
+    end
+  endfunction
+
   // forget the cut epoch when rst_n is released
   function automatic void end_core_reset();
     core_resets++;
@@ -793,7 +848,9 @@ module coulee_vtx_tb;
     end
 
     // track stream: accepted beat
-    if (trk_tvalid && trk_tready && streams_armed) begin
+    if (trk_tvalid && trk_tready && streams_armed && source_blank) begin
+      take_blank_beat(trk_tlast);
+    end else if (trk_tvalid && trk_tready && streams_armed) begin
       take_track_beat(source_event, source_beat, trk_tlast);
       track = source_beat / 3;
       if (reset_on_track_beat && !input_resync && event_number >= 2 && event_tracks(source_event) >= 3
@@ -821,6 +878,7 @@ module coulee_vtx_tb;
 
     // track stream: next beat
     if (!trk_tvalid || trk_tready) begin
+      source_blank = 1'b0;
       if (!source_active && source_queue.size() > 0) begin
         source_event = source_queue.pop_front();
         source_beat = 0;
@@ -831,6 +889,12 @@ module coulee_vtx_tb;
         trk_tvalid <= 1'b1;
         trk_tlast <= beat_last;
         trk_tdata <= beat_data;
+      end else if (!source_active && blank_beats > 0) begin
+        trk_tvalid <= 1'b1;
+        trk_tlast <= blank_last && blank_beats == 1;
+        trk_tdata <= '0;
+        source_blank = 1'b1;
+        blank_beats--;
       end else begin
         trk_tvalid <= 1'b0;
         trk_tlast <= 1'b0;
@@ -846,7 +910,7 @@ module coulee_vtx_tb;
   end
 
   function automatic bit source_idle();
-    return source_queue.size() == 0 && !source_active && !trk_tvalid;
+    return source_queue.size() == 0 && !source_active && blank_beats == 0 && !trk_tvalid;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1199,14 +1263,18 @@ module coulee_vtx_tb;
     read_expect(A_CONFIG, CONFIG_VALUE);
   endtask
 
+  // read each counter's low word, then the high word that the read latched
   task automatic check_counters();
     logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] want;
     for (int k = 0; k < 8; k++) begin
+      want = 64'(expected_counter[k]);
       read_register(A_COUNTERS + 8'(8 * k), low);
-      if (longint'(low) != expected_counter[k]) begin
-        fail($sformatf("counter %0d: expected %0d, seen %0d", k, expected_counter[k], low));
+      read_register(A_COUNTERS + 8'(8 * k + 4), high);
+      if ({high, low} !== want) begin
+        fail($sformatf("counter %0d: expected %016h, seen %016h", k, want, {high, low}));
       end
-      read_expect(A_COUNTERS + 8'(8 * k + 4), 32'h0);
     end
     note($sformatf("counters: events %0d, tracks %0d, dropped %0d, malformed %0d, resync beats %0d, pairs %0d/%0d, vertices %0d",
                    expected_counter[0], expected_counter[1], expected_counter[2], expected_counter[3],
@@ -1363,6 +1431,14 @@ module coulee_vtx_tb;
     end
   endtask
 
+  // send zero beats for resync to discard, the last with TLAST if asked, and let the counts settle
+  task automatic send_blank_beats(int count, bit last);
+    blank_last = last;
+    blank_beats = count;
+    wait_source_done();
+    wait_clk(20);
+  endtask
+
   task automatic start_case(int case_index, bit keep_resync = 1'b0);
     program_cuts(case_index);
     enable_engine(keep_resync);
@@ -1393,6 +1469,36 @@ module coulee_vtx_tb;
     end
     fail($sformatf("case %s has no event of %0d tracks, %0d vertices and %0d pairs", cases[case_index].name, tracks, vertices, pairs));
     return 0;
+  endfunction
+
+  // Build a three-track event from the first three tracks of a case event. Track 0 gets an
+  // ipchi2 of +inf, which passes every cut but a NaN, and tracks 1 and 2 get the probe value,
+  // so the pair count shows the probe's outcome in both entries of the input buffer.
+  function automatic int add_probe_event(int source_event, logic [31:0] probe);
+    event_t entry;
+    logic [128:0] beat;
+    if (event_tracks(source_event) < 3) begin
+      fail($sformatf("case event %0d has fewer than three tracks to probe with", source_event));
+    end
+    entry = case_events[source_event];
+    entry.first_beat = case_beats.size();
+    entry.beats = 9;
+    entry.first_vertex = case_vertices.size();
+    entry.vertices = 0;
+    entry.pairs = 0;
+    entry.end_record = {REC_END_OF_EVENT, 60'h0, 16'd3, 48'h0};
+    for (int b = 0; b < 9; b++) begin
+      beat = case_beats[case_events[source_event].first_beat + b];
+      beat[128] = (b == 8);
+      if (b == 2) begin
+        beat[127:96] = FP_PLUS_INF;
+      end else if (b % 3 == 2) begin
+        beat[127:96] = probe;
+      end
+      case_beats.push_back(beat);
+    end
+    case_events.push_back(entry);
+    return case_events.size() - 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1587,6 +1693,113 @@ module coulee_vtx_tb;
       note($sformatf("IP cut %h: %0d events retired", ip_cuts[c], events_closed));
     end
     check_counters();
+
+    test_ip_cut_boundaries(short_case);
+    check_counters();
+    test_vertex_cut_boundaries();
+    check_counters();
+  endtask
+
+  // Each cut meets probes one unit away in the low and the high half of the word, probes
+  // that differ from it in sign or in a whole half, and zeros and the smallest subnormals.
+  task automatic test_ip_cut_boundaries(int probe_case);
+    logic [31:0] cuts [6];
+    logic [31:0] probes [12];
+    logic [31:0] cut;
+    int source_event;
+    int passed;
+    cuts = '{32'h3F80_8000, 32'hBF80_8000, 32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0001};
+    source_event = cases[probe_case].first_event + find_event(probe_case, 3, 0);
+    write_expect(A_VTX_CUT, FP_MINUS_INF, OKAY);
+    for (int c = 0; c < 6; c++) begin
+      cut = cuts[c];
+      probes = '{cut, cut + 32'd1, cut - 32'd1, cut + 32'h0001_0000, cut - 32'h0001_0000,
+                 {cut[31:16], 16'h0000}, {cut[31:16], 16'hFFFF}, cut ^ 32'h8000_0000,
+                 32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0001};
+      write_expect(A_IP_CUT, cut, OKAY);
+      enable_engine();
+      passed = 0;
+      for (int p = 0; p < 12; p++) begin
+        source_queue.push_back(add_probe_event(source_event, probes[p]));
+        passed += int'(float_le(cut, probes[p]));
+      end
+      wait_source_done();
+      disable_engine();
+      wait_drained();
+      note($sformatf("IP cut %h: %0d of 12 probes pass", cut, passed));
+    end
+  endtask
+
+  // A vertex chi2 cut equal to a vertex's chi2 must pass it, and one unit lower must fail it, in
+  // every tile. Vertices are picked so that each bit below the sign is 1 in some cut of the first
+  // kind and 0 in some cut of the second, so each of those bits of the tiles' copies decides once.
+  task automatic test_vertex_cut_boundaries();
+    int boundary_case;
+    int chosen_events [$];
+    logic [31:0] chosen_cuts [$];
+    logic [30:0] ones_covered;
+    logic [30:0] zeros_covered;
+    logic [31:0] chi2;
+    int best_gain;
+    int best_event;
+    logic [31:0] best_chi2;
+    int gain;
+    int event_index;
+    boundary_case = load_case("pairs3");
+    ones_covered = '0;
+    zeros_covered = '0;
+
+    // choose vertices of three-pair events, so eight sends of one event visit all eight tiles
+    for (int round = 0; round < 3; round++) begin
+      best_gain = 0;
+      best_event = -1;
+      best_chi2 = '0;
+      for (int e = 0; e < cases[boundary_case].events; e++) begin
+        event_index = cases[boundary_case].first_event + e;
+        if (case_events[event_index].pairs != 3) begin
+          continue;
+        end
+        for (int v = 0; v < case_events[event_index].vertices; v++) begin
+          chi2 = case_vertices[case_events[event_index].first_vertex + v].chi2;
+          if (chi2[31] || chi2[30:23] == 8'h00 || chi2[30:23] == 8'hFF || chi2[22:0] == 0) begin
+            continue;
+          end
+          gain = $countones(chi2[30:0] & ~ones_covered) + $countones(~(chi2[30:0] - 31'd1) & ~zeros_covered);
+          if (gain > best_gain) begin
+            best_gain = gain;
+            best_event = event_index;
+            best_chi2 = chi2;
+          end
+        end
+      end
+      if (best_event < 0) begin
+        break;
+      end
+      ones_covered |= best_chi2[30:0];
+      zeros_covered |= ~(best_chi2[30:0] - 31'd1);
+      chosen_events.push_back(best_event);
+      chosen_cuts.push_back(best_chi2);
+    end
+    if (chosen_events.size() == 0) begin
+      fail("case pairs3 has no vertex to set a cut at");
+      return;
+    end
+    note($sformatf("vertex chi2 cut boundaries at %0d vertices, bits set %h and clear %h covered",
+                   chosen_events.size(), ones_covered, zeros_covered));
+
+    for (int c = 0; c < 2 * chosen_events.size(); c++) begin
+      write_expect(A_IP_CUT, cases[boundary_case].ip_cut, OKAY);
+      write_expect(A_VTX_CUT, chosen_cuts[c / 2] - 32'(c % 2), OKAY);
+      write_expect(A_R2_CUT, cases[boundary_case].r2_cut, OKAY);
+      enable_engine();
+      for (int r = 0; r < TILES; r++) begin
+        source_queue.push_back(chosen_events[c / 2]);
+      end
+      wait_source_done();
+      disable_engine();
+      wait_drained();
+      note($sformatf("vertex chi2 cut %h: %0d vertices so far", chosen_cuts[c / 2] - 32'(c % 2), vertices_received));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1699,6 +1912,64 @@ module coulee_vtx_tb;
     end
     note($sformatf("%0d events fitted after idle gaps", sent));
     check_counters();
+
+    test_short_gaps();
+    check_counters();
+  endtask
+
+  // Batches of single-pair events give each tile one pair. Batch k sends its events 20 + k
+  // cycles apart and starts an offset after batch k - 1, so tile t meets its next pair at that
+  // offset plus t. Offsets 4 cycles apart, from just below the turnaround of one pair, bring
+  // pairs to the tiles at every gap from 0 to over 30 cycles after their last result left.
+  task automatic test_short_gaps();
+    localparam int BATCHES = 13;
+    int single_case;
+    int next_event;
+    longint start_cycle;
+    longint turnaround;
+    longint batch_start;
+    longint send_at;
+    single_case = load_case("pairs1");
+
+    // Hold one event for each tile at the input across a core reset, and enable the engine with
+    // the reset cuts and a single write, so that the first pairs reach the tiles soon after the
+    // clocks that the reset forced on are released.
+    core_reset();
+
+    // let the monitor take the release before the engine is enabled
+    wait_clk(2);
+    send_events(single_case, 0, TILES);
+    enable_engine();
+    wait_drained();
+    note($sformatf("%0d events fitted right after a core reset", TILES));
+    switch_case(single_case);
+
+    // measure the turnaround of one pair at the ports
+    next_event = 0;
+    start_cycle = clk_cycle;
+    send_events(single_case, next_event, 1);
+    next_event++;
+    wait_drained();
+    turnaround = end_record_cycle[end_record_cycle.size() - 1] - start_cycle;
+    note($sformatf("one pair takes %0d cycles from its first beat to its end-of-event record", turnaround));
+
+    start_cycle = clk_cycle;
+    batch_start = 0;
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      if (batch > 0) begin
+        batch_start += turnaround - 45 + 4 * (batch - 1);
+      end
+      for (int t = 0; t < TILES; t++) begin
+        send_at = batch_start + (20 + batch) * t;
+        while (clk_cycle - start_cycle < send_at) begin
+          @(posedge clk);
+        end
+        send_events(single_case, next_event % cases[single_case].events, 1);
+        next_event++;
+      end
+    end
+    wait_drained();
+    note($sformatf("%0d batches at short gaps: %0d events retired", BATCHES, events_closed));
   endtask
 
   // a transfer waiting at the release of rst_n is taken once the AXI4-Lite side reopens
@@ -1783,6 +2054,24 @@ module coulee_vtx_tb;
     send_events(short_case);
     send_events(short_case);
     wait_drained();
+    check_counters();
+    check_registers();
+
+    // Carry counter 4 out of its low 16 bits twice, and clear the counters when those bits
+    // hold 0xFFFE, one count short of a carry, so that the first count after the clear is exact.
+    note("resync beats across the low 16 bits of counter 4");
+    core_reset();
+    recover_core_reset(short_case);
+    send_blank_beats(32'hFFFF, 1'b0);
+    check_counters();
+    send_blank_beats(1, 1'b0);
+    check_counters();
+    send_blank_beats(32'hFFFE, 1'b0);
+    check_counters();
+    write_expect(A_CONTROL, 32'h7, OKAY);
+    clear_expected_counters();
+    check_counters();
+    send_blank_beats(1, 1'b1);
     check_counters();
     check_registers();
   endtask
@@ -2310,7 +2599,7 @@ module coulee_vtx_tb;
   endtask
 
   // watchdog
-  localparam real WATCHDOG_US = 250.0;
+  localparam real WATCHDOG_US = 400.0;
 
   initial begin : watchdog
     #(WATCHDOG_US * 1000.0);
