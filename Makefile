@@ -20,10 +20,10 @@ include scripts/checks/checks.mk
 design-json:
 	$(PYTHON) scripts/gen_design_json.py
 
-# Sign-off of sources and benches at both levels
+# Sign-off of sources, benches, coverage and mutants at both levels
 ci-function:
-	signoff run signoff/vtx_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/vtx_tile.function
-	signoff run signoff/coulee_vtx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/coulee_vtx.function
+	signoff run signoff/vtx_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/vtx_tile.function
+	signoff run signoff/coulee_vtx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/coulee_vtx.function
 
 # Constraints of both levels under the early sign-off
 ci-early: ci-flow
@@ -32,6 +32,28 @@ ci-early: ci-flow
 
 # Test command of the continuous integration
 ci: model-test ci-function ci-flow ci-early
+
+# Both levels to GDS, the sign-off of each, then the project's own checks
+# Every step runs even after a failure, so that one run lists every miss.
+signoff:
+	@failed=""; \
+	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile"; \
+	$(MAKE) top-signoff SIGNOFF_OUT=$(BUILD)/signoff/coulee_vtx || failed="$$failed coulee_vtx"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the project's checks passed"
+
+# Hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
+VIEWS_DIR := $(BUILD)/views
+views: tile-final tile-views top-final
+	@for level in vtx_tile coulee_vtx; do \
+	  mkdir -p $(VIEWS_DIR)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v \
+	    $(BUILD)/$$level/final/$$level.spef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
+	    $(VIEWS_DIR)/$$level/ || exit 1; \
+	done
+	cp $(BUILD)/vtx_tile/views/vtx_tile.lef $(BUILD)/vtx_tile/views/vtx_tile_*.lib $(VIEWS_DIR)/vtx_tile/
+	@echo "views: written to $(VIEWS_DIR)"
 
 clean:
 	rm -rf $(BUILD)/*
