@@ -239,6 +239,14 @@ module vtx_collector
   assign vertex_valid = prefetch_count != 2'd0;
   assign vertex_data = prefetch[0];
 
-  assign queue_empty = (unread == 9'd0) & (prefetch_count == 2'd0) & ~read_inflight & ~in_valid;
+  // Register the empty flag for the register block at the far corner of the die. It may
+  // lag by a cycle, because a vertex in the queue always keeps its event in the table.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      queue_empty <= 1'b1;
+    end else begin
+      queue_empty <= (unread == 9'd0) & (prefetch_count == 2'd0) & ~read_inflight & ~in_valid;
+    end
+  end
 
 endmodule

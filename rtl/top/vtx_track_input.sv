@@ -185,6 +185,7 @@ module vtx_track_input (
   assign track_stored = track_complete & ~track[8];
   assign track_dropped = track_complete & track[8];
   assign partial_end = pop & ~discard & head_last & (beat != 2'd2);
+
   // Increment from the counters alone, so that the late pop only selects the result
   assign track_increment = track + 9'd1;
   assign dropped_increment = (dropped == 16'hFFFF) ? dropped : dropped + 16'd1;
@@ -315,6 +316,7 @@ module vtx_track_input (
     end
   end
 
+  // Check that the clear at an event end never meets a track to count
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       assert (!(cut_end && stage_track));
