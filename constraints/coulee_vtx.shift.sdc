@@ -52,3 +52,20 @@ set_input_delay {*}$register -max 3000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 3000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Register handshake from csr_clk into clk
+# The two clocks stay asynchronous in shift mode and no chain crosses between them. The
+# handshake paths keep the functional bound of one core period and have no hold check,
+# since the csr_clk tree is about 330 ps shorter than the core tree with the tiles.
+set core_capture [get_cells {u_csr_bridge_core.u_request_sync.meta* u_csr_bridge_core.access_write*
+  u_csr_bridge_core.access_address* u_csr_bridge_core.access_data* u_csr_bridge_core.access_strobe_full*}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks csr_clk] -to $core_capture
+set_false_path -hold -from [get_clocks csr_clk] -to $core_capture
+
+# Acknowledge, response and core status from clk into csr_clk
+# Each passes a two-flop synchronizer or is held while the acknowledge is up, as in
+# functional mode.
+set register_capture [get_cells {u_csr_slave.u_ack_sync.meta* u_csr_slave.u_ready_sync.meta*
+  u_csr_slave.u_alive_sync.meta* u_csr_slave.csr_bresp* u_csr_slave.csr_rresp* u_csr_slave.csr_rdata*}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $register_capture
+set_false_path -hold -from [get_clocks clk] -to $register_capture

@@ -13,7 +13,9 @@ TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib
 # Top floorplan, power grid, scan swap and placement
 TOP_FLOW_COMMON := flow/flow.mk flow/top.mk flow/load.tcl tools/tools.mk $(TOP_SETTINGS)
 
-$(TOP_DIR)/floorplan.hash: FORCE $(TOP_DIR)/synth.hash $(TILE_VIEWS)
+# The tile's views are stamped by content and never remade from here, since the tile's own
+# flow writes them.
+$(TOP_DIR)/floorplan.hash: FORCE $(TOP_DIR)/synth.hash
 	$(call stamp,$(TOP_DIR)/synth.hash $(TILE_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW_COMMON),$(THREADS))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash $(TOP_DIR)/synth/synth.v
 	$(call layout,TOP,$(TOP_FLOW)/floorplan.tcl,floorplan)
@@ -51,7 +53,7 @@ top-congestion: $(TOP_DIR)/reports/congestion.rpt
 $(TOP_DIR)/$(TOP)_place.png: $(TOP_DIR)/place.odb $(TOP_FLOW)/image.tcl
 	@echo "flow: picture of $(TOP)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  DEF=$(TOP_DIR)/place.def IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
+	  DEF=$(TOP_DIR)/place.def IMAGE=$@ IMAGE_WIDTH=800 IMAGE_DENSITY=1 $(VIEWER_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
 top-image: $(TOP_DIR)/$(TOP)_place.png
 
 # Floorplan and scan check of the placed top
@@ -63,3 +65,59 @@ top-early: $(TOP_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out $(EARLY_OUT)
 
 .PHONY: top-congestion
+
+# Top clock tree, routing and final database
+# These stages time setup at SS and hold at SS and FF in one session. Each corner reads
+# the tile's view of that corner, and both read the SRAMs' typical view.
+TOP_CORNERS = SLOW_LIBS='$(SS_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib' FAST_LIBS='$(FF_LIBS) $(TILE_VIEW_DIR)/$(TILE)_FF.lib' \
+  MACRO_LIBS='$(SRAM_LIBS)' EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+TOP_HOOK_FILES = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+
+$(TOP_DIR)/cts.hash: FORCE $(TOP_DIR)/place.hash
+	$(call stamp,$(TOP_DIR)/place.hash $(TOP_FLOW)/cts.tcl $(TOP_SDC) $(TILE_VIEWS) $(TOP_HOOK_FILES),)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash $(TOP_DIR)/place.odb
+	$(call layout,TOP,$(TOP_FLOW)/cts.tcl,cts,$(TOP_CORNERS))
+top-cts: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/route.hash: FORCE $(TOP_DIR)/cts.hash
+	$(call stamp,$(TOP_DIR)/cts.hash $(TOP_FLOW)/route.tcl,)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.hash $(TOP_DIR)/cts.odb
+	$(call layout,TOP,$(TOP_FLOW)/route.tcl,route,$(TOP_CORNERS))
+top-route: $(TOP_DIR)/route.odb
+
+TOP_FINAL_DIR := $(TOP_DIR)/final
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/route.hash
+	$(call stamp,$(TOP_DIR)/route.hash $(TOP_FLOW)/final.tcl,)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/route.odb
+	$(call layout,TOP,$(TOP_FLOW)/final.tcl,final,$(TOP_CORNERS) FINAL_DIR=$(TOP_FINAL_DIR))
+
+# Stream the routed top into the kit's cell layouts and the tile's GDS
+# The kit has no layout of the SRAMs, so their cells stay empty, as in the stock flow.
+TOP_GDS := $(TOP_FINAL_DIR)/$(TOP).gds
+TOP_STREAM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+$(TOP_FINAL_DIR)/stream.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
+	@mkdir -p $(@D)
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_STREAM_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+$(TOP_DIR)/gds.hash: FORCE $(TOP_DIR)/final.hash
+	$(call stamp,$(TOP_DIR)/final.hash $(TILE_FINAL_DIR)/$(TILE).gds $(TILE_VIEW_DIR)/$(TILE).lef $(TOP_FLOW)/stream.py,)
+$(TOP_GDS): $(TOP_DIR)/gds.hash $(TOP_DIR)/final.odb $(TOP_FINAL_DIR)/stream.lyt
+	@echo "flow: GDS of $(TOP)"
+	@set -o pipefail; $(STREAM_RUN) -rd def=$(TOP_FINAL_DIR)/$(TOP).def -rd tech=$(TOP_FINAL_DIR)/stream.lyt \
+	  -rd cells='$(CELL_GDS)' -rd blocks=$(TILE_FINAL_DIR)/$(TILE).gds -rd empty='$(notdir $(basename $(SRAM_LEFS)))' \
+	  -rd out=$@ -r $(TOP_FLOW)/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
+top-final: $(TOP_GDS)
+
+# Picture of the routed top
+$(TOP_DIR)/$(TOP)_route.png: $(TOP_GDS) $(TOP_FLOW)/image.tcl
+	@echo "flow: picture of the routed $(TOP)"
+	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  DEF=$(TOP_FINAL_DIR)/$(TOP).def IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image_route.log
+top-image-route: $(TOP_DIR)/$(TOP)_route.png
+
+# Whole sign-off of the routed top
+# SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
+top-signoff: $(TOP_GDS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+
+.PHONY: top-cts top-route top-final top-image-route top-signoff

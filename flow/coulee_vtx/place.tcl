@@ -249,6 +249,28 @@ while {$removed} {
   }
 }
 
+# Buffer inputs that reach logic
+# An input that drives more than the D and SI pins of flops gets a buffer of its own, held
+# by dont_touch so that setup repair keeps it. The clocks and the test enables are left to
+# the tree and to repair.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $place_unbuffered_inputs} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match SDFH* [$master getName]] || [[$iterm getMTerm] getName] ni {D SI}} { set logic 1 }
+  }
+  if {!$logic} continue
+  set port_name [string map {[ _ ] _} $name]
+  set buffer [insert_buffer -net [get_nets $name] -buffer_cell $place_input_buffer -buffer_name ${port_name}_buffer \
+    -net_name ${port_name}_buffered]
+  set_dont_touch $buffer
+  puts "place: input $name buffered"
+}
+
 # Place with timing
 global_placement -density $place_density -random_seed $place_seed -timing_driven -skip_initial_place
 

@@ -49,7 +49,9 @@ set pins_tile_scan {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] sca
 
 # Power grid
 # The mesh runs on M8 and M9 and reaches the cell rails through M5 to M7 straps, the tiles
-# at their M6 supply pins through M7, and the SRAMs at their M4 pins through M5.
+# at their M6 supply pins through M7, and the SRAMs at their M4 pins through M5. The M8
+# and M9 straps stand 12.5 um apart, because the event store's six SRAMs draw their
+# 18 mW at the west edge and a 25 um mesh dropped 2.7% on VSS there.
 set grid_rail_width 0.018
 set grid_m5_width 0.12
 set grid_m5_pitch 10.8
@@ -58,9 +60,9 @@ set grid_m6_pitch 10.8
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
 set grid_m8_width 1.6
-set grid_m8_pitch 25.0
+set grid_m8_pitch 12.5
 set grid_m9_width 1.6
-set grid_m9_pitch 25.0
+set grid_m9_pitch 12.5
 set grid_sram_strap_width 0.12
 set grid_sram_strap_pitch 2.16
 set grid_cut_pitch_m6_m7 0.078
@@ -85,6 +87,41 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 set place_density 0.55
 set place_seed 1
+set place_input_buffer BUFx2_ASAP7_75t_R
+set place_unbuffered_inputs {clk csr_clk scan_en test_mode}
 
 # Congestion
 set congestion_layers {M2 M3 M4 M5 M6 M7}
+
+# Repair of slew and load, from the clock tree on
+set repair_slew_margin 10
+set repair_test_ports {scan_en test_mode}
+
+# Clock tree
+# LVT buffers and an M5 wire estimate keep the trunk and root gates within the 300 ps left
+# beside the tile's own tree. The SRAM clock pins are taken off the clock net while the tree
+# is built and hung on the leaf nets of the register tree afterwards.
+set cts_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew 40
+set cts_sink_slew 75
+set cts_root_gate_flavor L
+set cts_sram_masters {fakeram_256x128 fakeram7_256x32}
+set cts_sram_clock_pin clk
+set cts_sram_buffer BUFx8_ASAP7_75t_L
+
+# Repair after the tree, setup at SS and hold at SS and FF
+# The hold margin comes on top of the SRAMs' own 50 ps hold requirement.
+set repair_setup_margin 15
+set repair_hold_margin 12
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_floor -25
+set route_antenna_margin 30
+
+# Final database
+# Fill of every threshold voltage, since the filler placement matches each gap's implant
+set final_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
