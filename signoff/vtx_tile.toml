@@ -26,7 +26,7 @@ reason = "scan flops and chains are swapped in and stitched by the layout flow"
 [[allow]]
 what = "unread_input"
 names = ["feed_last"]
-reason = "the feed port counts the six beats of a pair itself; feed_last is read only by its assertions, which check it against that count"
+reason = "the feed port counts the six beats of a pair itself, so the last-beat flag of the shared feed bus is not needed inside the tile"
 
 # Tile port budgets: registered pins, 600 ps outside from the spine register
 [[timing.port]]

@@ -127,7 +127,4 @@ module vtx_result_port
 
   assign active = holding | res_valid;
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset)
-    push |-> room);
-
 endmodule

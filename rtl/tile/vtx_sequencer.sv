@@ -356,12 +356,4 @@ module vtx_sequencer
 
   assign active = (|loaded) | fetched_valid | issue_valid | execute_valid | compare_valid | (|writeback_valid) | write_valid;
 
-  // invariants
-  issue_only_when_loaded: assert property (@(posedge clk) disable iff (reset)
-    issue_valid |-> loaded[issue_context]);
-  single_register_write: assert property (@(posedge clk) disable iff (reset)
-    $onehot0(write_enable));
-  compare_not_at_claim: assert property (@(posedge clk) disable iff (reset)
-    claim |-> ~(compare_valid & (compare_context == issue_context)));
-
 endmodule

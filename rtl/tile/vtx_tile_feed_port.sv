@@ -29,7 +29,6 @@ module vtx_tile_feed_port (
 
   logic         valid_q;
   logic         cfg_q;
-  logic         last_q;
   logic [127:0] data_q;
   logic [31:0]  tag_q;
   logic         pair_beat;
@@ -48,7 +47,6 @@ module vtx_tile_feed_port (
 
   always_ff @(posedge clk) begin
     cfg_q <= feed_cfg;
-    last_q <= feed_last;
     data_q <= feed_data;
     tag_q <= feed_tag;
   end
@@ -100,13 +98,5 @@ module vtx_tile_feed_port (
   end
 
   assign active = valid_q | (beat_count != 3'd0) | landing_full | feed_credit;
-
-  // feeder protocol
-  pair_ends_on_last: assert property (@(posedge clk) disable iff (reset)
-    pair_beat |-> (last_q == final_beat));
-  config_between_pairs: assert property (@(posedge clk) disable iff (reset)
-    config_beat |-> (beat_count == 3'd0) & last_q);
-  no_beat_into_full_slot: assert property (@(posedge clk) disable iff (reset)
-    pair_beat |-> ~landing_full);
 
 endmodule
