@@ -41,6 +41,8 @@ if missing:
     sys.exit(f"stream: no layout for {len(missing)} cells, first {missing[0]}")
 print(f"stream: {replaced} cells replaced by their layouts")
 
-# Write the GDS
-layout.write(arguments["out"])
+# Write the GDS without timestamps, so that equal layouts give equal files
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments["out"], options)
 print(f"stream: wrote {arguments['out']}")

@@ -1,4 +1,25 @@
 name,figure,value
+coulee_vtx,bench_busy_end_ns,21876.3
+coulee_vtx,bench_busy_start_ns,3211.51
+coulee_vtx,bench_cycles_per_pair,50
+coulee_vtx,bench_cycles_per_pair_alternate,50
+coulee_vtx,bench_cycles_per_pair_pairs1,50
+coulee_vtx,bench_cycles_per_pair_pairs3,50
+coulee_vtx,bench_idle_end_ns,31997.4
+coulee_vtx,bench_idle_start_ns,25331.4
+coulee_vtx,cell_area_um2,6662.42
+coulee_vtx,core_area_um2,140931
+coulee_vtx,die_area_um2,142572
+coulee_vtx,excepted_endpoints,314
+coulee_vtx,exceptions,14
+coulee_vtx,hold_slack_ns,0.016163
+coulee_vtx,max_delays_ns,1.111
+coulee_vtx,period_ns,1.111
+coulee_vtx,power_mw,50.8034
+coulee_vtx,setup_slack_ns,0.110802
+coulee_vtx,synth_cells,23709
+coulee_vtx,timed_endpoints,45658
+coulee_vtx,wire_length_um,439216
 vtx_tile,bench_cycles_per_pair,399.9
 vtx_tile,cell_area_um2,5841.19
 vtx_tile,core_area_um2,10084.3

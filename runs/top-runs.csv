@@ -5,3 +5,10 @@ top-scan-tile-first,coulee_vtx,placement,25785,432.4 x 342.9,-131.6,-131.6,0.1,6
 top-scan-tile-middle,coulee_vtx,placement,25785,432.4 x 342.9,-28.6,-36.2,1.7,6373.0,,not run,,top-scan-order.rst
 top-scan-nearest,coulee_vtx,placement,25785,432.4 x 342.9,43.5,0.0,5.1,6377.5,,not run,6534,top-scan-order.rst
 top-trial,coulee_vtx,global route,26256,441.9 x 342.9,-36.4,-36.4,5.1,6429.7,0,not run,6544,top-placed-trial.rst
+top-cts-first,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6357,top-clock-tree.rst
+top-cts-sram-leaves,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6311,top-clock-tree.rst
+top-route-first,coulee_vtx,routed,23704,430.7 x 331.0,139.1,0.0,14.0,,0,0,6841,top-route-first.rst
+top-route-second,coulee_vtx,routed,23709,430.7 x 331.0,119.9,0.0,16.9,681.5,0,0,6659,top-route-first.rst
+top-signoff-first,coulee_vtx,sign-off,23709,430.7 x 331.0,127.8,0.0,16.4,,0,0,6607,top-signoff-first.rst
+top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,6662,top-power-grid.rst
+top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,top-signoff-first.rst

@@ -101,6 +101,8 @@ for gds in arguments["blocks"].split():
     print(f"stream: {block_top.name} from {gds}, {block_top.child_instances()} instances, "
           f"{shared} kit cells shared, {added} cells added")
 
-# Write the GDS
-layout.write(arguments["out"])
+# Write the GDS without timestamps, so that equal layouts give equal files
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments["out"], options)
 print(f"stream: wrote {arguments['out']}")

@@ -100,7 +100,7 @@ set repair_test_ports {scan_en test_mode}
 # Clock tree
 # LVT buffers and an M5 wire estimate keep the trunk and root gates within the 300 ps left
 # beside the tile's own tree. The SRAM clock pins are taken off the clock net while the tree
-# is built and hung on the leaf nets of the register tree afterwards.
+# is built, and each gets a leaf buffer of its own on the register tree afterwards.
 set cts_wire_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -1,6 +1,9 @@
 # Setup and hold of the flat hierarchy in one mode and corner
 
 source [file join [file dirname [info script]] load_flat.tcl]
+
+# Read the constraints as the sign-off does once the tree is built
+set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
