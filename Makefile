@@ -45,14 +45,16 @@ signoff:
 
 # Hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
 VIEWS_DIR := $(BUILD)/views
-views: tile-final tile-views top-final
+views: tile-final tile-views top-final top-views
 	@for level in vtx_tile coulee_vtx; do \
 	  mkdir -p $(VIEWS_DIR)/$$level; \
 	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v \
 	    $(BUILD)/$$level/final/$$level.spef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
 	    $(VIEWS_DIR)/$$level/ || exit 1; \
 	done
-	cp $(BUILD)/vtx_tile/views/vtx_tile.lef $(BUILD)/vtx_tile/views/vtx_tile_*.lib $(VIEWS_DIR)/vtx_tile/
+	@for level in vtx_tile coulee_vtx; do \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(VIEWS_DIR)/$$level/ || exit 1; \
+	done
 	@echo "views: written to $(VIEWS_DIR)"
 
 clean:

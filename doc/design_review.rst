@@ -119,9 +119,10 @@ what is still missing.
      - LVT clock buffers and root gates, wire estimate from M5, 240 ps in the
        tile and at most 300 ps at the top.
      - The routed tile reads a mean clock arrival of 183 ps at SS
-       (``runs/tile_signoff_first.rst``).
-     - open, the top's clock tree and the check across both levels
-       (``make check-clock-insertion``) need the routed top
+       (``runs/tile_signoff_first.rst``). ``make check-clock-insertion``
+       on both routed levels reads 427.6 ps of insertion and 43.7 ps of
+       skew at SS (``runs/top-clock-tree.rst``).
+     - passes
    * - DR-10
      - A fit is bound by its dependent chain, so a tile takes about 456 to 525
        cycles a pair, not 440.
@@ -147,10 +148,11 @@ what is still missing.
      - minor
      - Counted in the top's budget and in the width of the event store's
        channel.
-     - The top synthesizes to about 23,700 cells (``make top-synth``), and
-       the placed trial sizes the event store channel for the buffers
-       (``runs/top-placed-trial.rst``).
-     - open, the top's hold repair has not been run
+     - The top synthesizes to about 23,700 cells (``make top-synth``). The
+       routed top meets the SRAMs' input hold with +24.6 ps to spare at FF,
+       (``runs/top-clock-tree.rst``), and global routing shows no overflow
+       beside the event store channel (``runs/top-route-first.rst``).
+     - passes
    * - DR-13
      - Holding ``trk_tready`` low during the AXI4-Lite reset needed that reset
        in the core domain.

@@ -96,9 +96,8 @@ pins                          edge      layers
 ``scan_*``, ``test_mode``     south     M5, M7
 ============================= ========= ==========
 
-The placed trial of the engine is 441.94 um by 342.90 um, built around the
-first placed tile (``runs/top-placed-trial.rst``). The outline follows the
-tile's, which has since become smaller, and it is fixed at RTL freeze. Place
+The engine is 430.70 um by 331.02 um, and each tile 145.26 um by 72.63 um.
+Both outlines are fixed at RTL freeze. Place
 the engine with its west edge toward the track-fit block. The engine routes
 signals up to M7, and M8 and M9 carry its power mesh, so its LEF obstructs
 every routing layer over its area.

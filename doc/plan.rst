@@ -630,9 +630,10 @@ numbered from the north:
   and the collector with its queue SRAMs east of them.
 
 The placed trial of the top (``runs/top-placed-trial.rst``) used the abstract
-of the first placed tile, 151.20 x 75.60 um, and gave the following figures.
-The outline follows the tile's, so it shrinks with the tile, and it is fixed
-at RTL freeze.
+of the first placed tile, 151.20 x 75.60 um, and gave the figures below. The
+outline follows the tile's, so with the routed tile of 145.26 x 72.63 um the
+die shrank to 430.70 x 331.02 um (1.30:1) with the same spines and channels.
+Both outlines are fixed at RTL freeze.
 
 =============================== ==========================
 item                            placed trial

@@ -121,3 +121,19 @@ top-signoff: $(TOP_GDS)
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
 .PHONY: top-cts top-route top-final top-image-route top-signoff
+
+# Engine abstract and timing views, one corner a session
+# Each corner reads the tile's view of that corner; the SRAMs have a typical view only.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib)
+$(TOP_VIEW_DIR)/model.sdc: constraints/$(TOP).func.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_GDS) $(TOP_VIEW_DIR)/model.sdc $(TOP_FLOW)/views.tcl
+	$(call layout,TOP,$(TOP_FLOW)/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' \
+	  CORNER_MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_$*.lib' VIEW_DIR=$(TOP_VIEW_DIR) \
+	  MODEL_SDC=$(TOP_VIEW_DIR)/model.sdc VIEW_SPEF=$(TOP_FINAL_DIR)/$(TOP).spef)
+$(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_SS.lib
+top-views: $(TOP_VIEWS)
+
+.PHONY: top-views

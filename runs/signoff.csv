@@ -15,7 +15,7 @@ coulee_vtx,exceptions,14
 coulee_vtx,hold_slack_ns,0.016163
 coulee_vtx,max_delays_ns,1.111
 coulee_vtx,period_ns,1.111
-coulee_vtx,power_mw,50.8034
+coulee_vtx,power_mw,132.386
 coulee_vtx,setup_slack_ns,0.110802
 coulee_vtx,synth_cells,23709
 coulee_vtx,timed_endpoints,45658
