@@ -53,7 +53,7 @@ views: tile-final tile-views top-final top-views
 	    $(VIEWS_DIR)/$$level/ || exit 1; \
 	done
 	@for level in vtx_tile coulee_vtx; do \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(VIEWS_DIR)/$$level/ || exit 1; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(VIEWS_DIR)/$$level/ || exit 1; \
 	done
 	@echo "views: written to $(VIEWS_DIR)"
 
