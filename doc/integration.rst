@@ -11,38 +11,37 @@ clock and test it. The ports and registers are specified in
 Status
 ======
 
-Nothing is signed off yet. The RTL and the benches of both levels exist, and
-every bench run passes on the current RTL. The layout is in progress. The tile
-has been routed and run through the whole sign-off, which it passed except for
-the record of the run (``runs/tile_signoff_first.rst``). The top has been taken
-through placement only (``runs/top-placed-trial.rst``). What the sign-off does
-not yet pass is listed in ``signoff/pending``, one row each. Sign-off uses the
-``signoff`` command with the configurations in ``signoff/``, and the tools that
-run each step are listed in ``tools/README.rst``.
+Both levels are signed off. The tile and the engine each pass a whole run of the
+``signoff`` command on the current RTL and GDS, with the configurations in
+``signoff/``, and the project's own checks (insertion delay and skew across both
+levels, flat timing, Vt shares, leakage, the idle power ratio, scan shift and the
+four-state reset run) pass on the routed levels (``runs/checks-routed.rst``). The
+tools that run each step are listed in ``tools/README.rst``. Figures that involve the
+SRAMs rest on their typical-only views and are estimates.
 
 Views
 =====
 
-Each view is built by the ``make`` target given with it. The tile's views
-exist, and the top's stop at its placed database. Files other than the SDC are
+Each view is built by the ``make`` target given with it, and ``make views`` collects
+them all in ``build/views``. Files other than the SDC are
 in ``build/coulee_vtx/`` and ``build/vtx_tile/``.
 
 =========== ======================================== ========================================
 view        ``coulee_vtx``                           ``vtx_tile``
 =========== ======================================== ========================================
-GDS         not built yet                            ``final/vtx_tile.gds``
-                                                     (``make tile-gds``)
-LEF         not built yet                            ``views/vtx_tile.lef``
+GDS         ``final/coulee_vtx.gds``                 ``final/vtx_tile.gds``
+            (``make top-final``)                     (``make tile-gds``)
+LEF         ``views/coulee_vtx.lef``                 ``views/vtx_tile.lef``
+            (``make top-views``)                     (``make tile-views``)
+Liberty     ``views/coulee_vtx_SS.lib``,             ``views/vtx_tile_SS.lib``,
+            ``_TT.lib`` and ``_FF.lib``              ``vtx_tile_TT.lib`` and
+            (``make top-views``)                     ``vtx_tile_FF.lib``
                                                      (``make tile-views``)
-Liberty     not built yet                            ``views/vtx_tile_SS.lib``,
-                                                     ``vtx_tile_TT.lib`` and
-                                                     ``vtx_tile_FF.lib``
-                                                     (``make tile-views``)
-netlist     ``synth/synth.v``, synthesized with      ``final/vtx_tile.v``, routed and
-            the tile as a box (``make top-synth``)   scan-inserted (``make tile-gds``)
-DEF         ``place.def``, placed                    ``final/vtx_tile.def``, routed
-            (``make top-place``)                     (``make tile-gds``)
-SPEF        not built yet                            ``final/vtx_tile.spef``
+netlist     ``final/coulee_vtx.v``, routed and       ``final/vtx_tile.v``, routed and
+            scan-inserted (``make top-final``)       scan-inserted (``make tile-gds``)
+DEF         ``final/coulee_vtx.def``, routed         ``final/vtx_tile.def``, routed
+            (``make top-final``)                     (``make tile-gds``)
+SPEF        ``final/coulee_vtx.spef``                ``final/vtx_tile.spef``
                                                      (``make tile-gds``)
 SDC         ``constraints/coulee_vtx.func.sdc``      ``constraints/vtx_tile.func.sdc``
             and ``.shift.sdc``                       and ``.shift.sdc``

@@ -4,34 +4,50 @@ COULEE-VTX fits a common vertex to every pair of displaced tracks in an event, f
 collider experiment's software trigger farm. Tracks arrive on a 128-bit AXI4-Stream,
 fill a double-buffered event store of six SRAMs, and are paired by a pair builder. A
 feeder sends each pair to one of eight fit tiles, which run four Gauss-Newton iterations
-on an FP32 fused multiply-add pipe under a fixed microcode schedule. Passing vertices
-leave on a 128-bit AXI4-Stream through a collector queue, and cuts and counters sit
-behind AXI4-Lite. The block is built for ASAP7 at 900 MHz in two levels: the hardened
-fit tile `vtx_tile` and the top `coulee_vtx`.
+on an FP32 fused multiply-add pipe under a fixed microcode schedule, three fit contexts
+to a tile. Passing vertices leave on a 128-bit AXI4-Stream through a collector queue,
+and cuts and counters sit behind AXI4-Lite. The block is built for ASAP7 at 900 MHz in
+two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
+`coulee_vtx`.
 
-![Placed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_place.png)
+![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: not signed off.** The tile has passed every group of a whole sign-off run but
-`record`; the top is placed and being routed. Open items are listed in
-`signoff/pending`.
+**Status: signed off at both levels.** The tile and the top each give SIGNOFF PASS in a
+whole run on the current RTL and GDS (`runs/top-signoff-first.rst`), and every check of
+the project's own passes on the routed levels (`runs/checks-routed.rst`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Tile throughput (bench) | at most 600 cycles a pair | 399.9 | tile bench `+test=workload` |
-| Engine throughput (bench) | at most 75 cycles a pair | 50.0 (every mix) | top bench `+test=workload`, `+test=throughput` |
-| Tile cells (synthesized) | estimate 26,000, bar 52,000 | 26,785 | `make tile-synth` |
-| Top cells of its own (synthesized) | estimate 12,000, bar 24,000 | 23,704 | `make top-synth` |
-| Tile setup at SS, 5% OCV | slack at least 0 | +75.7 ps | `runs/tile_signoff_first.rst` |
-| Tile hold at FF and SS | slack at least 0 | +14.6 ps, +48.8 ps | `runs/tile_signoff_first.rst` |
-| Top setup at SS (placed, ideal clocks) | slack at least 0 | -36.4 ps | `runs/top-placed-trial.rst` |
-| Tile utilization (routed) | 58% within one point | 58.3% | `runs/tile_signoff_first.rst` |
-| Tile static IR drop | at most 1% | 0.35% | `runs/tile_signoff_first.rst` |
-| Tile clock skew, mean arrival at SS | 100 ps, insertion 600 ps across levels | 15 ps, 183 ps (tile only) | `runs/tile_signoff_first.rst` |
-| SLVT share, RVT share | at most 32%, at least 30% | tile 0.5%, 97.2%; top 1.3%, 96.9% (placed) | `make check-vt` |
-| Idle ratio of standard-cell power | at most 15% | 3.5% (estimate, netlist without wires) | `make check-idle-ratio` |
-| Tile TT leakage | reported | 14.4 uW | `runs/tile_signoff_first.rst` |
+Figures come from the whole sign-off runs recorded in `runs/signoff.csv` unless the
+run column names another. Figures that involve the SRAMs rest on their typical-only
+views and are estimates.
+
+| Target | Limit | Tile | Top | Run |
+|---|---|---|---|---|
+| Throughput (bench) | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
+| Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 23,709 | `make tile-synth`, `make top-synth` |
+| Setup at SS, 5% OCV | slack at least 0 | +75.7 ps | +110.8 ps | whole runs |
+| Hold at FF and SS | slack at least 0 | +14.6, +48.8 ps | +16.2, +44.9 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 198.1 ps, 16.3 ps (tile alone) | 427.6 ps, 43.7 ps at SS | `make check-clock-insertion` |
+| Static IR drop | tile 1%, top 2% | 0.35% | VDD 1.57%, VSS 1.49% | whole runs |
+| Routed utilization of the tile | 58% within one point | 58.3% | | `runs/tile_signoff_first.rst` |
+| SLVT, RVT shares of cells | at most 32%, at least 30% | 0.9%, 93.1% | 4.75%, 87.65% | `make check-vt` |
+| TT leakage, standard cells | reported | 14.2 uW | 39.6 uW (tiles and SRAMs apart) | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.72% (6.14 over 79.44 mW, routed netlists with parasitics) | `make check-idle-ratio` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
+| Power at TT on the bench workload | reported | 10.2 mW | 132.4 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +69.8 ps setup at SS, +13.2 ps hold at FF | `make check-flat-timing` |
+
+The Vt shares and leakage above are those of the closed layouts. Both levels already
+meet the Vt mix after routing, so no recovery step swapped cells, and the closed and
+recovered figures are the same.
+
+## Outlines and RTL freeze
+
+The RTL was frozen at commit 52e9c88. The tile's outline is 145.26 x 72.63 um
+(2:1), sized from the growth of its first routed run, and the top's die is
+430.70 x 331.02 um (1.30:1) with channels of at most 12 um. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Use
 
@@ -39,22 +55,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests, the sign-off of sources, benches and mutants at both
-levels, the tile's flow through placement with its equivalence proof and floorplan
-check, and the early sign-off of both levels' constraints.
+It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
+at both levels, the tile's flow through placement with its equivalence proof and
+floorplan check, and the early sign-off of both levels' constraints.
 
 | Command | Does |
 |---|---|
+| `make signoff` | builds both levels to GDS, runs the sign-off of each and the project's own checks |
+| `make views` | collects each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
 | `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
 | `make sim` | runs the tile, FMA and top benches in the simulator |
-| `make tile-place`, `make top-place` | builds a level through placement (`tile-route`, `tile-final` go further) |
-| `make checks LEVEL=...` | runs the project's own checks of `scripts/checks/` |
-| `make design-json` | rewrites `design.json` and `designs/vtx_tile.json` from the RTL tree |
+| `make tile-final`, `make top-final` | builds a level to GDS (stages `-synth` to `-route` stop earlier) |
+| `make checks` | runs the project's own checks of `scripts/checks/` |
 
 The project needs the sign-off command `signoff`, which judges both levels from
 `signoff/vtx_tile.toml` and `signoff/coulee_vtx.toml`, and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. `build/` holds every
-generated result and starts empty.
+generated result and starts empty. Open items stand in `signoff/pending`.
 
 ## Layout of the repository
 
