@@ -20,7 +20,7 @@ write_def $final_dir/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
 
 # Extract the routed wires
-# The timer takes the extracted wires only from the SPEF file.
+# The timer takes the extracted wires only from the SPEF file, and one reading serves both corners.
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
@@ -35,4 +35,5 @@ report_clock_latency -scenes slow > $stage_dir/reports/final.latency.rpt
 report_clock_latency -scenes fast >> $stage_dir/reports/final.latency.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} > $stage_dir/reports/final.paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 >> $stage_dir/reports/final.paths.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 >> $stage_dir/reports/final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/final.limits.rpt

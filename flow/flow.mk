@@ -60,9 +60,9 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/synth/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 
 $(TILE_DIR)/pdn.hash: FORCE $(TILE_DIR)/floorplan.hash
-	$(call stamp,$(TILE_DIR)/floorplan.hash flow/vtx_tile/pdn.tcl,)
+	$(call stamp,$(TILE_DIR)/floorplan.hash flow/pdn.tcl flow/$(TILE)/pdn_grid.tcl,)
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.hash $(TILE_DIR)/floorplan.odb
-	$(call layout,TILE,flow/vtx_tile/pdn.tcl,pdn)
+	$(call layout,TILE,flow/pdn.tcl,pdn)
 tile-pdn: $(TILE_DIR)/pdn.odb
 
 $(TILE_DIR)/scan.hash: FORCE $(TILE_DIR)/pdn.hash
@@ -72,18 +72,20 @@ $(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.hash $(TILE_DIR)/pdn.odb
 tile-scan: $(TILE_DIR)/scan.odb
 
 $(TILE_DIR)/place.hash: FORCE $(TILE_DIR)/scan.hash
-	$(call stamp,$(TILE_DIR)/scan.hash flow/place.tcl,)
+	$(call stamp,$(TILE_DIR)/scan.hash flow/place.tcl flow/stitch.tcl,)
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/scan.odb
 	$(call layout,TILE,flow/place.tcl,place)
 tile-place: $(TILE_DIR)/place.odb
 
 # Tile clock tree, routing and final database
 # These stages time setup at SS and hold at FF in one session, on wires estimated from
-# the extraction rules.
+# the extraction rules. A level's own steps of a stage are stamped with the stage.
 TILE_CORNERS = FAST_LIBS='$(FF_LIBS)' EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LAYOUT_HOOK_FILES = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+level_steps = $(sort $(wildcard flow/$(1)/$(2)_*.tcl))
 $(TILE_DIR)/cts.hash: FORCE $(TILE_DIR)/place.hash
-	$(call stamp,$(TILE_DIR)/place.hash flow/cts.tcl constraints/$(TILE).func.sdc $(LAYOUT_HOOK_FILES),)
+	$(call stamp,$(TILE_DIR)/place.hash flow/cts.tcl $(call level_steps,$(TILE),cts) constraints/$(TILE).func.sdc \
+	  $(LAYOUT_HOOK_FILES),)
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.hash $(TILE_DIR)/place.odb
 	$(call layout,TILE,flow/cts.tcl,cts,$(TILE_CORNERS))
 tile-cts: $(TILE_DIR)/cts.odb
@@ -109,7 +111,7 @@ $(TILE_FINAL_DIR)/stream.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(TILE_GDS): $(TILE_DIR)/final.odb $(TILE_FINAL_DIR)/stream.lyt flow/stream.py
 	@echo "flow: GDS of $(TILE)"
 	@set -o pipefail; $(STREAM_RUN) -rd def=$(TILE_FINAL_DIR)/$(TILE).def -rd tech=$(TILE_FINAL_DIR)/stream.lyt \
-	  -rd cells='$(CELL_GDS)' -rd out=$@ -r flow/stream.py 2>&1 | tee $(TILE_DIR)/logs/stream.log
+	  -rd cells='$(CELL_GDS)' -rd blocks= -rd empty= -rd out=$@ -r flow/stream.py 2>&1 | tee $(TILE_DIR)/logs/stream.log
 tile-final: $(TILE_GDS)
 tile-gds: $(TILE_GDS)
 
@@ -166,8 +168,8 @@ $(TILE_VIEW_DIR)/model.sdc: constraints/$(TILE).func.sdc
 	@grep -v set_driving_cell $< > $@
 TILE_VIEW_SPEF = $(if $(filter final,$(TILE_VIEW_STAGE)),VIEW_SPEF=$(TILE_FINAL_DIR)/$(TILE).spef)
 $(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_DIR)/model.sdc flow/views.tcl
-	$(call layout,TILE,flow/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' VIEW_DIR=$(TILE_VIEW_DIR) \
-	  VIEW_STAGE=$(TILE_VIEW_STAGE) MODEL_SDC=$(TILE_VIEW_DIR)/model.sdc $(TILE_VIEW_SPEF))
+	$(call layout,TILE,flow/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' CORNER_MACRO_LIBS= \
+	  VIEW_DIR=$(TILE_VIEW_DIR) VIEW_STAGE=$(TILE_VIEW_STAGE) MODEL_SDC=$(TILE_VIEW_DIR)/model.sdc $(TILE_VIEW_SPEF))
 $(TILE_VIEW_DIR)/$(TILE).lef: $(TILE_VIEW_DIR)/$(TILE)_SS.lib
 tile-views: $(TILE_VIEWS)
 
@@ -191,17 +193,17 @@ tile-check-on-scan:
 .PHONY: tile-check-bad tile-check-on-scan
 
 # Picture of the placed tile
-$(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl
+$(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl flow/settings/$(TILE).tcl
 	@echo "flow: picture of $(TILE)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_DIR)/place.def \
-	  IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
+	  SETTINGS=flow/settings/$(TILE).tcl IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
 tile-image: $(TILE_DIR)/$(TILE)_place.png
 
 # Picture of the routed tile
-$(TILE_DIR)/$(TILE)_route.png: $(TILE_DIR)/final.odb flow/image.tcl
+$(TILE_DIR)/$(TILE)_route.png: $(TILE_DIR)/final.odb flow/image.tcl flow/settings/$(TILE).tcl
 	@echo "flow: picture of the routed $(TILE)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_FINAL_DIR)/$(TILE).def \
-	  IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_route.log
+	  SETTINGS=flow/settings/$(TILE).tcl IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_route.log
 tile-image-route: $(TILE_DIR)/$(TILE)_route.png
 
 # Continuous integration: synthesis of both levels, the tile through placement, its

@@ -88,6 +88,20 @@ proc tool_hook {name} {
   uplevel #0 [list source $file]
 }
 
+# Run a level's own step at a named point of a common stage
+# A level without a script for the point has no such step.
+proc level_step {name} {
+  set file $::env(FLOW_DIR)/$::design/$name.tcl
+  if {![file exists $file]} return
+  puts "step: $name of $::design"
+  uplevel #0 [list source $file]
+}
+
+# Drop the escapes of bus brackets from an instance name
+proc plain_name {inst} {
+  return [string map [list "\\" ""] [$inst getName]]
+}
+
 # Repair slew and load, the test enable trees included
 # Case analysis holds the test enables constant, so repair sees no slew on their trees
 # beyond the port nets, while sign-off checks those slews in every mode. The constants are

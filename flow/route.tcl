@@ -33,6 +33,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack groute $stage_dir/reports/groute.slack.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} > $stage_dir/reports/groute.paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $stage_dir/reports/groute.paths.rpt
 
 # Judge the global route before detailed routing
 # Global routing itself stops on overflow. A setup miss beyond the floor stops here,

@@ -22,9 +22,9 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash $(TOP_DIR)/synth/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 
 $(TOP_DIR)/pdn.hash: FORCE $(TOP_DIR)/floorplan.hash
-	$(call stamp,$(TOP_DIR)/floorplan.hash $(TOP_FLOW)/pdn.tcl,)
+	$(call stamp,$(TOP_DIR)/floorplan.hash flow/pdn.tcl $(TOP_FLOW)/pdn_grid.tcl,)
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash $(TOP_DIR)/floorplan.odb
-	$(call layout,TOP,$(TOP_FLOW)/pdn.tcl,pdn)
+	$(call layout,TOP,flow/pdn.tcl,pdn)
 top-pdn: $(TOP_DIR)/pdn.odb
 
 $(TOP_DIR)/scan.hash: FORCE $(TOP_DIR)/pdn.hash
@@ -34,7 +34,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.hash $(TOP_DIR)/pdn.odb
 top-scan: $(TOP_DIR)/scan.odb
 
 $(TOP_DIR)/place.hash: FORCE $(TOP_DIR)/scan.hash
-	$(call stamp,$(TOP_DIR)/scan.hash $(TOP_FLOW)/place.tcl $(TILE_DIR)/reports/scan_chains.rpt,)
+	$(call stamp,$(TOP_DIR)/scan.hash $(TOP_FLOW)/place.tcl flow/stitch.tcl $(TILE_DIR)/reports/scan_chains.rpt,)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash $(TOP_DIR)/scan.odb
 	$(call layout,TOP,$(TOP_FLOW)/place.tcl,place,TILE_SCAN_REPORT=$(TILE_DIR)/reports/scan_chains.rpt)
 top-place: $(TOP_DIR)/place.odb
@@ -50,10 +50,11 @@ $(TOP_DIR)/reports/congestion.rpt: $(TOP_DIR)/place.odb $(TOP_FLOW)/congestion.t
 top-congestion: $(TOP_DIR)/reports/congestion.rpt
 
 # Picture of the placed top
-$(TOP_DIR)/$(TOP)_place.png: $(TOP_DIR)/place.odb $(TOP_FLOW)/image.tcl
+$(TOP_DIR)/$(TOP)_place.png: $(TOP_DIR)/place.odb flow/image.tcl $(TOP_SETTINGS)
 	@echo "flow: picture of $(TOP)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  DEF=$(TOP_DIR)/place.def IMAGE=$@ IMAGE_WIDTH=800 IMAGE_DENSITY=1 $(VIEWER_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image.log
+	  DEF=$(TOP_DIR)/place.def SETTINGS=$(TOP_SETTINGS) IMAGE=$@ IMAGE_WIDTH=800 IMAGE_DENSITY=1 $(VIEWER_RUN) flow/image.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/image.log
 top-image: $(TOP_DIR)/$(TOP)_place.png
 
 # Floorplan and scan check of the placed top
@@ -71,25 +72,25 @@ top-early: $(TOP_DIR)/place.odb
 # the tile's view of that corner, and both read the SRAMs' typical view.
 TOP_CORNERS = SLOW_LIBS='$(SS_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib' FAST_LIBS='$(FF_LIBS) $(TILE_VIEW_DIR)/$(TILE)_FF.lib' \
   MACRO_LIBS='$(SRAM_LIBS)' EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-TOP_HOOK_FILES = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
 
 $(TOP_DIR)/cts.hash: FORCE $(TOP_DIR)/place.hash
-	$(call stamp,$(TOP_DIR)/place.hash $(TOP_FLOW)/cts.tcl $(TOP_SDC) $(TILE_VIEWS) $(TOP_HOOK_FILES),)
+	$(call stamp,$(TOP_DIR)/place.hash flow/cts.tcl $(call level_steps,$(TOP),cts) $(TOP_SDC) $(TILE_VIEWS) \
+	  $(LAYOUT_HOOK_FILES),)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash $(TOP_DIR)/place.odb
-	$(call layout,TOP,$(TOP_FLOW)/cts.tcl,cts,$(TOP_CORNERS))
+	$(call layout,TOP,flow/cts.tcl,cts,$(TOP_CORNERS))
 top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/route.hash: FORCE $(TOP_DIR)/cts.hash
-	$(call stamp,$(TOP_DIR)/cts.hash $(TOP_FLOW)/route.tcl,)
+	$(call stamp,$(TOP_DIR)/cts.hash flow/route.tcl,)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.hash $(TOP_DIR)/cts.odb
-	$(call layout,TOP,$(TOP_FLOW)/route.tcl,route,$(TOP_CORNERS))
+	$(call layout,TOP,flow/route.tcl,route,$(TOP_CORNERS))
 top-route: $(TOP_DIR)/route.odb
 
 TOP_FINAL_DIR := $(TOP_DIR)/final
 $(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/route.hash
-	$(call stamp,$(TOP_DIR)/route.hash $(TOP_FLOW)/final.tcl,)
+	$(call stamp,$(TOP_DIR)/route.hash flow/final.tcl,)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/route.odb
-	$(call layout,TOP,$(TOP_FLOW)/final.tcl,final,$(TOP_CORNERS) FINAL_DIR=$(TOP_FINAL_DIR))
+	$(call layout,TOP,flow/final.tcl,final,$(TOP_CORNERS) FINAL_DIR=$(TOP_FINAL_DIR))
 
 # Stream the routed top into the kit's cell layouts and the tile's GDS
 # The kit has no layout of the SRAMs, so their cells stay empty, as in the stock flow.
@@ -99,19 +100,20 @@ $(TOP_FINAL_DIR)/stream.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
 	@mkdir -p $(@D)
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_STREAM_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 $(TOP_DIR)/gds.hash: FORCE $(TOP_DIR)/final.hash
-	$(call stamp,$(TOP_DIR)/final.hash $(TILE_FINAL_DIR)/$(TILE).gds $(TILE_VIEW_DIR)/$(TILE).lef $(TOP_FLOW)/stream.py,)
+	$(call stamp,$(TOP_DIR)/final.hash $(TILE_FINAL_DIR)/$(TILE).gds $(TILE_VIEW_DIR)/$(TILE).lef flow/stream.py,)
 $(TOP_GDS): $(TOP_DIR)/gds.hash $(TOP_DIR)/final.odb $(TOP_FINAL_DIR)/stream.lyt
 	@echo "flow: GDS of $(TOP)"
 	@set -o pipefail; $(STREAM_RUN) -rd def=$(TOP_FINAL_DIR)/$(TOP).def -rd tech=$(TOP_FINAL_DIR)/stream.lyt \
 	  -rd cells='$(CELL_GDS)' -rd blocks=$(TILE_FINAL_DIR)/$(TILE).gds -rd empty='$(notdir $(basename $(SRAM_LEFS)))' \
-	  -rd out=$@ -r $(TOP_FLOW)/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
+	  -rd out=$@ -r flow/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
 top-final: $(TOP_GDS)
 
 # Picture of the routed top
-$(TOP_DIR)/$(TOP)_route.png: $(TOP_GDS) $(TOP_FLOW)/image.tcl
+$(TOP_DIR)/$(TOP)_route.png: $(TOP_GDS) flow/image.tcl $(TOP_SETTINGS)
 	@echo "flow: picture of the routed $(TOP)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  DEF=$(TOP_FINAL_DIR)/$(TOP).def IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image_route.log
+	  DEF=$(TOP_FINAL_DIR)/$(TOP).def SETTINGS=$(TOP_SETTINGS) IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/image_route.log
 top-image-route: $(TOP_DIR)/$(TOP)_route.png
 
 # Whole sign-off of the routed top
@@ -129,9 +131,9 @@ TOP_VIEWS := $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_VIEW_DIR
 $(TOP_VIEW_DIR)/model.sdc: constraints/$(TOP).func.sdc
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
-$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_GDS) $(TOP_VIEW_DIR)/model.sdc $(TOP_FLOW)/views.tcl
-	$(call layout,TOP,$(TOP_FLOW)/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' \
-	  CORNER_MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_$*.lib' VIEW_DIR=$(TOP_VIEW_DIR) \
+$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_GDS) $(TOP_VIEW_DIR)/model.sdc flow/views.tcl
+	$(call layout,TOP,flow/views.tcl,views.$*,CORNER=$* CORNER_LIBS='$($*_LIBS)' \
+	  CORNER_MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_$*.lib' VIEW_DIR=$(TOP_VIEW_DIR) VIEW_STAGE=final \
 	  MODEL_SDC=$(TOP_VIEW_DIR)/model.sdc VIEW_SPEF=$(TOP_FINAL_DIR)/$(TOP).spef)
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_SS.lib
 top-views: $(TOP_VIEWS)

@@ -1,10 +1,10 @@
-# Tile views for the top
+# Abstract and timing views of a level
 
 read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(CORNER_LIBS) {
+foreach lib [concat $::env(CORNER_LIBS) $::env(CORNER_MACRO_LIBS)] {
   read_liberty $lib
 }
 source $::env(SETTINGS)
@@ -18,7 +18,7 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
-# Time the routed tile on its extracted wires, a placed one on estimates
+# Time a routed level on its extracted wires, a placed one on estimates
 # The constraints lose their driving cells first, since those name the slow library.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)]} {

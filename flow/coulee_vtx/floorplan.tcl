@@ -13,11 +13,6 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Drop the escapes of bus brackets from an instance name
-proc plain_name {inst} {
-  return [string map [list "\\" ""] [$inst getName]]
-}
-
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }

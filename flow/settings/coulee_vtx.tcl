@@ -4,6 +4,7 @@
 # Widths are in microns across the data flow, west to east. The tile size comes from its
 # abstract, so the outline follows the tile.
 set floorplan_core_margin 1.08
+# Only M7 crosses the tiles, so the spines and channels carry the rest on M2 to M6.
 set floorplan_routing_layers M2-M7
 set floorplan_clock_layers M4-M7
 set floorplan_tap_distance 25
@@ -99,8 +100,10 @@ set repair_test_ports {scan_en test_mode}
 
 # Clock tree
 # LVT buffers and an M5 wire estimate keep the trunk and root gates within the 300 ps left
-# beside the tile's own tree. The SRAM clock pins are taken off the clock net while the tree
-# is built, and each gets a leaf buffer of its own on the register tree afterwards.
+# beside the tile's own tree. The tile's clock pin carries that tree in its timing view, so
+# the tile's root gate is reached earlier by its latency. The SRAM clock pins are taken off
+# the clock net while the tree is built, and each gets a leaf buffer of its own on the
+# register tree afterwards.
 set cts_wire_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -119,9 +122,12 @@ set repair_hold_margin 12
 # Routing
 set route_layer_adjustment 0.25
 set route_setup_floor -25
-set route_antenna_margin 30
 
 # Final database
 # Fill of every threshold voltage, since the filler placement matches each gap's implant
 set final_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Pictures
+# The supply mesh is left out, since the M8 and M9 straps would cover the cells and channels.
+set image_supply_nets 0

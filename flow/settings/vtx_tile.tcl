@@ -32,7 +32,6 @@ set grid_pin_layer M6
 
 # Scan
 set scan_ports_by_clock {clk {0 1 2 3}}
-set scan_blocks {}
 set scan_sync_first {}
 set scan_band 1.08
 set scan_out_buffer BUFx2_ASAP7_75t_R
@@ -71,3 +70,6 @@ set route_setup_floor -25
 # Fill of every threshold voltage, since the filler placement matches each gap's implant
 set final_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Pictures
+set image_supply_nets 1

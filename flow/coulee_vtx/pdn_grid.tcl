@@ -1,14 +1,5 @@
 # Engine top power grid
 
-source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/floorplan.odb
-
-# Connect supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
 # Give M8 and M9 a resistance
 # The kit's estimates leave both without one, which stops any drop analysis of the mesh.
 set_layer_rc -layer M8 -resistance $grid_m8_resistance
@@ -45,10 +36,3 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -vol
 add_pdn_stripe -grid srams -layer M5 -width $grid_sram_strap_width -pitch $grid_sram_strap_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-pdngen
-
-# Check supplies
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-write_db $stage_dir/pdn.odb

@@ -1,14 +1,5 @@
 # Fit tile power grid
 
-source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/floorplan.odb
-
-# Connect supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
 # Rails and straps
 # The straps on M6 are the tile's supply pins, which the top's mesh reaches from M8 through M7.
 define_pdn_grid -name tile -voltage_domains CORE -pins $grid_pin_layer
@@ -21,10 +12,3 @@ add_pdn_stripe -grid tile -layer $grid_horizontal_layer -width $grid_horizontal_
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
-pdngen
-
-# Check supplies
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-write_db $stage_dir/pdn.odb
