@@ -1,20 +1,6 @@
 # Clock arrival at every register and SRAM clock pin
 
-if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
-  source [file join [file dirname [info script]] load_level.tcl]
-  set estimated 1
-} else {
-  source [file join [file dirname [info script]] load_flat.tcl]
-  set estimated 0
-}
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
-# Estimate wires on a placed database
-if {$estimated} {
-  source $::env(CHECK_RC)
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_clocked.tcl]
 
 # Measure the tree alone, without the OCV derates of the constraints
 unset_timing_derate

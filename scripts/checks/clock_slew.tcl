@@ -1,20 +1,6 @@
 # Slew at every pin of the clock network in one mode and corner
 
-if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
-  source [file join [file dirname [info script]] load_level.tcl]
-  set estimated 1
-} else {
-  source [file join [file dirname [info script]] load_flat.tcl]
-  set estimated 0
-}
-foreach sdc $::env(CHECK_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-if {$estimated} {
-  source $::env(CHECK_RC)
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_clocked.tcl]
 
 # Write the worst slew of every clock network pin
 set report [open $::env(CHECK_REPORT) w]

@@ -6,20 +6,12 @@ import os
 import re
 
 from check_result import fail, finish
+from verilog_netlist import Unreadable, read_modules
 
 CHECK = "vt-share"
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_([A-Z]+)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
-
-
-class Unreadable(Exception):
-    pass
-
-
-DECLARATIONS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "wand", "wor"}
-IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-INSTANCE = re.compile(rf"^({IDENTIFIER})\s*(#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(\[[^\]]*\]\s*)?\((.*)\)$", re.S)
 
 
 def def_components(path, level):
@@ -45,27 +37,7 @@ def def_components(path, level):
 
 def netlist_cells(path, level):
     """Leaf masters under the level's module of a Verilog netlist, submodules expanded."""
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    modules = {}
-    for match in re.finditer(rf"\bmodule\s+({IDENTIFIER})(.*?)\bendmodule\b", text, re.S):
-        name, body = match.group(1), match.group(2)
-        statements = body.split(";")[1:]
-        instances = []
-        for statement in statements:
-            statement = statement.strip()
-            if not statement:
-                continue
-            first = statement.split(None, 1)[0]
-            if first in DECLARATIONS:
-                continue
-            found = INSTANCE.match(statement)
-            if not found:
-                raise Unreadable(f"unparsed statement in module {name} of {path}: {statement[:80]}")
-            instances.append(found.group(1))
-        modules[name] = instances
+    modules = read_modules([path])
     if level not in modules:
         raise Unreadable(f"no module {level} in {path}")
 
@@ -78,7 +50,7 @@ def netlist_cells(path, level):
         if depth > 100000:
             raise Unreadable(f"module hierarchy of {path} does not end")
         module = pending.pop()
-        for master in modules[module]:
+        for master, _ in modules[module].instances.values():
             if master in modules:
                 pending.append(master)
             else:
