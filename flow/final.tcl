@@ -1,7 +1,7 @@
 # Fill, extraction and the final database
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $stage_dir/route.odb
+read_db $stage_dir/recover.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 tool_hook estimates
 set final_dir $::env(FINAL_DIR)

@@ -11,7 +11,7 @@ FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(sort $(wildcard rtl/tile/*.sv))
 FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
-  tile-cts tile-route tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
+  tile-cts tile-route tile-recover tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
 FORCE:
 
 # Content stamps
@@ -77,7 +77,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/scan.odb
 	$(call layout,TILE,flow/place.tcl,place)
 tile-place: $(TILE_DIR)/place.odb
 
-# Tile clock tree, routing and final database
+# Tile clock tree, routing, recovery and final database
 # These stages time setup at SS and hold at FF in one session, on wires estimated from
 # the extraction rules. A level's own steps of a stage are stamped with the stage.
 TILE_CORNERS = FAST_LIBS='$(FF_LIBS)' EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -96,10 +96,16 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.hash $(TILE_DIR)/cts.odb
 	$(call layout,TILE,flow/route.tcl,route,$(TILE_CORNERS))
 tile-route: $(TILE_DIR)/route.odb
 
+$(TILE_DIR)/recover.hash: FORCE $(TILE_DIR)/route.hash
+	$(call stamp,$(TILE_DIR)/route.hash flow/recover.tcl,)
+$(TILE_DIR)/recover.odb: $(TILE_DIR)/recover.hash $(TILE_DIR)/route.odb
+	$(call layout,TILE,flow/recover.tcl,recover,$(TILE_CORNERS))
+tile-recover: $(TILE_DIR)/recover.odb
+
 TILE_FINAL_DIR := $(TILE_DIR)/final
-$(TILE_DIR)/final.hash: FORCE $(TILE_DIR)/route.hash
-	$(call stamp,$(TILE_DIR)/route.hash flow/final.tcl,)
-$(TILE_DIR)/final.odb: $(TILE_DIR)/final.hash $(TILE_DIR)/route.odb
+$(TILE_DIR)/final.hash: FORCE $(TILE_DIR)/recover.hash
+	$(call stamp,$(TILE_DIR)/recover.hash flow/final.tcl,)
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.hash $(TILE_DIR)/recover.odb
 	$(call layout,TILE,flow/final.tcl,final,$(TILE_CORNERS) FINAL_DIR=$(TILE_FINAL_DIR))
 
 # Stream the routed tile into the kit's cell layouts

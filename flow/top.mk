@@ -67,7 +67,7 @@ top-early: $(TOP_DIR)/place.odb
 
 .PHONY: top-congestion
 
-# Top clock tree, routing and final database
+# Top clock tree, routing, recovery and final database
 # These stages time setup at SS and hold at SS and FF in one session. Each corner reads
 # the tile's view of that corner, and both read the SRAMs' typical view.
 TOP_CORNERS = SLOW_LIBS='$(SS_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib' FAST_LIBS='$(FF_LIBS) $(TILE_VIEW_DIR)/$(TILE)_FF.lib' \
@@ -86,10 +86,16 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.hash $(TOP_DIR)/cts.odb
 	$(call layout,TOP,flow/route.tcl,route,$(TOP_CORNERS))
 top-route: $(TOP_DIR)/route.odb
 
+$(TOP_DIR)/recover.hash: FORCE $(TOP_DIR)/route.hash
+	$(call stamp,$(TOP_DIR)/route.hash flow/recover.tcl,)
+$(TOP_DIR)/recover.odb: $(TOP_DIR)/recover.hash $(TOP_DIR)/route.odb
+	$(call layout,TOP,flow/recover.tcl,recover,$(TOP_CORNERS))
+top-recover: $(TOP_DIR)/recover.odb
+
 TOP_FINAL_DIR := $(TOP_DIR)/final
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/route.hash
-	$(call stamp,$(TOP_DIR)/route.hash flow/final.tcl,)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/recover.hash
+	$(call stamp,$(TOP_DIR)/recover.hash flow/final.tcl,)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash $(TOP_DIR)/recover.odb
 	$(call layout,TOP,flow/final.tcl,final,$(TOP_CORNERS) FINAL_DIR=$(TOP_FINAL_DIR))
 
 # Stream the routed top into the kit's cell layouts and the tile's GDS
@@ -122,7 +128,7 @@ top-signoff: $(TOP_GDS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
-.PHONY: top-cts top-route top-final top-image-route top-signoff
+.PHONY: top-cts top-route top-recover top-final top-image-route top-signoff
 
 # Engine abstract and timing views, one corner a session
 # Each corner reads the tile's view of that corner; the SRAMs have a typical view only.

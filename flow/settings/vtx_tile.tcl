@@ -66,6 +66,13 @@ set repair_hold_margin 12
 set route_layer_adjustment 0.25
 set route_setup_floor -25
 
+# Threshold voltage recovery
+# Logic cells move to RVT, and SLVT clock cells to LVT, while these slacks hold.
+# Sign-off read the tile's setup 6 ps better than the layout tool on the first routed run,
+# and flat timing at the top the same, so 25 ps stays in hand.
+set recover_setup_margin 25
+set recover_hold_margin 12
+
 # Final database
 # Fill of every threshold voltage, since the filler placement matches each gap's implant
 set final_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

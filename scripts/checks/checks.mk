@@ -16,7 +16,7 @@ RUN_STEP = $(PYTHON) $(CHECKS)/run_step.py --level $(LEVEL)
 CHECK_FAIL = $(PYTHON) $(CHECKS)/check_result.py --level $(LEVEL)
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks checks-selftest check-vt check-leakage check-utilization check-four-state check-scan-shift \
+.PHONY: checks checks-selftest check-vt check-leakage check-leakage-closed check-utilization check-four-state check-scan-shift \
   check-clock-insertion check-flat-timing check-idle-ratio check-clock-slew CHECK_FORCE
 CHECK_FORCE:
 
@@ -68,17 +68,21 @@ check-vt:
 	@$(PYTHON) $(CHECKS)/vt_share.py --level $(LEVEL) --db $(VT_DB) --out $(CHECK_DIR)/vt-share.$(LEVEL).txt
 
 # Leakage at the typical corner
+# The closed figure reads the routed database ahead of threshold voltage recovery.
 LEAKAGE_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL)) $(call synth_netlist,$(LEVEL))))
 LEAKAGE_DIR = $(CHECK_DIR)/leakage
+LEAKAGE_NAME = $(LEVEL)$(LEAKAGE_STATE)
 check-leakage:
-	@mkdir -p $(LEAKAGE_DIR) && rm -f $(LEAKAGE_DIR)/$(LEVEL).json
+	@mkdir -p $(LEAKAGE_DIR) && rm -f $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json
 	@echo "leakage: $(LEVEL) from $(LEAKAGE_DB)"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(LEAKAGE_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
-	  CHECK_LIBS='$(TT_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_REPORT=$(LEAKAGE_DIR)/$(LEVEL).json \
-	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/leakage.$(LEVEL).txt \
+	  CHECK_LIBS='$(TT_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_REPORT=$(LEAKAGE_DIR)/$(LEAKAGE_NAME).json \
+	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEAKAGE_NAME).log --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/leakage.tcl
-	@$(PYTHON) $(CHECKS)/leakage.py --level $(LEVEL) --report $(LEAKAGE_DIR)/$(LEVEL).json --source $(LEAKAGE_DB) \
-	  $(if $(LEVEL_BLOCK),--note "$(LEVEL_BLOCK) instances not included") --out $(CHECK_DIR)/leakage.$(LEVEL).txt
+	@$(PYTHON) $(CHECKS)/leakage.py --level $(LEVEL) --report $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json --source $(LEAKAGE_DB) \
+	  $(if $(LEVEL_BLOCK),--note "$(LEVEL_BLOCK) instances not included") --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt
+check-leakage-closed:
+	@$(CHECK_MAKE) check-leakage LEVEL=$(LEVEL) DB=$(BUILD)/$(LEVEL)/route.odb LEAKAGE_STATE=.closed
 
 # Standard-cell utilization, 58% within one point on the tile
 UTILIZATION_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL))))
@@ -253,9 +257,9 @@ check-clock-slew:
 	  --reports $(SLEW_REPORTS) --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
 
 # Every check at every level, going on past a failure
-CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-utilization/$(level) \
-  check-four-state/$(level) check-scan-shift/$(level) check-clock-insertion/$(level) check-clock-slew/$(level)) \
-  check-flat-timing/$(CHECK_TOP) check-idle-ratio/$(CHECK_TOP)
+CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-leakage-closed/$(level) \
+  check-utilization/$(level) check-four-state/$(level) check-scan-shift/$(level) check-clock-insertion/$(level) \
+  check-clock-slew/$(level)) check-flat-timing/$(CHECK_TOP) check-idle-ratio/$(CHECK_TOP)
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
