@@ -450,10 +450,18 @@ module coulee_vtx_tb;
   // counters as the bench expects them
   longint expected_counter [8];
 
+  // high words latched by low-word reads
+  logic [31:0] expected_latch [8] = '{default: '0};
+
   function automatic void clear_expected_counters();
     for (int k = 0; k < 8; k++) begin
       expected_counter[k] = 0;
     end
+  endfunction
+
+  // latch the high word on a low-word read
+  function automatic void latch_high_word(int k);
+    expected_latch[k] = 32'(64'(expected_counter[k]) >> 32);
   endfunction
 
   function automatic void open_event(int event_index);
@@ -721,27 +729,19 @@ module coulee_vtx_tb;
     end
   endfunction
 
-  function automatic void take_track_beat(int event_index, int beat, logic last);
+  // A pending disable closes the input at the TLAST of a discarded stream as well as of an
+  // event. The function returns 1 for a beat that belongs to an event.
+  function automatic bit take_beat(string kind, logic last);
     beats_accepted++;
     if (reset_low_cycles > 0) begin
       if (reset_low_cycles > RESET_REACH_CYCLES) begin
-        fail("track beat accepted during the core reset");
+        fail($sformatf("%s accepted during the core reset", kind));
       end
-      return;
+      return 1'b0;
     end
     if (!input_open && !input_closing) begin
-      fail($sformatf("track beat %0d of case event %0d accepted while the engine is disabled", beat, event_index));
-      return;
-    end
-    if (input_resync) begin
-      expected_counter[C_RESYNC]++;
-      if (last) begin
-        input_resync = 1'b0;
-      end
-      return;
-    end
-    if (beat == 0) begin
-      open_event(event_index);
+      fail($sformatf("%s accepted while the engine is disabled", kind));
+      return 1'b0;
     end
     input_mid_event = !last;
     if (last && input_closing) begin
@@ -749,24 +749,26 @@ module coulee_vtx_tb;
       input_open = 1'b0;
       input_closed_cycles = 0;
     end
+    if (input_resync) begin
+      expected_counter[C_RESYNC]++;
+      if (last) begin
+        input_resync = 1'b0;
+      end
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_track_beat(int event_index, int beat, logic last);
+    if (take_beat("track beat", last) && beat == 0) begin
+      open_event(event_index);
+    end
   endfunction
 
   // a zero beat, which only resync may take
   function automatic void take_blank_beat(logic last);
-    beats_accepted++;
-    if (reset_low_cycles > 0) begin
-      if (reset_low_cycles > RESET_REACH_CYCLES) begin
-        fail("blank beat accepted during the core reset");
-      end
-      return;
-    end
-    if (!input_resync || (!input_open && !input_closing)) begin
-      fail("blank beat accepted while resync is clear or the engine is disabled");
-      return;
-    end
-    expected_counter[C_RESYNC]++;
-    if (last) begin
-      input_resync = 1'b0;
+    if (take_beat("blank beat", last)) begin
+      fail("blank beat accepted while resync is clear");
     end
   endfunction
 
@@ -787,6 +789,7 @@ module coulee_vtx_tb;
     tile_vtx_cut = VTX_CUT_RESET;
     tile_r2_cut = '0;
     clear_expected_counters();
+    expected_latch = '{default: '0};
     shadow_enable = 1'b0;
     shadow_ip_cut = '0;
     shadow_vtx_cut = VTX_CUT_RESET;
@@ -1021,6 +1024,69 @@ module coulee_vtx_tb;
   // monitor never see a request change at the edge that samples it.
   localparam real DRIVE_NS = 0.4;
 
+  // clear the result and wait for the drive point
+  task automatic open_transfer(input bit write, input bit align, output transfer_t result, output bit open);
+    result.done = 1'b0;
+    result.resp = 'x;
+    result.data = write ? '0 : 'x;
+    result.accepted_at = 0.0;
+    result.answered_at = 0.0;
+    if (align) begin
+      @(posedge csr_clk);
+      #(DRIVE_NS);
+    end
+    open = csr_rst_n;
+  endtask
+
+  function automatic void drive_response_ready(bit write, bit ready);
+    if (write) begin
+      csr_bready = ready;
+    end else begin
+      csr_rready = ready;
+    end
+  endfunction
+
+  // take the write or read response
+  task automatic take_response(input bit write, input logic [7:0] address, input int answer_lag,
+                               inout transfer_t result);
+    bit answered;
+    realtime edge_time;
+    int cycles;
+    cycles = 0;
+    drive_response_ready(write, answer_lag == 0);
+    forever begin
+      @(posedge csr_clk);
+      edge_time = $realtime;
+      if (write) begin
+        answered = csr_bvalid && csr_bready;
+        result.resp = csr_bresp;
+      end else begin
+        answered = csr_rvalid && csr_rready;
+        result.resp = csr_rresp;
+        result.data = csr_rdata;
+      end
+      cycles++;
+      #(DRIVE_NS);
+      if (!csr_rst_n) begin
+        drive_response_ready(write, 1'b0);
+        return;
+      end
+      if (answered) begin
+        result.answered_at = edge_time;
+        result.done = 1'b1;
+        drive_response_ready(write, 1'b0);
+        return;
+      end
+      if (cycles >= answer_lag) begin
+        drive_response_ready(write, 1'b1);
+      end
+      if (cycles > TRANSFER_TIMEOUT) begin
+        fail($sformatf("%s %h not answered", write ? "write to" : "read of", address));
+        return;
+      end
+    end
+  endtask
+
   // Every task returns DRIVE_NS after a csr_clk edge, so a following transfer can start
   // in the next cycle with align = 0.
   task automatic csr_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -1030,19 +1096,11 @@ module coulee_vtx_tb;
     bit data_done;
     bit address_taken;
     bit data_taken;
-    bit answered;
+    bit open;
     realtime edge_time;
     int cycles;
-    result.done = 1'b0;
-    result.resp = 'x;
-    result.data = '0;
-    result.accepted_at = 0.0;
-    result.answered_at = 0.0;
-    if (align) begin
-      @(posedge csr_clk);
-      #(DRIVE_NS);
-    end
-    if (!csr_rst_n) begin
+    open_transfer(1'b1, align, result, open);
+    if (!open) begin
       return;
     end
     csr_awaddr = address;
@@ -1083,51 +1141,17 @@ module coulee_vtx_tb;
         return;
       end
     end
-    cycles = 0;
-    csr_bready = (answer_lag == 0);
-    forever begin
-      @(posedge csr_clk);
-      edge_time = $realtime;
-      answered = csr_bvalid && csr_bready;
-      result.resp = csr_bresp;
-      cycles++;
-      #(DRIVE_NS);
-      if (!csr_rst_n) begin
-        csr_bready = 1'b0;
-        return;
-      end
-      if (answered) begin
-        result.answered_at = edge_time;
-        result.done = 1'b1;
-        csr_bready = 1'b0;
-        return;
-      end
-      if (cycles >= answer_lag) begin
-        csr_bready = 1'b1;
-      end
-      if (cycles > TRANSFER_TIMEOUT) begin
-        fail($sformatf("write to %h not answered", address));
-        return;
-      end
-    end
+    take_response(1'b1, address, answer_lag, result);
   endtask
 
   task automatic csr_read(input logic [7:0] address, output transfer_t result, input bit align = 1'b1,
                           input int answer_lag = 0);
     bit address_taken;
-    bit answered;
+    bit open;
     realtime edge_time;
     int cycles;
-    result.done = 1'b0;
-    result.resp = 'x;
-    result.data = 'x;
-    result.accepted_at = 0.0;
-    result.answered_at = 0.0;
-    if (align) begin
-      @(posedge csr_clk);
-      #(DRIVE_NS);
-    end
-    if (!csr_rst_n) begin
+    open_transfer(1'b0, align, result, open);
+    if (!open) begin
       return;
     end
     csr_araddr = address;
@@ -1154,34 +1178,7 @@ module coulee_vtx_tb;
         return;
       end
     end
-    cycles = 0;
-    csr_rready = (answer_lag == 0);
-    forever begin
-      @(posedge csr_clk);
-      edge_time = $realtime;
-      answered = csr_rvalid && csr_rready;
-      result.resp = csr_rresp;
-      result.data = csr_rdata;
-      cycles++;
-      #(DRIVE_NS);
-      if (!csr_rst_n) begin
-        csr_rready = 1'b0;
-        return;
-      end
-      if (answered) begin
-        result.answered_at = edge_time;
-        result.done = 1'b1;
-        csr_rready = 1'b0;
-        return;
-      end
-      if (cycles >= answer_lag) begin
-        csr_rready = 1'b1;
-      end
-      if (cycles > TRANSFER_TIMEOUT) begin
-        fail($sformatf("read of %h not answered", address));
-        return;
-      end
-    end
+    take_response(1'b0, address, answer_lag, result);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1271,6 +1268,7 @@ module coulee_vtx_tb;
     for (int k = 0; k < 8; k++) begin
       want = 64'(expected_counter[k]);
       read_register(A_COUNTERS + 8'(8 * k), low);
+      latch_high_word(k);
       read_register(A_COUNTERS + 8'(8 * k + 4), high);
       if ({high, low} !== want) begin
         fail($sformatf("counter %0d: expected %016h, seen %016h", k, want, {high, low}));
@@ -1281,6 +1279,14 @@ module coulee_vtx_tb;
                    expected_counter[4], expected_counter[5], expected_counter[6], expected_counter[7]));
   endtask
 
+  // read the high words alone
+  task automatic check_latched_high_words();
+    for (int k = 0; k < 8; k++) begin
+      read_expect(A_COUNTERS + 8'(8 * k + 4), expected_latch[k]);
+    end
+    note("high words read back from their latches");
+  endtask
+
   // status when drained: idle only while disabled
   task automatic check_status_drained();
     logic [31:0] want;
@@ -1288,8 +1294,48 @@ module coulee_vtx_tb;
     read_expect(A_STATUS, want);
   endtask
 
+  // read a register first after a reset
+  task automatic read_first(logic [7:0] address, logic [31:0] value, string after, output transfer_t result);
+    csr_read(address, result);
+    if (!result.done || result.resp !== OKAY || result.data !== value) begin
+      fail($sformatf("first access after %s: %s %h response %b", after, register_name(address), result.data,
+                     result.resp));
+    end
+  endtask
+
+  // time a cut write for the reset sweeps
+  task automatic measure_write(bit core_cycles, output int length);
+    @(posedge csr_clk);
+    length = 0;
+    fork
+      write_expect(A_IP_CUT, 32'h3F80_0000, OKAY);
+      begin
+        @(posedge csr_clk);
+        while (!(csr_bvalid && csr_bready)) begin
+          if (core_cycles) begin
+            @(posedge clk);
+          end else begin
+            @(posedge csr_clk);
+          end
+          length++;
+        end
+      end
+    join
+    note($sformatf("a write takes %0d %s cycles", length, core_cycles ? "clk" : "csr_clk"));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Scenario steps
+
+  // check that trk_tready stays low
+  task automatic expect_input_closed(string reason);
+    repeat (100) begin
+      @(posedge clk);
+      if (trk_tready) begin
+        fail(reason);
+      end
+    end
+  endtask
 
   task automatic wait_clk(int cycles);
     repeat (cycles) @(posedge clk);
@@ -1307,13 +1353,18 @@ module coulee_vtx_tb;
     end
   endtask
 
-  // assert rst_n now for a number of clk cycles
-  task automatic core_reset(int cycles = RESET_CYCLES);
-    rst_n = 1'b0;
+  // release rst_n after a number of cycles
+  task automatic release_core_reset(int cycles = RESET_CYCLES);
     repeat (cycles) @(posedge clk);
     #(clk_period_ns * 0.37);
     rst_n = 1'b1;
     reset_released_at = $realtime;
+  endtask
+
+  // assert rst_n now for a number of clk cycles
+  task automatic core_reset(int cycles = RESET_CYCLES);
+    rst_n = 1'b0;
+    release_core_reset(cycles);
   endtask
 
   // assert csr_rst_n after the next csr_clk edge; the master drops its requests with it
@@ -1340,26 +1391,22 @@ module coulee_vtx_tb;
         #(DRIVE_NS);
         csr_rst_n = 1'b1;
       end
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(clk_period_ns * 0.37);
-        rst_n = 1'b1;
-        reset_released_at = $realtime;
-      end
+      release_core_reset();
     join
-    csr_read(A_CONFIG, result);
-    if (!result.done || result.resp !== OKAY || result.data !== CONFIG_VALUE) begin
-      fail($sformatf("first access after reset: config read %h response %b", result.data, result.resp));
-    end
+    read_first(A_CONFIG, CONFIG_VALUE, "reset", result);
     check_reopen(result);
     wait_reset_record();
     note("out of reset");
   endtask
 
+  task automatic write_cuts(logic [31:0] ip_cut, logic [31:0] vtx_cut, logic [31:0] r2_cut);
+    write_expect(A_IP_CUT, ip_cut, OKAY);
+    write_expect(A_VTX_CUT, vtx_cut, OKAY);
+    write_expect(A_R2_CUT, r2_cut, OKAY);
+  endtask
+
   task automatic program_cuts(int case_index);
-    write_expect(A_IP_CUT, cases[case_index].ip_cut, OKAY);
-    write_expect(A_VTX_CUT, cases[case_index].vtx_cut, OKAY);
-    write_expect(A_R2_CUT, cases[case_index].r2_cut, OKAY);
+    write_cuts(cases[case_index].ip_cut, cases[case_index].vtx_cut, cases[case_index].r2_cut);
   endtask
 
   // enable; resync is cleared unless kept
@@ -1431,12 +1478,27 @@ module coulee_vtx_tb;
     end
   endtask
 
+  // disable after the queued events and drain
+  task automatic drain_disabled();
+    wait_source_done();
+    disable_engine();
+    wait_drained();
+  endtask
+
   // send zero beats for resync to discard, the last with TLAST if asked, and let the counts settle
-  task automatic send_blank_beats(int count, bit last);
+  task automatic send_blank_beats(int count, bit last, int limit = DRAIN_CYCLES);
     blank_last = last;
     blank_beats = count;
-    wait_source_done();
+    wait_source_done(limit);
     wait_clk(20);
+  endtask
+
+  // let a number of beats through the source
+  task automatic pass_beats(int beats);
+    source_budget = beats;
+    while (source_budget != 0 || trk_tvalid) begin
+      @(posedge clk);
+    end
   endtask
 
   task automatic start_case(int case_index, bit keep_resync = 1'b0);
@@ -1446,8 +1508,7 @@ module coulee_vtx_tb;
 
   // disable, drain and program the next case's cuts
   task automatic switch_case(int case_index);
-    disable_engine();
-    wait_drained();
+    drain_disabled();
     check_status_drained();
     start_case(case_index);
   endtask
@@ -1515,6 +1576,7 @@ module coulee_vtx_tb;
     poll_stopped = 1'b0;
     while (poll_retired) begin
       csr_read(A_COUNTERS + 8'(8 * C_RETIRED), result);
+      latch_high_word(C_RETIRED);
       if (!result.done || result.resp !== OKAY) begin
         fail("pairs retired counter read failed");
       end
@@ -1675,8 +1737,7 @@ module coulee_vtx_tb;
 
     // IP cuts of every sign and class, with no vertex passing
     ip_cuts = '{32'h0000_0000, 32'h8000_0000, 32'hBF80_0000, 32'hFF80_0000, 32'h7F80_0000, 32'h7FC0_0000, 32'h3F80_0000};
-    disable_engine();
-    wait_drained();
+    drain_disabled();
     write_expect(A_VTX_CUT, FP_MINUS_INF, OKAY);
     for (int c = 0; c < 7; c++) begin
       write_expect(A_IP_CUT, ip_cuts[c], OKAY);
@@ -1687,9 +1748,7 @@ module coulee_vtx_tb;
         end
       end
       send_events(short_case);
-      wait_source_done();
-      disable_engine();
-      wait_drained();
+      drain_disabled();
       note($sformatf("IP cut %h: %0d events retired", ip_cuts[c], events_closed));
     end
     check_counters();
@@ -1723,9 +1782,7 @@ module coulee_vtx_tb;
         source_queue.push_back(add_probe_event(source_event, probes[p]));
         passed += int'(float_le(cut, probes[p]));
       end
-      wait_source_done();
-      disable_engine();
-      wait_drained();
+      drain_disabled();
       note($sformatf("IP cut %h: %0d of 12 probes pass", cut, passed));
     end
   endtask
@@ -1788,16 +1845,12 @@ module coulee_vtx_tb;
                    chosen_events.size(), ones_covered, zeros_covered));
 
     for (int c = 0; c < 2 * chosen_events.size(); c++) begin
-      write_expect(A_IP_CUT, cases[boundary_case].ip_cut, OKAY);
-      write_expect(A_VTX_CUT, chosen_cuts[c / 2] - 32'(c % 2), OKAY);
-      write_expect(A_R2_CUT, cases[boundary_case].r2_cut, OKAY);
+      write_cuts(cases[boundary_case].ip_cut, chosen_cuts[c / 2] - 32'(c % 2), cases[boundary_case].r2_cut);
       enable_engine();
       for (int r = 0; r < TILES; r++) begin
         source_queue.push_back(chosen_events[c / 2]);
       end
-      wait_source_done();
-      disable_engine();
-      wait_drained();
+      drain_disabled();
       note($sformatf("vertex chi2 cut %h: %0d vertices so far", chosen_cuts[c / 2] - 32'(c % 2), vertices_received));
     end
   endtask
@@ -1862,11 +1915,8 @@ module coulee_vtx_tb;
     // a full output queue stops the collector, and nothing is lost
     sizes_case = load_case("sizes");
     target = find_event(sizes_case, 40, 0, 500);
-    disable_engine();
-    wait_drained();
-    write_expect(A_IP_CUT, cases[sizes_case].ip_cut, OKAY);
-    write_expect(A_VTX_CUT, VTX_CUT_RESET, OKAY);
-    write_expect(A_R2_CUT, 32'h0, OKAY);
+    drain_disabled();
+    write_cuts(cases[sizes_case].ip_cut, VTX_CUT_RESET, 32'h0);
     enable_engine();
     note("vtx_tready held low under an event of passing vertices");
     sink_hold = 1'b1;
@@ -1877,6 +1927,7 @@ module coulee_vtx_tb;
       wait_clk(1500);
       limit++;
       read_register(A_COUNTERS + 8'(8 * C_VERTICES), count);
+      latch_high_word(C_VERTICES);
       count -= 32'(expected_counter[C_VERTICES]);
       if (count >= QUEUE_DEPTH && count == last_count) begin
         break;
@@ -1985,18 +2036,28 @@ module coulee_vtx_tb;
   // release rst_n and bring the engine back with resync kept
   task automatic recover_core_reset(int case_index);
     transfer_t result;
-    csr_read(A_CONTROL, result);
-    if (!result.done || result.resp !== OKAY || result.data !== 32'h2) begin
-      fail($sformatf("first access after the core reset: control %h response %b", result.data, result.resp));
-    end
+    read_first(A_CONTROL, 32'h2, "the core reset", result);
     check_reopen(result);
     wait_reset_record();
     start_case(case_index, 1'b1);
   endtask
 
+  // release the reset that the stream trigger asserts
+  task automatic release_fired_reset(string missing);
+    int cycles;
+    cycles = 0;
+    while (!reset_fired) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > DRAIN_CYCLES) begin
+        fail(missing);
+      end
+    end
+    release_core_reset();
+  endtask
+
   task automatic test_core_reset();
     int short_case;
-    int cycles;
     short_case = load_case("short");
     void'(find_event(short_case, 3, 0));
     start_case(short_case);
@@ -2011,18 +2072,7 @@ module coulee_vtx_tb;
       reset_beat = position;
       reset_fired = 1'b0;
       reset_on_track_beat = 1'b1;
-      cycles = 0;
-      while (!reset_fired) begin
-        @(posedge clk);
-        cycles++;
-        if (cycles > DRAIN_CYCLES) begin
-          fail("no mid-event track to cut");
-        end
-      end
-      repeat (RESET_CYCLES) @(posedge clk);
-      #(clk_period_ns * 0.37);
-      rst_n = 1'b1;
-      reset_released_at = $realtime;
+      release_fired_reset("no mid-event track to cut");
       recover_core_reset(short_case);
       wait_drained();
       check_counters();
@@ -2035,18 +2085,7 @@ module coulee_vtx_tb;
     end
     reset_fired = 1'b0;
     reset_on_vertex_half = 1'b1;
-    cycles = 0;
-    while (!reset_fired) begin
-      @(posedge clk);
-      cycles++;
-      if (cycles > DRAIN_CYCLES) begin
-        fail("no vertex record to cut");
-      end
-    end
-    repeat (RESET_CYCLES) @(posedge clk);
-    #(clk_period_ns * 0.37);
-    rst_n = 1'b1;
-    reset_released_at = $realtime;
+    release_fired_reset("no vertex record to cut");
     sink_hold = 1'b0;
     recover_core_reset(short_case);
 
@@ -2074,6 +2113,43 @@ module coulee_vtx_tb;
     send_blank_beats(1, 1'b1);
     check_counters();
     check_registers();
+
+    test_resync_disable(short_case);
+  endtask
+
+  // A discarded stream ends at its TLAST like an event. The disables write control as 0x2,
+  // which leaves resync set.
+  task automatic test_resync_disable(int case_index);
+    note("disable while resync discards");
+    core_reset();
+    recover_core_reset(case_index);
+    read_expect(A_STATUS, 32'h6);
+
+    // disable before any beat, which closes the input at once
+    disable_engine(32'h2);
+    read_expect(A_CONTROL, 32'h2);
+    read_expect(A_STATUS, 32'h5);
+    wait_clk(50);
+
+    // disable in mid-stream and discard through the TLAST
+    enable_engine(1'b1);
+    send_blank_beats(5, 1'b0);
+    disable_engine(32'h2);
+    read_expect(A_CONTROL, 32'h2);
+    read_expect(A_STATUS, 32'h6);
+    send_blank_beats(3, 1'b1, 200);
+    read_expect(A_CONTROL, 32'h0);
+    check_status_drained();
+    check_counters();
+    wait_clk(50);
+
+    // start event 0 with the next beat
+    enable_engine(1'b1);
+    send_events(case_index, 0, 2);
+    wait_drained();
+    check_counters();
+    check_registers();
+    note("disable during resync took effect at the TLAST");
   endtask
 
   // compare every register with the bench after an AXI4-Lite reset
@@ -2113,10 +2189,7 @@ module coulee_vtx_tb;
       if (beats_accepted == beats_before) begin
         fail("the track stream stopped during the AXI4-Lite reset");
       end
-      csr_read(A_CONFIG, result);
-      if (!result.done || result.resp !== OKAY || result.data !== CONFIG_VALUE) begin
-        fail($sformatf("first access after the AXI4-Lite reset: config %h response %b", result.data, result.resp));
-      end
+      read_first(A_CONFIG, CONFIG_VALUE, "the AXI4-Lite reset", result);
 
       // again while results leave
       outputs_before = output_beats;
@@ -2134,22 +2207,9 @@ module coulee_vtx_tb;
     check_counters();
     check_registers();
 
-    // length of a write in csr_clk cycles
-    disable_engine();
-    wait_drained();
-    @(posedge csr_clk);
-    length = 0;
-    fork
-      write_expect(A_IP_CUT, 32'h3F80_0000, OKAY);
-      begin
-        @(posedge csr_clk);
-        while (!(csr_bvalid && csr_bready)) begin
-          @(posedge csr_clk);
-          length++;
-        end
-      end
-    join
-    note($sformatf("a write takes %0d csr_clk cycles", length));
+    // time a write in csr_clk cycles
+    drain_disabled();
+    measure_write(1'b0, length);
 
     // AXI4-Lite reset at each cycle of a write
     for (int phase = 0; phase <= length + 2; phase++) begin
@@ -2190,22 +2250,15 @@ module coulee_vtx_tb;
     check_counters();
   endtask
 
-  // rst_n at a clk edge of a transfer; returns the transfer
-  task automatic reset_during_write(int offset, logic [7:0] address, logic [31:0] value, output transfer_t result);
+  // assert rst_n at a clk edge of a transfer
+  task automatic reset_during_transfer(int offset, bit write, logic [7:0] address, logic [31:0] value,
+                                       output transfer_t result);
     fork
-      csr_write(address, value, 4'hF, result);
-      begin
-        @(posedge csr_clk);
-        repeat (offset) @(posedge clk);
-        #(clk_period_ns * 0.3);
-        core_reset();
+      if (write) begin
+        csr_write(address, value, 4'hF, result);
+      end else begin
+        csr_read(address, result);
       end
-    join
-  endtask
-
-  task automatic reset_during_read(int offset, logic [7:0] address, output transfer_t result);
-    fork
-      csr_read(address, result);
       begin
         @(posedge csr_clk);
         repeat (offset) @(posedge clk);
@@ -2235,12 +2288,8 @@ module coulee_vtx_tb;
     end else begin
       read_expect(address, reset_value);
       read_expect(A_STATUS, 32'h5);
-      for (int c = 0; c < 100; c++) begin
-        @(posedge clk);
-        if (trk_tready) begin
-          fail($sformatf("engine enabled after a core reset that caught the write to %s", register_name(address)));
-        end
-      end
+      expect_input_closed($sformatf("engine enabled after a core reset that caught the write to %s",
+                                    register_name(address)));
     end
     if (address == A_CONTROL && after) begin
       write_expect(A_CONTROL, 32'h0, OKAY);
@@ -2254,25 +2303,13 @@ module coulee_vtx_tb;
     logic [31:0] value;
     short_case = load_case("short");
 
-    // length of a write in clk cycles
-    @(posedge csr_clk);
-    length = 0;
-    fork
-      write_expect(A_IP_CUT, 32'h3F80_0000, OKAY);
-      begin
-        @(posedge csr_clk);
-        while (!(csr_bvalid && csr_bready)) begin
-          @(posedge clk);
-          length++;
-        end
-      end
-    join
-    note($sformatf("a write takes %0d clk cycles", length));
+    // time a write in clk cycles
+    measure_write(1'b1, length);
 
     // rst_n at every clk edge of a write enabling the engine; trk_tready is judged by the sweep
     ready_check_off = 1'b1;
     for (int offset = 0; offset <= length + 4; offset++) begin
-      reset_during_write(offset, A_CONTROL, 32'h1, result);
+      reset_during_transfer(offset, 1'b1, A_CONTROL, 32'h1, result);
       judge_swept_write(A_CONTROL, 32'h1, 32'h2, result);
     end
     ready_check_off = 1'b0;
@@ -2281,7 +2318,7 @@ module coulee_vtx_tb;
     // rst_n at every clk edge of a cut write
     for (int offset = 0; offset <= length + 4; offset++) begin
       value = 32'h4100_0000 + 32'(offset);
-      reset_during_write(offset, A_IP_CUT, value, result);
+      reset_during_transfer(offset, 1'b1, A_IP_CUT, value, result);
       judge_swept_write(A_IP_CUT, value, 32'h0, result);
     end
     note("core reset swept over a write to ip_chi2_cut");
@@ -2289,7 +2326,7 @@ module coulee_vtx_tb;
     // rst_n at every clk edge of a read
     for (int offset = 0; offset <= length + 4; offset++) begin
       write_expect(A_VTX_CUT, 32'h4200_0000, OKAY);
-      reset_during_read(offset, A_VTX_CUT, result);
+      reset_during_transfer(offset, 1'b0, A_VTX_CUT, 32'h0, result);
       if (!result.done) begin
         fail("read lost across the core reset");
       end
@@ -2337,10 +2374,7 @@ module coulee_vtx_tb;
           join
         end
       endcase
-      csr_read(A_CONFIG, result);
-      if (!result.done || result.resp !== OKAY || result.data !== CONFIG_VALUE) begin
-        fail($sformatf("first access after both resets: config %h response %b", result.data, result.resp));
-      end
+      read_first(A_CONFIG, CONFIG_VALUE, "both resets", result);
       wait_reset_record();
       check_registers();
       check_status_drained();
@@ -2374,12 +2408,7 @@ module coulee_vtx_tb;
       wait_reset_record();
       read_expect(A_CONTROL, 32'h2);
       read_expect(A_STATUS, 32'h5);
-      for (int c = 0; c < 100; c++) begin
-        @(posedge clk);
-        if (trk_tready) begin
-          fail("engine enabled by a write abandoned across both resets");
-        end
-      end
+      expect_input_closed("engine enabled by a write abandoned across both resets");
     end
     ready_check_off = 1'b0;
     note("AXI4-Lite reset inside the core reset's delay");
@@ -2421,9 +2450,7 @@ module coulee_vtx_tb;
     read_expect(A_STATUS, 32'h5);
 
     // cut registers while idle
-    write_expect(A_IP_CUT, 32'h3F00_0001, OKAY);
-    write_expect(A_VTX_CUT, 32'hC000_0002, OKAY);
-    write_expect(A_R2_CUT, 32'h0080_0003, OKAY);
+    write_cuts(32'h3F00_0001, 32'hC000_0002, 32'h0080_0003);
     check_registers();
 
     // late write data and late ready on both responses
@@ -2498,6 +2525,18 @@ module coulee_vtx_tb;
     run_case(short_case);
     check_counters();
     read_expect(A_STATUS, 32'h2);
+
+    // Clear the counters between the low-word and the high-word reads, with counts after the
+    // clear. The high words stay 0 below 2^32 counts, so a latch kept across the clear reads
+    // the same as a cleared one.
+    note("counter clear between the low-word and the high-word reads");
+    write_expect(A_CONTROL, 32'h5, OKAY);
+    clear_expected_counters();
+    send_events(short_case, 0, 2);
+    wait_drained();
+    check_latched_high_words();
+    check_counters();
+
     disable_engine(32'h4);
     clear_expected_counters();
     wait_drained();
@@ -2512,10 +2551,7 @@ module coulee_vtx_tb;
     source_budget = 0;
     send_events(short_case, target, 1);
     for (int t = 0; t < tracks; t++) begin
-      source_budget = 3;
-      while (source_budget != 0 || trk_tvalid) begin
-        @(posedge clk);
-      end
+      pass_beats(3);
       if (t == 0) begin
         disable_engine();
       end
@@ -2540,11 +2576,8 @@ module coulee_vtx_tb;
     // disable with resync=1 written in mid-event: the event completes and the engine idles
     target = find_event(short_case, 3, 0);
     enable_engine();
-    source_budget = 4;
     send_events(short_case, target, 1);
-    while (source_budget != 0 || trk_tvalid) begin
-      @(posedge clk);
-    end
+    pass_beats(4);
     disable_engine(32'h2);
     source_budget = -1;
     wait_drained();
@@ -2553,25 +2586,20 @@ module coulee_vtx_tb;
 
     // enabling again while a disable is pending keeps the input open for the next event
     enable_engine();
-    source_budget = 4;
     send_events(short_case, target, 1);
     send_events(short_case, 0, 1);
-    while (source_budget != 0 || trk_tvalid) begin
-      @(posedge clk);
-    end
+    pass_beats(4);
     disable_engine();
     enable_engine();
     source_budget = -1;
     wait_drained();
-    disable_engine();
-    wait_drained();
+    drain_disabled();
 
     // new cuts change later results
     write_expect(A_VTX_CUT, FP_MINUS_INF, OKAY);
     enable_engine();
     run_case(short_case);
-    disable_engine();
-    wait_drained();
+    drain_disabled();
     program_cuts(short_case);
     enable_engine();
     run_case(short_case);
