@@ -72,6 +72,9 @@ check-vt:
 LEAKAGE_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL)) $(call synth_netlist,$(LEVEL))))
 LEAKAGE_DIR = $(CHECK_DIR)/leakage
 LEAKAGE_NAME = $(LEVEL)$(LEAKAGE_STATE)
+comma := ,
+LEAKAGE_NOTE = $(if $(LEAKAGE_STATE),closed before threshold voltage recovery$(if $(LEVEL_BLOCK),$(comma) ))$(if \
+  $(LEVEL_BLOCK),$(LEVEL_BLOCK) instances not included)
 check-leakage:
 	@mkdir -p $(LEAKAGE_DIR) && rm -f $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json
 	@echo "leakage: $(LEVEL) from $(LEAKAGE_DB)"
@@ -80,7 +83,7 @@ check-leakage:
 	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEAKAGE_NAME).log --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/leakage.tcl
 	@$(PYTHON) $(CHECKS)/leakage.py --level $(LEVEL) --report $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json --source $(LEAKAGE_DB) \
-	  $(if $(LEVEL_BLOCK),--note "$(LEVEL_BLOCK) instances not included") --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt
+	  $(if $(LEAKAGE_NOTE),--note "$(LEAKAGE_NOTE)") --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt
 check-leakage-closed:
 	@$(CHECK_MAKE) check-leakage LEVEL=$(LEVEL) DB=$(BUILD)/$(LEVEL)/route.odb LEAKAGE_STATE=.closed
 
