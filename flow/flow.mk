@@ -225,7 +225,7 @@ ci-flow:
 # SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
 tile-signoff: $(TILE_GDS) $(TILE_VIEWS)
 	signoff run signoff/$(TILE).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record)
 
 # Constraints and taps of the placed tile under the early sign-off
 tile-early: $(TILE_DIR)/place.odb

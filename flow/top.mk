@@ -126,7 +126,7 @@ top-image-route: $(TOP_DIR)/$(TOP)_route.png
 # SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
 top-signoff: $(TOP_GDS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record)
 
 .PHONY: top-cts top-route top-recover top-final top-image-route top-signoff
 
