@@ -794,6 +794,24 @@ current RTL. Both benches print ``FIGURE cycles_per_pair`` in their
 ``workload`` run, and the top bench's idle interval and sustained run give the
 activity for the idle ratio.
 
+Some behavior cannot be seen at the ports within the benches' run time, so no
+test covers it:
+
+* The high word of an event or pair counter stays 0 until the counter passes
+  2^32 counts, so a high-word latch that a counter clear also cleared would read
+  the same as the specified one. The ``registers`` run checks the latch across a
+  clear only for the value 0.
+* A carry into bit 21 of the events counter needs 2,097,152 events, about 58 s
+  of simulation at 5 cycles an event, more than the 40 s that all runs may take.
+  One drawn mutant there survives.
+* Six more drawn mutants survive and were judged from the RTL, without a proof,
+  to change no port: the four copies of the feeder's beat select are equal in
+  every cycle, the track input's compare flag is read only in the cycle after
+  its load, the sequencer's decode kill is constant at three fit contexts,
+  ``feed_active`` is covered in ``res_busy`` by the root gate's wake stretch,
+  and a root clock gate held open (two mutants) only turns an idle tile's
+  context rotor, which does not change results or their timing.
+
 The project needs the ``signoff`` command, configured in ``signoff/`` for each
 level, for its sign-off. The project's own checks in ``scripts/checks/``
 (``make checks``) measure what that command does not: Vt shares, TT leakage,
