@@ -7,29 +7,29 @@ coulee_vtx,bench_cycles_per_pair_pairs1,50
 coulee_vtx,bench_cycles_per_pair_pairs3,50
 coulee_vtx,bench_idle_end_ns,31997.4
 coulee_vtx,bench_idle_start_ns,25331.4
-coulee_vtx,cell_area_um2,6662.42
+coulee_vtx,cell_area_um2,6647.28
 coulee_vtx,core_area_um2,140931
 coulee_vtx,die_area_um2,142572
 coulee_vtx,excepted_endpoints,314
 coulee_vtx,exceptions,14
-coulee_vtx,hold_slack_ns,0.016163
+coulee_vtx,hold_slack_ns,0.015561
 coulee_vtx,max_delays_ns,1.111
 coulee_vtx,period_ns,1.111
-coulee_vtx,power_mw,132.386
-coulee_vtx,setup_slack_ns,0.110802
+coulee_vtx,power_mw,131.649
+coulee_vtx,setup_slack_ns,0.04059
 coulee_vtx,synth_cells,23709
 coulee_vtx,timed_endpoints,45658
-coulee_vtx,wire_length_um,439216
+coulee_vtx,wire_length_um,442626
 vtx_tile,bench_cycles_per_pair,399.9
 vtx_tile,cell_area_um2,5841.19
 vtx_tile,core_area_um2,10084.3
 vtx_tile,die_area_um2,10550.2
 vtx_tile,excepted_endpoints,0
 vtx_tile,exceptions,4
-vtx_tile,hold_slack_ns,0.014588
+vtx_tile,hold_slack_ns,0.014615
 vtx_tile,period_ns,1.111
-vtx_tile,power_mw,10.1978
-vtx_tile,setup_slack_ns,0.075699
+vtx_tile,power_mw,10.1552
+vtx_tile,setup_slack_ns,0.030651
 vtx_tile,synth_cells,26785
 vtx_tile,timed_endpoints,35908
 vtx_tile,wire_length_um,219986
