@@ -19,4 +19,8 @@ Run                               Level       Stage        WNS func   TNS func  
 ``tile_signoff_first`` (first)    vtx_tile    sign-off     +100.0 ps  0          +14.0 ps  0          0          5,838 um2
 ``tile_signoff_first`` (second)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ``tile_signoff_first`` (record)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
+``vt-recovery`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
+
+The top's runs stand in ``top-runs.csv``, with the netlist's cells, the die size and the
+shift mode's setup slack as further columns and the record of each run in the last.

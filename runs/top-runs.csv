@@ -12,3 +12,4 @@ top-route-second,coulee_vtx,routed,23709,430.7 x 331.0,119.9,0.0,16.9,681.5,0,0,
 top-signoff-first,coulee_vtx,sign-off,23709,430.7 x 331.0,127.8,0.0,16.4,,0,0,6607,top-signoff-first.rst
 top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,6662,top-power-grid.rst
 top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,top-signoff-first.rst
+top-recovered,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,vt-recovery.rst
