@@ -101,8 +101,11 @@ what is still missing.
        against 739 tracks in an 11.88 um spine.
      - One global route of the placed top with the tile abstracts, no
        overflow on any layer, and the floorplan check of the placed top
-       (``runs/top-placed-trial.rst``).
-     - run, detailed routing of the top not yet run
+       (``runs/top-placed-trial.rst``). The routed top of the whole sign-off
+       run recorded in ``runs/signoff.csv`` has no router violation, no open
+       or short on its 43,334 signal nets and no judged DRC marker in the
+       300 of 1,496 windows that the DRC deck ran on.
+     - passes
    * - DR-8
      - An outline sized from the synthesized area at 58% would sit at 70 to
        80% after the scan swap, repair and the clock tree.
@@ -110,18 +113,21 @@ what is still missing.
      - The outline is sized from the scan netlist area times the measured
        growth of 1.06, 145.26 um by 72.63 um.
      - Floorplan check of the placed tile (``runs/tile_floorplan_check.rst``)
-       and the routed tile at 58.2% (``runs/tile_route_first.rst``).
-     - run, outline fixed at RTL freeze
+       and the routed tile at 58.2% (``runs/tile_route_first.rst``). The
+       final tile of the whole sign-off run recorded in ``runs/signoff.csv``
+       reads 58.26% (``make check-utilization``).
+     - passes, outline fixed at RTL freeze
    * - DR-9
      - RVT clock buffers gave 565 to 650 ps of insertion delay against
        600 ps.
      - serious
      - LVT clock buffers and root gates, wire estimate from M5, 240 ps in the
        tile and at most 300 ps at the top.
-     - The routed tile reads a mean clock arrival of 183 ps at SS
-       (``runs/tile_signoff_first.rst``). ``make check-clock-insertion``
-       on both routed levels reads 427.6 ps of insertion and 43.7 ps of
-       skew at SS (``runs/top-clock-tree.rst``).
+     - In the whole sign-off run recorded in ``runs/signoff.csv``, the
+       final tile reads a mean clock arrival of 183 ps at SS at its port
+       registers, and ``make check-clock-insertion`` on both final levels
+       reads 418.7 ps of insertion and 43.9 ps of skew at SS. The latest
+       sink is an SRAM clock pin, so the insertion is an estimate.
      - passes
    * - DR-10
      - A fit is bound by its dependent chain, so a tile takes about 456 to 525

@@ -15,8 +15,11 @@ Both levels are signed off. The tile and the engine each pass a whole run of the
 ``signoff`` command on the current RTL and GDS, with the configurations in
 ``signoff/``, and the project's own checks (insertion delay and skew across both
 levels, flat timing, Vt shares, leakage, the idle power ratio, scan shift and the
-four-state reset run) pass on the routed levels (``runs/checks-routed.rst``). The
-tools that run each step are listed in ``tools/README.rst``. Figures that involve the
+four-state reset run) pass. The four-state run reads the synthesized netlists
+and the other checks the final layouts, after threshold voltage recovery. All
+of them ran in the whole sign-off run (``make signoff``) recorded in
+``runs/signoff.csv``, which gave the figures below. The tools that run each
+step are listed in ``tools/README.rst``. Figures that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 Views
@@ -78,10 +81,22 @@ Clock insertion
 
 The core insertion delay from the ``clk`` pin to every register and SRAM clock
 pin is at most 600 ps, with a skew of at most 100 ps, and the budget aims at
-about 540 ps. The routed tile reads a mean clock arrival of 183 ps at SS with
-15 ps of skew (``runs/tile_signoff_first.rst``). The top's clock tree is not
-built yet. Balance your ``clk`` branches to the engines against the measured
-figure of the whole engine, which will be given with its views.
+about 540 ps. ``make check-clock-insertion`` reads the whole engine flat, both
+routed levels with their parasitics, and gives the following figures from the
+``clk`` pin to the latest and earliest of its 77,868 clock sinks.
+
+====== ============== ==========
+corner insertion      skew
+====== ============== ==========
+SS     418.7 ps       43.9 ps
+FF     269.5 ps       37.4 ps
+====== ============== ==========
+
+At both corners the latest sink is an SRAM clock pin, whose load comes from the
+SRAMs' typical-only views, so these figures are estimates. The whole sign-off
+run reads a mean clock arrival of 391.9 ps at SS and 252.2 ps at FF at the
+engine's port registers on ``clk``. Balance your ``clk`` branches to the
+engines against these figures.
 
 Pins and placement
 ==================
@@ -108,14 +123,24 @@ The supply pins are ``VDD`` and ``VSS`` on the M9 mesh, which you connect to a
 bump array over the engine. The engine's static IR-drop limit of 3% per rail
 is taken entirely inside the engine, 2% at its top level and 1% inside each
 tile, measured from its M9 pins. Any drop in your grid above M9 is not in
-that budget. Each SRAM is analysed as a 3 mW load. The routed tile reads 0.35%
-of static drop (``runs/tile_signoff_first.rst``), and the top has not been
-analysed yet.
+that budget. Each SRAM is analysed as a 3 mW load. The whole sign-off run gives
+the following static drops. The top's figures rest on the SRAM loads and are
+estimates.
 
-When the engine is idle its root clock gates stop the tiles' clocks, and its
-standard-cell power falls to at most 15% of its figure under sustained load.
-The estimate from the synthesized netlists is about 3.5%
-(``make check-idle-ratio``).
+============== ======= ========================= =========================
+level          limit   VDD                       VSS
+============== ======= ========================= =========================
+``coulee_vtx`` 2%      1.59% (11.1 mV), estimate 1.76% (12.3 mV), estimate
+``vtx_tile``   1%      0.35% (2.45 mV)           0.34% (2.35 mV)
+============== ======= ========================= =========================
+
+In the same run the engine draws 131.6 mW at TT in the top bench's
+``workload`` run, each tile counted with the 10.16 mW of its own run. This
+figure is an estimate, because the SRAMs' share rests on their typical-only
+views. When the engine is idle its root clock gates stop the tiles' clocks, and
+its standard-cell power falls to at most 15% of its figure under sustained
+load. ``make check-idle-ratio`` reads 7.24% on the routed netlists with their
+parasitics, the SRAMs left out.
 
 Scan
 ====
@@ -124,7 +149,7 @@ The engine has 10 scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``,
 shifted at 100 MHz with ``scan_en`` high. Set ``test_mode`` to 1 for scan. It
 forces every clock gate on and does nothing else. No chain mixes the two clock
 domains, so no lockup latch is needed at the ports. Chains 0 to 8 are in the
-``clk`` domain and chain 9 in the ``csr_clk`` domain. On the placed top the
-chains are 8,705 flops long on chains 0 to 7, 8,708 on chain 8 and 97 on chain
-9, and a scan shift through all of them passes (``make check-scan-shift``).
-The final lengths come with the engine's scan netlist.
+``clk`` domain and chain 9 in the ``csr_clk`` domain. In the final layout the
+chains are 8,651 flops long on chains 0 to 7, 8,652 on chain 8 and 97 on
+chain 9, and a scan shift through all of them passes
+(``make check-scan-shift``, run by ``make signoff``).

@@ -16,7 +16,8 @@ ports and registers is specified in the interface specification
 (``doc/interface.rst``), and the cases found by the design review and the tests
 that cover them are listed in ``doc/design_review.rst``. A figure that comes
 from a run names the run: a bench test (``+test=`` name), a ``make`` target, or
-a run record in ``runs/``. Figures marked as estimates are not measured.
+a run record in ``runs/``. Figures marked as estimates are not measured, or
+rest on the SRAMs' typical-only views.
 
 Design overview
 ===============
@@ -518,19 +519,27 @@ cells, and the tree's wire estimate is taken from M5. The budget is:
 ========================================== ============== =====================
 part                                       budget at SS   measured at SS
 ========================================== ============== =====================
-tile, from its clock pin to its flops      about 240 ps   183 ps mean, 15 ps
+tile, from its clock pin to its flops      about 240 ps   200.7 ps, 17.1 ps
                                                           skew
-top trunk and root gate                    at most 300 ps not built yet
-total                                      at most 540 ps not built yet
-margin to the 600 ps limit                 60 ps
+top trunk and root gate                    at most 300 ps 196.6 to 210.8 ps at
+                                                          the tile clock pins
+total                                      at most 540 ps 418.7 ps, 43.9 ps
+                                                          skew (estimate)
+margin to the 600 ps limit                 60 ps          181.3 ps (estimate)
 ========================================== ============== =====================
 
-The tile's figures are from its routed sign-off run
-(``runs/tile_signoff_first.rst``). The top's own flops and the SRAM clock pins
-are balanced to the tiles' flops, so the skew budget of 100 ps is spent only on
-variation between the branches. The top's clock tree has not been built, so
-the figure across both levels (``make check-clock-insertion``) is not yet
-available.
+The measured column comes from ``make check-clock-insertion`` at each level,
+both run by ``make signoff`` in the whole sign-off run recorded in
+``runs/signoff.csv``. The tile's row reads the routed tile alone. The total
+reads both routed levels flat with their parasitics, 77,868 sinks in all, and
+the trunk row is the flat arrival at each tile's flops less the tile's own
+figure for the same flops. The latest sink of the flat figure is an SRAM clock
+pin, whose load comes from the SRAMs' typical-only views, so the total is an
+estimate. The latest register is at 411.6 ps. At FF the total is 269.5 ps with
+37.4 ps of skew. The top's own flops and the SRAM clock pins are balanced to
+the tiles' flops, so the skew budget of 100 ps is spent only on variation
+between the branches. Each SRAM clock pin has a leaf buffer of its own, fed
+from the branch of the registers around it (``runs/top-clock-tree.rst``).
 
 Power
 =====
@@ -539,21 +548,34 @@ IR drop
 -------
 
 The static IR-drop limit of 3% per rail is shared because the drops of the two
-levels add. The tile is allowed 1%, measured from its M6 supply pins, and its
-routed sign-off run gives 0.35% with ideal supplies at the points where the
-top's M7 straps cross those pins (``runs/tile_signoff_first.rst``). The top is
-allowed 2%, fed from a bump array on M9. Each of the eight SRAMs is modelled as
-a 3 mW load, 24 mW in all. The top has not been analysed yet.
+levels add. The tile is allowed 1%, measured from its M6 supply pins with
+ideal supplies at the points where the top's M7 straps cross those pins. The
+top is allowed 2%, fed from a bump array on M9 (``power.sources`` in
+``signoff/coulee_vtx.toml``). Each of the eight SRAMs is modelled as a 3 mW
+load, 24 mW in all, and the tiles draw the power of their own sign-off run.
+The M8 and M9 straps of the top stand 12.5 um apart, because a 25 um mesh
+dropped 2.67% on VSS beside the event store (``runs/top-power-grid.rst``).
+
+The whole sign-off run recorded in ``runs/signoff.csv`` gives the following
+static drops. The top's figures rest on the SRAM loads and are estimates.
+
+============== ======= =================== ===================
+level          limit   VDD                 VSS
+============== ======= =================== ===================
+``vtx_tile``   1%      0.35% (2.45 mV)     0.34% (2.35 mV)
+``coulee_vtx`` 2%      1.59% (11.1 mV),    1.76% (12.3 mV),
+                       estimate            estimate
+============== ======= =================== ===================
 
 Idle power and root clock gates
 -------------------------------
 
 Standard-cell power in the bench's idle interval must be at most 15% of its
 figure in the sustained run, measured on the whole engine. The eight tiles hold
-about 240,000 routed cells (30,068 each, ``runs/tile_route_first.rst``)
-against about 24,000 in the top, so the root clock gates must stop the tiles'
-clocks whenever a tile is empty. The enable of tile *k*'s gate is registered
-and is the OR of:
+241,520 routed cells (30,190 each) against 41,846 in the top, taps excluded
+(the whole sign-off run recorded in ``runs/signoff.csv``), so the root clock
+gates must stop the tiles' clocks whenever a tile is empty. The enable of tile
+*k*'s gate is registered and is the OR of:
 
 * the stretched core reset (any reset pipeline stage, plus 8 cycles),
 * a wake pulse from the feeder, given with the take of a pair for tile *k* or
@@ -564,9 +586,11 @@ and is the OR of:
   tile is idle.
 
 ``test_mode`` opens the gate through its test enable. In the idle interval only
-the top's own logic, the clock trunk and the leakage of every cell remain. The
-idle ratio is about 3.5% (``make check-idle-ratio``). This is an estimate,
-because it rests on the synthesized netlists without wires or clock tree.
+the top's own logic, the clock trunk and the leakage of every cell remain.
+``make check-idle-ratio``, run by ``make signoff`` on the routed netlists of
+both levels with their parasitics, reads 7.24% (5.70 mW in the idle interval
+against 78.69 mW in the middle 4,444 ns of the sustained run). The SRAMs are
+left out of both figures.
 
 Vt mix
 ------
@@ -574,9 +598,58 @@ Vt mix
 SLVT may be at most 32% and RVT must be at least 30% of the standard cells at
 each level, tap, fill and decap cells excluded. Synthesis maps at SS with all
 three Vt flavours and keeps the flops and clock gates on RVT. Clock buffers
-and root gates are LVT. The routed tile has 93.1% RVT, 6.0% LVT and 0.9% SLVT,
-and the placed top 96.9% RVT and 1.3% SLVT (``make check-vt``), so no Vt
-recovery step is needed.
+and root gates are LVT. Repair after the clock tree and on the routed wires
+sizes all cells together and swaps cells to LVT and SLVT where setup needs it,
+so many of those cells end on paths with slack to spare.
+
+A threshold voltage recovery stage (``flow/recover.tcl``) therefore runs on the
+routed database of each level before fill. It moves logic cells to RVT, or from
+SLVT to LVT, and SLVT clock cells to LVT, the cells with the most setup slack
+first. A swap is kept only where the cell's pins and the whole design keep the
+floors of the level, which ``recover_setup_margin`` and ``recover_hold_margin``
+set in ``flow/settings/<level>.tcl``. A floor is lowered to the routed design's
+own slack where that is smaller. The swapped cells keep their footprint and
+pins, so the routes stand as they are.
+
+============== ============= ============
+level          setup floor   hold floor
+============== ============= ============
+``vtx_tile``   25 ps         12 ps
+``coulee_vtx`` 40 ps         12 ps
+============== ============= ============
+
+The whole sign-off run recorded in ``runs/signoff.csv`` gave the figures below.
+"Closed" is the routed database before recovery and "recovered" the final
+layout. The shares and the slacks are those that the recovery stage reports
+(``recover.closed.cells.rpt``, ``recover.cells.rpt``,
+``recover.closed.slack.rpt`` and ``recover.slack.rpt`` in
+``build/<level>/reports/``). The layout tool times them on the extracted
+wires, with the tile's timing view at the top. ``make check-vt`` reads the same
+recovered shares from the final DEF files. The leakage comes from
+``make check-leakage-closed`` and ``make check-leakage``, both run by
+``make signoff``. The top's figures exclude the tile instances.
+
+=========================== ============ ============ ============ ============
+level                       ``vtx_tile``              ``coulee_vtx``
+--------------------------- ------------------------- -------------------------
+figure                      closed       recovered    closed       recovered
+=========================== ============ ============ ============ ============
+RVT                         93.1%        95.9%        86.2%        96.3%
+LVT                         6.0%         3.9%         8.4%         3.6%
+SLVT                        0.9%         0.2%         5.4%         0.1%
+setup slack, SS             +69.8 ps     +25.1 ps     +135.1 ps    +40.3 ps
+hold slack, FF              +14.3 ps     +14.4 ps     +16.1 ps     +15.1 ps
+TT leakage, standard cells  14.2 uW      9.8 uW       39.4 uW      12.0 uW
+=========================== ============ ============ ============ ============
+
+Recovery moved 848 logic cells and 72 clock cells of the tile, and 4,223 logic
+cells and 22 clock cells of the top (``build/<level>/logs/recover.log``). The
+sign-off of the same run reads the recovered tile's setup at +30.7 ps and the
+top's at +40.6 ps at SS. Recovery lowers the TT leakage of the standard cells
+by 31% in the tile and by 70% in the top. The standard cells of the whole
+engine (eight tiles and the top) leak 90.1 uW after recovery against 153.4 uW
+before. The SRAMs add 1,031.2 uW in both states, an estimate from their
+typical-only views.
 
 Floorplan
 =========
@@ -606,8 +679,11 @@ the tile runs (``runs/tile_place_first.rst`` and
 ``runs/tile_route_first.rst``). The first placed run used the estimated growth
 of 1.16 and gave an outline of 151.74 x 75.87 um, which routed at 53.0%. With
 the measured growth of 1.06 the outline is 145.26 x 72.63 um and the routed
-tile is at 58.2%. The outline follows the netlist until RTL freeze, and it is
-then fixed for 58% routed utilization.
+tile is at 58.2%. The final tile of the whole sign-off run recorded in
+``runs/signoff.csv`` is at 58.26% (``make check-utilization``). Threshold
+voltage recovery does not change it, because every swapped cell keeps its
+footprint. The outline follows
+the netlist until RTL freeze, and it is then fixed for 58% routed utilization.
 
 All 213 signal pins of the tile (172 inputs, 41 outputs) lie on its south
 edge, on M5. From west to east they are the feed bus and ``feed_credit``, then
@@ -632,8 +708,9 @@ numbered from the north:
 The placed trial of the top (``runs/top-placed-trial.rst``) used the abstract
 of the first placed tile, 151.20 x 75.60 um, and gave the figures below. The
 outline follows the tile's, so with the routed tile of 145.26 x 72.63 um the
-die shrank to 430.70 x 331.02 um (1.30:1) with the same spines and channels.
-Both outlines are fixed at RTL freeze.
+die shrank to 430.70 x 331.02 um (1.30:1) with the same spines and channels,
+as the final DEF files of the whole sign-off run give for both levels. Both
+outlines are fixed at RTL freeze.
 
 =============================== ==========================
 item                            placed trial
@@ -700,7 +777,10 @@ tracks. Wider result ports (162 bits) and static cut wires would have needed
 about 890 wires, which is why the result port is 32 bits wide and the cuts
 travel as a configuration beat. One global route of the placed trial had no
 overflow on any layer, and at most 58 nets on M2, 70 on M4 and 44 on M6 cross
-the middle of a spine segment (``runs/top-placed-trial.rst``).
+the middle of a spine segment (``runs/top-placed-trial.rst``). Detailed routing
+of the top ends with no violation, and the sign-off finds no open or short on
+its 43,334 signal nets and no signal above M7 (the whole sign-off run recorded
+in ``runs/signoff.csv``).
 
 SRAMs and hold buffers
 ----------------------
@@ -715,14 +795,19 @@ Every SRAM input needs about 50 ps of hold time, a few buffers on each input.
 The SRAMs have about 1,000 inputs (6 x 138 in the event store, 138 + 42 in the
 collector), so about 5,000 hold buffers are expected (an estimate), and most of
 them go into the event store's shared channel, which the floorplan stage sizes
-for five buffers an input. The hold repair of the top has not been run.
+for five buffers an input. In the whole sign-off run recorded in
+``runs/signoff.csv``, the hold repair of the top's clock tree and routing
+stages inserted 3,171 buffers across all of the top's endpoints
+(``build/coulee_vtx/logs/cts.log`` and ``route.log``), and the signed-off top
+meets hold with +15.6 ps at FF. Hold at the SRAM inputs rests on their
+typical-only views, so these figures are estimates.
 
 The plan estimated the top's own logic at 12,000 cells. Synthesis of the
 current RTL with the tile as a box gives about 23,700 cells and 9,580 flops
 (``make top-synth``). The event table alone held 4,876 flops in the placed
 trial (``runs/top-placed-trial.rst``). The locked limit is 24,000 cells, twice
-the estimate, and the sign-off's size check allows 1.5 times that (36,000),
-which leaves room for the hold buffers.
+the estimate, and the sign-off's size check allows the synthesized netlist 1.5
+times that (36,000).
 
 Pin sides and layers
 --------------------
@@ -771,6 +856,17 @@ constraints (``constraints/vtx_tile.func.sdc``) and its sign-off configuration
 478 ps from pin to register and from register to pin. In ``shift`` the delay is
 3,000 ps each way. Both registers are balanced to the same mean clock arrival,
 so the same split holds in the flat timing of the top.
+``make check-flat-timing`` reads both routed levels flat with their parasitics
+and, in the whole sign-off run recorded in ``runs/signoff.csv``, gives the
+slacks below. The worst func setup path lies inside a tile's FMA, at the
+tile's recovery floor.
+
+====== ================ ================
+mode   setup at SS      hold at FF
+====== ================ ================
+func   +25.1 ps         +16.0 ps
+shift  +749.9 ps        +16.0 ps
+====== ================ ================
 
 Verification and sign-off
 =========================
@@ -819,3 +915,26 @@ utilization, a four-state reset run, a scan shift through every chain, clock
 insertion and skew across both levels, flat timing, the idle ratio and clock
 slew. The tools that run each step of the flow are listed in
 ``tools/README.rst``.
+
+``make signoff`` builds both levels to GDS, runs the ``signoff`` command on
+each and then ``make checks``. In its whole run recorded in
+``runs/signoff.csv``, the tile passed 27 checks and the top 29, and every
+project check passed. The four-state run reads the synthesized netlists and the
+other checks the final layouts. The clock-slew check measures nothing, because
+no constraint limits the slew of clock paths. The sign-off figures of that run
+are the following, with each tile counted in the top's power at the 10.16 mW
+of its own run. Paths through the SRAMs, the top's power and its IR drop rest
+on the SRAMs' typical-only views and are estimates. The DRC deck ran on 36 of
+the tile's 120 windows and on 300 of the top's 1,496.
+
+================================ ================== ====================
+figure                           ``vtx_tile``       ``coulee_vtx``
+================================ ================== ====================
+setup slack, func, SS            +30.7 ps           +40.6 ps
+hold slack, func, FF             +14.6 ps           +15.6 ps
+power at TT, ``workload`` run    10.16 mW           131.6 mW (estimate)
+standard-cell area               5,841.2 um2        6,647.3 um2
+die                              145.26 x 72.63 um  430.70 x 331.02 um
+router violations                0                  0
+judged DRC markers               0                  0
+================================ ================== ====================
