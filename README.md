@@ -13,34 +13,40 @@ two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
 **Status: signed off at both levels.** The tile and the top each give SIGNOFF PASS in a
-whole run on the current RTL and GDS (`runs/top-signoff-first.rst`), and every check of
-the project's own passes on the routed levels (`runs/checks-routed.rst`).
+whole run on the current RTL and GDS, recorded in `runs/signoff.csv`, and every check of
+the project's own passes on the same routed levels. `make signoff THREADS=8` from a clean
+clone rebuilt both levels to GDS and passed at both levels and in every own check
+(`runs/make-signoff.rst`).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in `runs/signoff.csv` unless the
-run column names another. Figures that involve the SRAMs rest on their typical-only
-views and are estimates.
+Figures come from `make signoff THREADS=8 SIGNOFF_RECORD=1`, whose whole sign-off runs
+are recorded in `runs/signoff.csv`, unless the run column names another. Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | Throughput (bench) | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
 | Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 23,709 | `make tile-synth`, `make top-synth` |
-| Setup at SS, 5% OCV | slack at least 0 | +75.7 ps | +110.8 ps | whole runs |
-| Hold at FF and SS | slack at least 0 | +14.6, +48.8 ps | +16.2, +44.9 ps | whole runs |
-| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 198.1 ps, 16.3 ps (tile alone) | 427.6 ps, 43.7 ps at SS | `make check-clock-insertion` |
-| Static IR drop | tile 1%, top 2% | 0.35% | VDD 1.57%, VSS 1.49% | whole runs |
-| Routed utilization of the tile | 58% within one point | 58.3% | | `runs/tile_signoff_first.rst` |
-| SLVT, RVT shares of cells | at most 32%, at least 30% | 0.9%, 93.1% | 4.75%, 87.65% | `make check-vt` |
-| TT leakage, standard cells | reported | 14.2 uW | 39.6 uW (tiles and SRAMs apart) | `make check-leakage` |
-| Idle over sustained standard-cell power | at most 15% | | 7.72% (6.14 over 79.44 mW, routed netlists with parasitics) | `make check-idle-ratio` |
+| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +40.6 ps | whole runs |
+| Hold at FF and SS | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 418.7 ps, 43.9 ps at SS | `make check-clock-insertion` |
+| Static IR drop | tile 1%, top 2% | VDD 0.35%, VSS 0.34% | VDD 1.59%, VSS 1.76% | whole runs |
+| Routed utilization of the tile | 58% within one point | 58.3% | | `make check-utilization` |
+| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% | recovery stage's report of the routed database |
+| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.11%, 96.26% | `make check-vt` |
+| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
+| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.02 uW (tiles and SRAMs apart) | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.24% (5.70 over 78.69 mW, routed netlists with parasitics) | `make check-idle-ratio` |
 | DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
-| Power at TT on the bench workload | reported | 10.2 mW | 132.4 mW with the tiles (estimate) | whole runs |
-| Flat timing of both routed levels | slack at least 0 | | +69.8 ps setup at SS, +13.2 ps hold at FF | `make check-flat-timing` |
+| Power at TT on the bench workload | reported | 10.16 mW | 131.6 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +16.0 ps hold at FF | `make check-flat-timing` |
 
-The Vt shares and leakage above are those of the closed layouts. Both levels already
-meet the Vt mix after routing, so no recovery step swapped cells, and the closed and
-recovered figures are the same.
+Closed figures are those of the routed databases, recovered ones those of the final
+layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
+to RVT, or from SLVT to LVT, and SLVT clock cells to LVT, while 25 ps (tile) or 40 ps
+(top) of setup and 12 ps of hold stay in hand. It cut the engine's standard-cell leakage
+at TT from 153.4 to 90.1 uW (`runs/vt-recovery.rst`).
 
 ## Outlines and RTL freeze
 
