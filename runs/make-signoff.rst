@@ -32,3 +32,7 @@ The second run's GDS files of both levels equal those of the recorded run in the
 tree byte for byte (``cmp``), and its ``record`` check found the figures of
 ``runs/signoff.csv`` again. The largest process
 took 17.7 GB.
+
+``make views THREADS=8`` then ran in the second clone. It wrote the GDS, LEF, Liberty
+(SS, TT, FF), netlist, SPEF and both modes' SDC of each level to ``build/views`` in
+13 s, and both GDS files there equal those of the recorded run.

@@ -68,6 +68,7 @@ floorplan check, and the early sign-off of both levels' constraints.
 | Command | Does |
 |---|---|
 | `make signoff` | builds both levels to GDS, runs the sign-off of each and the project's own checks |
+| `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the two whole runs |
 | `make views` | collects each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
 | `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
 | `make sim` | runs the tile, FMA and top benches in the simulator |
