@@ -90,7 +90,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Engine throughput at two fit contexts
+# Engine throughput: a pair every 75 cycles or fewer
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 75
+
+# Outline fixed at RTL freeze: 430.70 x 331.02 um, 1.30:1
+[[goal]]
+figure = "die_area_um2"
+min = 142560
+max = 142585

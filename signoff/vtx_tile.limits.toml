@@ -27,7 +27,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Tile throughput at two fit contexts
+# Tile throughput: a pair every 600 cycles or fewer
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 600
+
+# Outline fixed at RTL freeze: 145.26 x 72.63 um, 2:1 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10549
+max = 10552
