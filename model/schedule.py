@@ -318,9 +318,8 @@ def report(program):
     print("  cycles per pair       %.1f (fit latency / FIT_CONTEXTS)" % program.cycles_per_pair())
 
 
-def package_parameter(name):
+def package_parameter(name, path=PACKAGE_PATH):
     """An integer parameter of the RTL package."""
-    path = os.path.join(ROOT, "rtl", "vtx_pkg.sv")
     with open(path) as handle:
         for line in handle:
             words = line.replace(";", " ").split()
@@ -393,17 +392,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--emit", action="store_true", help="write the microcode ROM")
     parser.add_argument("--rom", default=ROM_PATH, help="ROM file (default rtl/tile/vtx_ucode_rom.sv)")
+    parser.add_argument("--contexts", type=int, nargs="+", choices=(1, 2, 3), default=[1, 2, 3],
+                        help="FIT_CONTEXTS values whose schedules go into the ROM and the comparison (default 1 2 3)")
+    parser.add_argument("--package", default=PACKAGE_PATH,
+                        help="package that gives the built FIT_CONTEXTS and EVENT_SLOTS (default rtl/vtx_pkg.sv)")
     parser.add_argument("--path", action="store_true", help="list the critical path")
     parser.add_argument("--check-pairs", type=int, default=0,
                         help="compare the scheduled programs with the dataflow on this many pairs")
     args = parser.parse_args()
 
     programs = {n: build(n) for n in (1, 2, 3)}
+    selected = {n: programs[n] for n in args.contexts}
     for n in (1, 2, 3):
         report(programs[n])
 
-    chosen = package_parameter("FIT_CONTEXTS")
-    slots = package_parameter("EVENT_SLOTS")
+    chosen = package_parameter("FIT_CONTEXTS", args.package)
+    slots = package_parameter("EVENT_SLOTS", args.package)
+    if chosen not in programs:
+        raise SystemExit("FIT_CONTEXTS %d in %s has no schedule" % (chosen, args.package))
+    if args.emit and chosen not in selected:
+        raise SystemExit("the ROM would hold no schedule for FIT_CONTEXTS %d of %s" % (chosen, args.package))
     limit = latency_limit(slots)
     print("package: FIT_CONTEXTS %d, EVENT_SLOTS %d, fit latency limit %d cycles" % (chosen, slots, limit))
     problems = []
@@ -422,13 +430,13 @@ def main():
 
     if args.check_pairs:
         print("comparing scheduled programs with the dataflow on %d pairs" % args.check_pairs)
-        failures = check_equivalence(programs, args.check_pairs)
+        failures = check_equivalence(selected, args.check_pairs)
         print("  %d mismatches" % failures)
         if failures:
             status = 1
 
     if args.emit:
-        emit_rom(programs, args.rom)
+        emit_rom(selected, args.rom)
         print("wrote %s" % args.rom)
     return status
 

@@ -11,6 +11,7 @@ TOP_SIM_DIR := $(BUILD)/sim/top
 .PHONY: sim sim-top
 
 include tb/tile.mk
+include tb/contexts.mk
 
 sim: sim-top sim-fma sim-tile
 
