@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks/checks.mk
+include scripts/power_sources.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:
