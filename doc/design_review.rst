@@ -7,8 +7,8 @@ limits, errors and mode changes, and the area, timing, clock and power budgets.
 Each row below gives a case that failed, its severity, the fix now in the plan
 and the interface specification, the test or run that covers it, and its
 status. Rows DR-1 to DR-14 come from the review of the plan, R2-1 to R2-6 from
-a second pass over the fixed plan, and A-1 from the later change to three fit
-contexts.
+a second pass over the fixed plan, A-1 from the later change to three fit
+contexts, and C-1 to C-8 from the closure of both levels through the sign-off.
 
 The top bench is ``tb/coulee_vtx_tb.sv`` (``make sim-top``) and the tile bench
 ``tb/vtx_tile_tb.sv`` (``make sim-tile``). A test is named by its bench and its
@@ -239,3 +239,92 @@ what is still missing.
        2,300 cycles.
      - Top ``throughput`` on the alternating stream: 50.0 cycles a pair.
      - passes
+   * - C-1
+     - The tile's assertions fired in every gate-level run of the top at the
+       first clock edge. The top's reset pipeline is made of plain flops, so
+       the tiles see a random reset for about 36 cycles after power-up, and
+       the assertions were not held off until the tile's own reset
+       (``runs/top-signoff-first.rst``).
+     - serious
+     - The assertions were taken out of the tile's RTL. A checker in ``tb/``
+       (``tb/vtx_tile_checker.sv``) is bound to the tile's RTL units in the
+       tile and top benches, and each of its checks is armed only after the
+       tile's own reset.
+     - Every run of ``make sim-tile`` and ``make sim-top`` with the checker
+       (``runs/tile-checker.rst``), and the gate-level runs of the whole
+       sign-off runs recorded in ``runs/signoff.csv``.
+     - open: ``runs/tile-checker.rst``
+   * - C-2
+     - Seven drawn mutants of the top survive its whole sign-off run, 2 of 30
+       in all the logic and 5 of 20 in the control logic, and the sign-off's
+       search for differences that no output uses was stopped before it tried
+       them. The plan lists each of them under "Verification and sign-off".
+     - minor
+     - Better tests and proofs for the survivors.
+     - ``runs/mutant-survivors.rst``.
+     - open: ``runs/mutant-survivors.rst``
+   * - C-3
+     - The FF library version of the RVT cells has no unconditional arc from
+       A to Y on its XOR and XNOR cells, and the layout tool passes those arcs
+       by with a warning in its multi-corner sessions, so these cells seemed
+       untimed at FF.
+     - minor
+     - None needed, because the library's conditional arcs time A to Y at FF.
+     - ``runs/xor-arcs.rst``.
+     - open: ``runs/xor-arcs.rst``
+   * - C-4
+     - The requirement states its throughput limits at two fit contexts, while
+       the engine is built and tested at three.
+     - minor
+     - The tile and top benches also run on a copy of the design at
+       ``FIT_CONTEXTS`` = 2 with the two-context ROM (``make sim-contexts2``).
+     - ``runs/fit-contexts-2.rst``: every tile and top test passes at two
+       contexts, with 430.9 cycles a pair for the tile and 54.00 for the
+       engine on the ``mixed`` stream.
+     - run
+   * - C-5
+     - The plan sized the engine at about 220,000 placed cells (26,000 for
+       each tile and 12,000 for the top), and the layouts hold about 283,000
+       (8 x 30,190 + 41,846).
+     - minor
+     - The plan's sizes are the measured ones, with the top broken down by
+       unit and by what the layout adds. The top's synthesized 23,709 cells
+       stand at 98.8% of its ``cells`` setting of 24,000.
+     - ``synth_cells`` and ``placed_cells`` of the whole sign-off runs recorded
+       in ``runs/signoff.csv``, and ``scripts/count_top_cells.py`` on the
+       top's synthesized netlist and final DEF (``doc/plan.rst``, "Planned
+       size").
+     - run
+   * - C-6
+     - The supply feed points of the top's static drop analysis
+       (``power.sources`` in ``signoff/coulee_vtx.toml``) were typed in, so a
+       change of the grid settings could leave them off the M9 straps.
+     - minor
+     - The points are generated from the grid settings by
+       ``scripts/gen_power_sources.py`` (``make power-sources``).
+     - ``make check-power-sources``, which fails when the points in the
+       configuration differ from the grid settings.
+     - open: a recorded run of ``make check-power-sources``
+   * - C-7
+     - The layout repaired hold with the ``func`` constraints only, so hold in
+       ``shift``, with ``scan_en`` and ``test_mode`` high, was left to the
+       sign-off.
+     - minor
+     - No repair was needed. The whole sign-off runs read shift hold at
+       +41.2 ps at SS and +15.6 ps at FF at the top, and +48.9 ps and
+       +14.6 ps in the tile. Shift hold at SS and FF is recorded for each run
+       in the runs table.
+     - Slack items ``hold/shift/SS`` and ``hold/shift/FF`` of the whole
+       sign-off runs recorded in ``runs/signoff.csv``, and the runs table
+       (``runs/README.rst`` and ``runs/top-runs.csv``).
+     - open: the shift hold columns of the runs table
+   * - C-8
+     - The hand-off SDC files sourced the sign-off command's own SDC
+       procedures from a path on the build machine, so they could not be read
+       anywhere else.
+     - serious
+     - ``make views`` writes resolved SDC files (``<level>.<mode>.sdc``, every
+       value resolved), and a check compares timing with them against the
+       sign-off's slacks.
+     - ``runs/views-timing.rst``.
+     - open: ``runs/views-timing.rst``

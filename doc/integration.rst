@@ -2,154 +2,347 @@
 COULEE-VTX integration notes
 ============================
 
-COULEE-VTX is one of the four vertex-fit engines of the trigger co-processor.
-You place it as a hard macro, ``coulee_vtx``, which contains eight instances of
-the hard fit tile ``vtx_tile``. These notes give what you need to place, supply,
-clock and test it. The ports and registers are specified in
-``doc/interface.rst`` and the floorplan and clocking in ``doc/plan.rst``.
+COULEE-VTX is one of the vertex-fit engines of the trigger co-processor. You
+place it as one hard macro, ``coulee_vtx``, which contains eight instances of
+the hard fit tile ``vtx_tile``, eight SRAMs and the top's own logic. These notes
+give what you need to place, supply, clock, close and test it. The ports and
+registers are specified in ``doc/interface.rst``, and the structure, floorplan
+and budgets in ``doc/plan.rst``.
 
-Status
-======
-
-Both levels are signed off. The tile and the engine each pass a whole run of the
-``signoff`` command on the current RTL and GDS, with the configurations in
-``signoff/``, and the project's own checks (insertion delay and skew across both
-levels, flat timing, Vt shares, leakage, the idle power ratio, scan shift and the
-four-state reset run) pass. The four-state run reads the synthesized netlists
-and the other checks the final layouts, after threshold voltage recovery. All
-of them ran in the whole sign-off run (``make signoff``) recorded in
-``runs/signoff.csv``, which gave the figures below. The tools that run each
-step are listed in ``tools/README.rst``. Figures that involve the
-SRAMs rest on their typical-only views and are estimates.
+Both levels pass a whole run of the ``signoff`` command and every project check
+(``make signoff``, recorded in ``runs/signoff.csv``). Each figure below names
+the run or check that gave it. Figures that rest on the SRAMs' typical-only
+views are marked as estimates.
 
 Views
 =====
 
-Each view is built by the ``make`` target given with it, and ``make views`` collects
-them all in ``build/views``. Files other than the SDC are
-in ``build/coulee_vtx/`` and ``build/vtx_tile/``.
+``make views`` writes the hand-off views of each level into
+``build/views/<level>/``. You need those of ``coulee_vtx``. The tile's views
+serve only a flat analysis of the engine.
 
-=========== ======================================== ========================================
-view        ``coulee_vtx``                           ``vtx_tile``
-=========== ======================================== ========================================
-GDS         ``final/coulee_vtx.gds``                 ``final/vtx_tile.gds``
-            (``make top-final``)                     (``make tile-gds``)
-LEF         ``views/coulee_vtx.lef``                 ``views/vtx_tile.lef``
-            (``make top-views``)                     (``make tile-views``)
-Liberty     ``views/coulee_vtx_SS.lib``,             ``views/vtx_tile_SS.lib``,
-            ``_TT.lib`` and ``_FF.lib``              ``vtx_tile_TT.lib`` and
-            (``make top-views``)                     ``vtx_tile_FF.lib``
-                                                     (``make tile-views``)
-netlist     ``final/coulee_vtx.v``, routed and       ``final/vtx_tile.v``, routed and
-            scan-inserted (``make top-final``)       scan-inserted (``make tile-gds``)
-DEF         ``final/coulee_vtx.def``, routed         ``final/vtx_tile.def``, routed
-            (``make top-final``)                     (``make tile-gds``)
-SPEF        ``final/coulee_vtx.spef``                ``final/vtx_tile.spef``
-                                                     (``make tile-gds``)
-SDC         ``constraints/coulee_vtx.func.sdc``      ``constraints/vtx_tile.func.sdc``
-            and ``.shift.sdc``                       and ``.shift.sdc``
-=========== ======================================== ========================================
+=========================== =======================================================
+file                        content
+=========================== =======================================================
+``<level>.lef``             abstract with the outline, pins and blockages
+``<level>_<corner>.lib``    timing model on the extracted wires at SS, TT or FF
+``<level>.<mode>.sdc``      constraints of ``func`` or ``shift``, every value resolved
+``<level>.gds``             layout, merged with the kit's cells and the tile's layout
+``<level>.v``               routed netlist with the scan chains
+``<level>.spef``            parasitics of the routed level
+=========================== =======================================================
 
-The tile's Liberty views are timed on its extracted wires. SS is 0.63 V at 100 C
-and is the setup corner. FF is the hold corner, and TT is used for leakage. You
-need the tile's views only for a flat analysis of the engine.
+``build/views/MANIFEST`` gives the commit, each level's sign-off verdict and the
+size and SHA-256 checksum of every view. SS (0.63 V, 100 C) is the setup corner
+and FF the hold corner, and TT serves power and leakage.
+
+Outline and placement
+=====================
+
+The engine is 430.704 um wide and 331.02 um high, with its core 1.08 um inside
+each edge (final DEF of the whole sign-off run). The outline is fixed. Place the
+engine in R0 with its west edge toward the track-fit block. The abstract
+declares no symmetry, so no other orientation is allowed, and the bump pattern
+below assumes R0.
+
+The abstract obstructs every routing layer from M1 to M9 over the whole outline,
+because the engine routes its signals on M2 to M7 and its supply mesh on M8 and
+M9. You reach only its pins, and none of your wires may cross the engine below
+the bump layer.
+
+Pins
+====
+
+The 386 signal pins lie on the four edges, each pin at the die edge. The tables
+give the pin centers in um from the engine's lower-left corner, read from the
+final DEF. Bits run in ascending order with the coordinate, bit 0 nearest the
+origin.
+
+West edge (x = 0), pitch about 2.0 um:
+
+======================== ========================== ========= =========
+pins                     layer                      y from    y to
+======================== ========================== ========= =========
+``trk_tdata[80:0]``      M4 even bits, M6 odd bits  6.40      163.88
+``clk``                  M4                         164.51
+``trk_tdata[81]``        M6                         165.84
+``rst_n``                M6                         166.48
+``trk_tdata[127:82]``    M4 even bits, M6 odd bits  167.82    256.40
+``trk_tvalid``           M4                         258.35
+``trk_tlast``            M6                         260.30
+``trk_tready``           M4                         262.28
+======================== ========================== ========= =========
+
+East edge (x = 430.704), pitch about 1.6 um:
+
+======================== ========================== ========= =========
+pins                     layer                      y from    y to
+======================== ========================== ========= =========
+``vtx_tdata[127:0]``     M4 even bits, M6 odd bits  62.32     264.02
+``vtx_tvalid``           M4                         265.60
+``vtx_tlast``            M6                         267.22
+``vtx_tready``           M4                         268.81
+======================== ========================== ========= =========
+
+North edge (y = 331.02), pitch about 0.75 um. The layers alternate from pin to
+pin, M5 first at ``csr_clk``.
+
+=============== ============================================================ ======== ========
+group           pins, west to east                                           x from   x to
+=============== ============================================================ ======== ========
+clock, reset    ``csr_clk``, ``csr_rst_n``                                   3.47     4.18
+write address   ``csr_awaddr[7:0]``, ``csr_awready``, ``csr_awvalid``        4.96     11.60
+write data      ``csr_wdata[31:0]``, ``csr_wready``, ``csr_wstrb[3:0]``,     12.35    39.82
+                ``csr_wvalid``
+write response  ``csr_bready``, ``csr_bresp[1:0]``, ``csr_bvalid``           40.57    42.83
+read address    ``csr_araddr[7:0]``, ``csr_arready``, ``csr_arvalid``        43.55    50.26
+read data       ``csr_rdata[31:0]``, ``csr_rready``, ``csr_rresp[1:0]``,     50.99    76.94
+                ``csr_rvalid``
+=============== ============================================================ ======== ========
+
+South edge (y = 0). Every ``scan_in`` pin and ``scan_en`` are on M5, and every
+``scan_out`` pin and ``test_mode`` on M7.
+
+=================================================================== ======== ========
+pins, west to east                                                  x from   x to
+=================================================================== ======== ========
+``scan_in[9]``, ``scan_out[9]``                                     10.00    23.76
+``scan_en``, ``test_mode``                                          36.49    48.14
+``scan_in[8]``, ``scan_out[8]``                                     59.82    71.50
+``scan_in[k]``, ``scan_out[k]`` for k = 0 to 7, pairs 41.6 um apart 87.71    399.57
+=================================================================== ======== ========
+
+Supply
+======
+
+The supply pins are ``VDD`` and ``VSS``, each a set of vertical M9 straps 1.6 um
+wide that run from y = 1.07 um to 329.95 um. The straps of each rail stand
+12.5 um apart, and the two rails interleave.
+
+====== ======== ==================================================
+rail   straps   strap centers (um)
+====== ======== ==================================================
+VDD    34       x = 9.33 + 12.5 k, k = 0 to 33
+VSS    35       x = 3.08 + 12.5 k, k = 0 to 34
+====== ======== ==================================================
+
+The sign-off feeds each rail from a bump array on its M9 straps, and the static
+drop below holds for that pattern. Place your bumps at these points, or closer
+together on the same straps. Each rail has a 16 um bump every 50 um along every
+fourth strap of its own. The VSS array is offset by 18.75 um across and 25 um
+along, as the table gives. A bump is taken to feed its strap at three points,
+at its center and 8 um to either side.
+
+====== ======== ================================== ==================================
+rail   bumps    columns (x, um)                    rows (y, um)
+====== ======== ================================== ==================================
+VDD    63       9.33 to 409.33, every 50           15 to 315, every 50
+VSS    54       28.08 to 428.08, every 50          40 to 290, every 50
+====== ======== ================================== ==================================
+
+The points are listed under ``[power]`` in ``signoff/coulee_vtx.toml``, and the
+grid settings that set them under "Power grid" in
+``flow/settings/coulee_vtx.tcl``.
+
+Current
+-------
+
+The current of each rail is the power at TT divided by 0.7 V, and ``VSS``
+returns what ``VDD`` supplies. The standard-cell figures come from
+``make check-idle-ratio``, which reads both routed levels flat with their
+parasitics in the top bench's ``workload`` run, the middle 4,444 ns of the
+sustained run against the idle interval. The SRAMs are taken at their figure in
+the whole sign-off run in both intervals, because their clocks are not gated.
+That figure is 44.4 mW, 20.4 mW from their typical-only views and 3 mW each from
+``power.macro_mw``, so it is an estimate.
+
+======================= ============== ========= ============== ==============
+interval                standard cells SRAMs     total          current
+======================= ============== ========= ============== ==============
+sustained run           78.7 mW        44.4 mW   123.1 mW       176 mA
+idle interval           5.7 mW         44.4 mW   50.1 mW        72 mA
+whole ``workload`` run  87.2 mW        44.4 mW   131.6 mW       188 mA
+======================= ============== ========= ============== ==============
+
+The last row is the sign-off's power figure of the whole run, with each tile
+counted at the 10.16 mW of its own sign-off run and 6.0 mW for the top's cells.
+All three totals are estimates. The idle interval is 7.24% of the sustained
+run for the standard cells, against the limit of 15%.
+
+Static drop
+-----------
+
+The drop limit of 3% per rail is split into 2% at the top and 1% inside each
+tile, and the two add. The whole sign-off runs give the following static drops
+at 0.7 V. The top is fed at the bump points, and each tile at the points where
+the top's M7 straps cross its M6 supply pins. The top's figures rest on the
+SRAM loads and are estimates.
+
+======================= ============ ==================== ====================
+level                   limit        VDD                  VSS
+======================= ============ ==================== ====================
+``coulee_vtx``          2%           1.59% (11.1 mV)      1.76% (12.3 mV)
+``vtx_tile``            1%           0.35% (2.45 mV)      0.34% (2.35 mV)
+both levels             3%           1.94% (13.6 mV)      2.10% (14.7 mV)
+left of 3%                           1.06% (7.4 mV)       0.90% (6.3 mV)
+======================= ============ ==================== ====================
+
+The worst points of the two levels lie in different places, so their sum is
+pessimistic. The 3% assumes ideal supplies at the bump points, so the drop in
+your bumps and grid above M9 comes on top of these figures. The last row is the
+part of the 3% that the engine leaves unused.
 
 Clocks and resets
 =================
 
-============== ===================== ====================================
-port           ``func``              ``shift``
-============== ===================== ====================================
-``clk``        900 MHz               100 MHz
-``csr_clk``    450 MHz, asynchronous 100 MHz
-               to ``clk``
-============== ===================== ====================================
+============== ========================== ===============================
+port           ``func``                   ``shift``
+============== ========================== ===============================
+``clk``        900 MHz (1.111 ns)         100 MHz
+``csr_clk``    450 MHz (2.222 ns),        100 MHz
+               asynchronous to ``clk``
+============== ========================== ===============================
+
+The clock uncertainty is 33 ps on ``clk`` and 67 ps on ``csr_clk`` for setup, and
+8 ps on both for hold.
+
+``make check-clock-insertion`` reads both routed levels flat with their
+parasitics and measures the core clock, without derates, from the ``clk`` pin to
+all 77,868 register and SRAM clock pins. The limits are 600 ps of insertion and 100 ps of
+skew. At both corners the latest sink is an SRAM clock pin, whose load comes
+from the SRAMs' typical-only views, so the figures are estimates.
+
+======= ============== ========== =====================================
+corner  insertion      skew       mean arrival at the port registers
+======= ============== ========== =====================================
+SS      418.7 ps       43.9 ps    391.9 ps
+FF      269.5 ps       37.4 ps    252.2 ps
+======= ============== ========== =====================================
+
+The mean arrivals come from the whole sign-off run (416 port registers on
+``clk``). Every port delay of the engine counts from that mean, so balance your
+``clk`` branch to the engine against it. ``csr_clk`` has a short tree of its
+own, and the sign-off reads a mean arrival of 87.3 ps at SS and 50.0 ps at FF
+at its 84 AXI4-Lite port registers, with 3.8 ps of skew among them at SS.
 
 Both resets are active low and may be asserted asynchronously. Hold ``rst_n``
-low for at least 64 ``clk`` cycles and ``csr_rst_n`` for at least 4
-``csr_clk`` cycles, with the clocks running. The two resets are independent.
-The AXI4-Lite port answers again only when the core is out of reset, so wait
-for ``csr_awready`` or ``csr_arready`` rather than counting cycles.
+low for at least 64 ``clk`` cycles and ``csr_rst_n`` for at least 4 ``csr_clk``
+cycles, with the clocks running. The two resets are independent, and either
+may be asserted alone or with the other in any order. After ``rst_n`` rises,
+the AXI4-Lite port reopens within 54 ``clk`` cycles, so wait for
+``csr_awready`` or ``csr_arready`` rather than counting cycles.
 
-The external delays that the engine is closed against are 445 ps on the track
-stream, 500 ps on the vertex stream and 1.1 ns each way on AXI4-Lite, with
-uncertainties of 33 ps on ``clk`` and 67 ps on ``csr_clk`` for setup and 8 ps
-for hold.
+Timing at the ports
+===================
 
-Clock insertion
-===============
+The engine is closed against the external delays below, each counted from the
+mean clock arrival at its port registers, with a ``BUFx4_ASAP7_75t_R`` driving
+every input and 10 fF on every output. Every output comes straight from a
+flop, and every input is registered at once.
 
-The core insertion delay from the ``clk`` pin to every register and SRAM clock
-pin is at most 600 ps, with a skew of at most 100 ps, and the budget aims at
-about 540 ps. ``make check-clock-insertion`` reads the whole engine flat, both
-routed levels with their parasitics, and gives the following figures from the
-``clk`` pin to the latest and earliest of its 77,868 clock sinks.
+============================ ============ ==========================
+ports                        mode         delay outside, each way
+============================ ============ ==========================
+``trk_*``                    ``func``     445 ps
+``vtx_*``                    ``func``     500 ps
+``csr_*``                    ``func``     1,100 ps
+``scan_*``, ``test_mode``    ``func``     445 ps
+every port                   ``shift``    3,000 ps
+============================ ============ ==========================
 
-====== ============== ==========
-corner insertion      skew
-====== ============== ==========
-SS     418.7 ps       43.9 ps
-FF     269.5 ps       37.4 ps
-====== ============== ==========
+The worst slacks are the following. The sign-off times the top with the tile's
+views, and ``make check-flat-timing`` reads both routed levels flat. Paths
+through the SRAMs use their typical views derated by 10% and are estimates.
 
-At both corners the latest sink is an SRAM clock pin, whose load comes from the
-SRAMs' typical-only views, so these figures are estimates. The whole sign-off
-run reads a mean clock arrival of 391.9 ps at SS and 252.2 ps at FF at the
-engine's port registers on ``clk``. Balance your ``clk`` branches to the
-engines against these figures.
-
-Pins and placement
-==================
-
-============================= ========= ==========
-pins                          edge      layers
-============================= ========= ==========
-``trk_*``, ``clk``, ``rst_n`` west      M4, M6
-``vtx_*``                     east      M4, M6
-``csr_*``                     north     M5, M7
-``scan_*``, ``test_mode``     south     M5, M7
-============================= ========= ==========
-
-The engine is 430.70 um by 331.02 um, and each tile 145.26 um by 72.63 um.
-Both outlines are fixed at RTL freeze. Place
-the engine with its west edge toward the track-fit block. The engine routes
-signals up to M7, and M8 and M9 carry its power mesh, so its LEF obstructs
-every routing layer over its area.
-
-Power
-=====
-
-The supply pins are ``VDD`` and ``VSS`` on the M9 mesh, which you connect to a
-bump array over the engine. The engine's static IR-drop limit of 3% per rail
-is taken entirely inside the engine, 2% at its top level and 1% inside each
-tile, measured from its M9 pins. Any drop in your grid above M9 is not in
-that budget. Each SRAM is analysed as a 3 mW load. The whole sign-off run gives
-the following static drops. The top's figures rest on the SRAM loads and are
-estimates.
-
-============== ======= ========================= =========================
-level          limit   VDD                       VSS
-============== ======= ========================= =========================
-``coulee_vtx`` 2%      1.59% (11.1 mV), estimate 1.76% (12.3 mV), estimate
-``vtx_tile``   1%      0.35% (2.45 mV)           0.34% (2.35 mV)
-============== ======= ========================= =========================
-
-In the same run the engine draws 131.6 mW at TT in the top bench's
-``workload`` run, each tile counted with the 10.16 mW of its own run. This
-figure is an estimate, because the SRAMs' share rests on their typical-only
-views. When the engine is idle its root clock gates stop the tiles' clocks, and
-its standard-cell power falls to at most 15% of its figure under sustained
-load. ``make check-idle-ratio`` reads 7.24% on the routed netlists with their
-parasitics, the SRAMs left out.
+====== ===================== ===================== =====================
+mode   figure                sign-off              flat check
+====== ===================== ===================== =====================
+func   setup at SS           +40.6 ps              +25.1 ps
+func   hold at FF            +15.6 ps              +16.0 ps
+shift  setup at SS           +747.9 ps             +749.9 ps
+shift  hold at SS            +41.2 ps              +43.3 ps
+shift  hold at FF            +15.6 ps              +16.0 ps
+====== ===================== ===================== =====================
 
 Scan
 ====
 
-The engine has 10 scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``,
-shifted at 100 MHz with ``scan_en`` high. Set ``test_mode`` to 1 for scan. It
-forces every clock gate on and does nothing else. No chain mixes the two clock
-domains, so no lockup latch is needed at the ports. Chains 0 to 8 are in the
-``clk`` domain and chain 9 in the ``csr_clk`` domain. In the final layout the
-chains are 8,651 flops long on chains 0 to 7, 8,652 on chain 8 and 97 on
-chain 9, and a scan shift through all of them passes
-(``make check-scan-shift``, run by ``make signoff``).
+The engine has 10 scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``. Chains
+0 to 7 each run through one tile's four chains and a share of the core flops,
+chain 8 holds the other core flops, and chain 9 the ``csr_clk`` flops. No chain
+mixes the two clock domains, so no lockup latch is needed.
+
+To shift, run both clocks at 100 MHz and hold ``test_mode`` and ``scan_en``
+high. ``test_mode`` forces every clock gate open and does nothing else.
+``scan_en`` selects the scan input of every flop. Only shift is constrained as a
+test mode, so a capture cycle (``scan_en`` low, ``test_mode`` high) is not timed
+as a mode of its own.
+
+``make check-scan-shift`` shifts a pattern through every chain of the final
+netlist at 100 MHz and compares 95,243 bits. It passes with the lengths below.
+A full load takes 8,652 shift cycles, 86.5 us.
+
+============== ==================== ===============
+chains         length (flops)       clock
+============== ==================== ===============
+0 to 7         8,651 each           ``clk``
+8              8,652                ``clk``
+9              97                   ``csr_clk``
+============== ==================== ===============
+
+Power and threshold voltages
+============================
+
+Each level must keep SLVT at most 32% and RVT at least 30% of its standard
+cells, tap, fill and decap cells excluded. A recovery stage moves cells with
+setup slack to higher threshold voltages before fill. "Closed" is the routed
+database before that stage and "recovered" the final layout. The shares come
+from the layout flow's reports, and ``make check-vt`` reads the same recovered
+shares from the final DEF files. The TT leakage comes from
+``make check-leakage-closed`` and ``make check-leakage``, the top's figures
+without the tiles.
+
+=========================== ============ ============ ============ ============
+level                       ``vtx_tile``              ``coulee_vtx``
+--------------------------- ------------------------- -------------------------
+figure                      closed       recovered    closed       recovered
+=========================== ============ ============ ============ ============
+RVT                         93.1%        95.9%        86.2%        96.3%
+LVT                         6.0%         3.9%         8.4%         3.6%
+SLVT                        0.9%         0.2%         5.4%         0.1%
+TT leakage, standard cells  14.2 uW      9.8 uW       39.4 uW      12.0 uW
+=========================== ============ ============ ============ ============
+
+The standard cells of the whole engine, eight tiles and the top, leak 90.1 uW
+after recovery and 153.4 uW before it. The SRAMs add 1,031.2 uW in both states,
+an estimate from their typical-only views. The power at TT in the sustained run
+and in the idle interval is given under `Current`_.
+
+Known limits
+============
+
+* The kit gives the SRAMs typical timing and power views only. Their delays
+  are derated by 10% each way in both modes, and every figure that rests on
+  them (timing through the SRAMs, the clock insertion, the top's power and
+  static drop, the SRAM leakage) is an estimate.
+* The kit has no layout of the SRAMs. Their cells in the GDS are empty, and the
+  sign-off's DRC and LVS take them as black boxes at their LEF pins.
+* The DRC deck, as the sign-off runs it, checks a sample of windows, 36 of the
+  tile's 120 and 300 of the top's 1,496. The other windows were not checked.
+  Markers in rules that the kit's stock blocks also break are not judged.
+* The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the
+  cells' pins, and extracts no device.
+* Seven drawn mutants of the top's sign-off survive, as ``doc/plan.rst`` lists
+  them under "Verification and sign-off". One is a counter carry that needs more
+  events than the benches can run. The six others were judged from the RTL,
+  without a proof, to change no port. The sign-off's search for differences
+  that no output uses was stopped before it tried them. The tile's own run
+  leaves 4 of its 30 drawn mutants alive (86.7%, against at least 85%).
+* The tile's ``feed_last`` port is not read inside the tile, because its feed
+  port counts the six beats of a pair itself. The port is listed as an unread
+  input in ``signoff/vtx_tile.toml``.
+* The power analysis takes its activity from a simulation without cell delays,
+  so glitch power is left out. Current density in the supply mesh was not
+  judged.
+* ``signoff/pending`` is empty, so no failing check is set aside at either
+  level.

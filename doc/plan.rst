@@ -284,10 +284,13 @@ and the tile retires one pair every L = 400 cycles against the limit of 600.
 The tile bench measures 399.9 cycles a pair (tile ``+test=workload``).
 
 At two contexts the chain needs 101 x 4 = 404 own slots, so the fit is bound
-by latency. The program is 430 slots long, a fit takes 860 cycles and the tile
-retires a pair every 430 cycles, so the requirement's figures at two contexts
-hold by the scheduler. At one context the program is 714 slots long and the
-tile misses 600 cycles a pair.
+by latency. The program is 430 slots long. The fetch stage then runs two cycles
+ahead of issue in the same context, so each END kills one fetch and a restart
+costs one own slot. A fit takes 2 x 431 = 862 cycles and the tile retires a
+pair every 431 cycles. The tile bench measures 430.9 cycles a pair on a copy of
+the design with ``FIT_CONTEXTS`` = 2 and the scheduler's ROM for two
+(``make sim-contexts2``, ``runs/fit-contexts-2.rst``). At one context the
+program is 714 slots long and the tile misses 600 cycles a pair.
 
 The scheduler fails when L exceeds 600 at two contexts or at the built value,
 or when the fit latency at the built value exceeds the bound that the event
@@ -298,8 +301,9 @@ Engine
 
 Eight tiles retire a pair every L/8 = 50 cycles against the limit of 75. The
 top bench measures 50.0 cycles a pair on every covered mix (top
-``+test=workload`` and ``+test=throughput``). The other stages have more
-headroom:
+``+test=workload`` and ``+test=throughput``). At two contexts eight tiles
+retire a pair every 431 / 8 = 53.9 cycles, and the top bench measures 53.88 to
+54.00 on the copy at two contexts. The other stages have more headroom:
 
 * The feed bus carries one pair in 6 cycles.
 * The event store needs one read for each pair.
@@ -330,7 +334,7 @@ events for every pair in flight.
   cycles.
 
 A table of 32 entries allows 16 x 75 - 100 = 1,100 cycles, which two contexts
-meet (860) and three do not (1,200). At three contexts a 32-entry table would
+meet (862) and three do not (1,200). At three contexts a 32-entry table would
 hold the alternating mix to about (1,200 + 100) / 16 = 81 cycles a pair. The
 table therefore has 64 entries, a power of two because the entry index is the
 low bits of the event number. The bound is 32 x 75 - 100 = 2,300 cycles
@@ -346,14 +350,14 @@ Covered event mixes
 The 75-cycle figure holds for sustained streams of the following kinds, and
 the top bench measures each one:
 
-=============================================== =============== ===================
-stream                                          case            cycles a pair
-=============================================== =============== ===================
-events of 3 passing tracks (3 pairs each)       ``pairs3``      50.0 (``throughput``)
-events of 2 passing tracks (1 pair each)        ``pairs1``      50.0 (``throughput``)
-events of 1 and 2 passing tracks, alternating   ``alternate``   50.0 (``throughput``)
-events of 2 to 20 passing tracks                ``mixed``       50.0 (``workload``)
-=============================================== =============== ===================
+=============================================== =============== ===================== ===============
+stream                                          case            cycles a pair         at two contexts
+=============================================== =============== ===================== ===============
+events of 3 passing tracks (3 pairs each)       ``pairs3``      50.0 (``throughput``) 53.88
+events of 2 passing tracks (1 pair each)        ``pairs1``      50.0 (``throughput``) 53.88
+events of 1 and 2 passing tracks, alternating   ``alternate``   50.0 (``throughput``) 53.88
+events of 2 to 20 passing tracks                ``mixed``       50.0 (``workload``)   54.00
+=============================================== =============== ===================== ===============
 
 A stream with more than two events for each pair (for example long runs of
 events with fewer than two passing tracks) is limited by the event table, and
@@ -374,12 +378,13 @@ FIT_CONTEXTS  tile cells   cycles a      fit latency   limits
                            pair          (cycles)
 ============= ============ ============= ============= =========================
 1             14,633       714           714           misses 600 a pair
-2             19,916       430           860           met, with 32 entries
+2             19,916       431           862           met, with 32 entries
 3             26,539       400           1,200         met, with 64 entries
 ============= ============ ============= ============= =========================
 
 The cell counts come from synthesis of the tile at SS (``make tile-synth``),
-one run for each value, and the cycles from the scheduler. The plan's estimate
+one run for each value, and the cycles from the scheduler, except at two
+contexts, where they come from the tile bench on the copy at two contexts. The plan's estimate
 at the start was about 26,000 cells, 4,500 um\ :sup:`2` and 7,000 flops. The
 current tile synthesizes to 26,785 cells, 4,870 um\ :sup:`2` and 8,547 flops,
 with the microcode ROM kept as a module of its own
@@ -802,12 +807,103 @@ stages inserted 3,171 buffers across all of the top's endpoints
 meets hold with +15.6 ps at FF. Hold at the SRAM inputs rests on their
 typical-only views, so these figures are estimates.
 
-The plan estimated the top's own logic at 12,000 cells. Synthesis of the
-current RTL with the tile as a box gives about 23,700 cells and 9,580 flops
-(``make top-synth``). The event table alone held 4,876 flops in the placed
-trial (``runs/top-placed-trial.rst``). The locked limit is 24,000 cells, twice
-the estimate, and the sign-off's size check allows the synthesized netlist 1.5
-times that (36,000).
+Planned size
+------------
+
+The requirements estimated the tile at about 26,000 cells and the top's own
+logic at about 12,000, which made about 220,000 placed cells for the engine
+(8 x 26,000 + 12,000). The top came out at twice its estimate, and the layout
+adds a further 18,209 cells to it, so the engine is about 283,000 placed cells.
+The planned sizes are therefore the measured ones below. They are the
+``synth_cells`` and ``placed_cells`` figures in the reports of the whole
+sign-off runs recorded in ``runs/signoff.csv``, without SRAMs, tiles, taps and
+fill.
+
+============== =============== ============== ==============
+level          estimate        synthesized    placed
+============== =============== ============== ==============
+``vtx_tile``   26,000          26,785         30,190
+``coulee_vtx`` 12,000          23,709         41,846
+engine         220,000         237,989        283,366
+============== =============== ============== ==============
+
+The engine's figures are eight tiles and the top (8 x 30,190 + 41,846 placed).
+The top's synthesized count stands at 98.8% of the ``cells`` setting of 24,000
+in ``signoff/coulee_vtx.limits.toml``, which leaves the top's RTL about 290
+cells of growth within the plan. The sign-off's ``size`` check fails only above
+1.5 times that setting (36,000 cells, counted without buffers and ties).
+
+The top's synthesized cells and flops by unit are the following. The event
+table, at the 64 entries that A-1 of the design review set, holds a third of
+the top's cells and nearly half of its flops.
+
+============================ ========= =========
+unit                         cells     flops
+============================ ========= =========
+``u_track_input``            964       389
+``u_event_store``            1,473     619
+``u_pair_builder``           2,064     923
+``u_event_table``            8,195     4,364
+``u_feeder``                 996       222
+``g_spine[*]``               2,629     902
+``u_collector``              1,500     539
+``u_output``                 902       394
+``u_register_block``         4,094     962
+``u_csr_slave``              313       97
+``u_csr_bridge_core``        258       80
+``u_reset_control``          102       50
+``g_tile[*].u_clock_gate``   178       40
+shared by several units      41        0
+total                        23,709    9,581
+============================ ========= =========
+
+``g_spine[*]`` holds both feed spines with their result stages, and
+``g_tile[*].u_clock_gate`` the eight root clock gates with their enables. Flops
+and other named cells are counted by the prefix of their instance name. Synthesis
+leaves combinational cells and its inferred clock gates unnamed, so each of them
+is counted with the unit whose registers, clock gates or SRAM pins its outputs
+reach. Where they reach several units, the cell is counted with the unit whose
+registers feed it, and the 41 cells that neither rule places are listed as
+shared. The final DEF gives what the layout adds to the synthesized netlist,
+with each added buffer sorted by the pins that it drives, through any further
+added buffers:
+
+=================================== =========
+kind                                cells
+=================================== =========
+synthesized cells kept              23,637
+hold buffers, SRAM inputs           656
+hold buffers, spines                55
+hold buffers, elsewhere             2,460
+repair buffers, SRAM inputs         1,483
+repair buffers, spines              4,657
+repair buffers, elsewhere           8,325
+clock tree buffers                  426
+input buffers                       56
+scan output buffers                 9
+tie cells                           8
+logic rebuilt by repair             74
+total                               41,846
+=================================== =========
+
+Repair removed or rebuilt 72 of the synthesized cells. The repair buffers
+(slew, load, wire length and setup, from placement on) are the largest part,
+and 4,657 of them drive the spine registers and tile pins. The 3,171 hold
+buffers were inserted after the clock tree (1,382) and after global routing
+(1,789), as ``build/coulee_vtx/logs/cts.log`` and ``route.log`` give them. Only
+656 of them feed SRAM inputs. Most of the others feed the track input's port
+registers (1,065) and the event table's flops (789), nearly all of these at
+their scan inputs. The clock trees take 413 buffers on ``clk``, 8 SRAM leaf
+buffers and 5 buffers on ``csr_clk``. Scan adds nothing but its 9 output
+buffers, because the scan flops replace the 9,581 flops in place. The tile
+grows from 26,785 to 30,190 cells in its layout. Both tables were made by this
+command, whose last lines break the "elsewhere" rows down by unit::
+
+   python3 scripts/count_top_cells.py --netlist build/coulee_vtx/synth/synth.v \
+     --def build/coulee_vtx/final/coulee_vtx.def \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+     $FLOW_HOME/platforms/asap7/lef/fakeram{_256x128,7_256x32}.lef \
+     build/vtx_tile/views/vtx_tile.lef
 
 Pin sides and layers
 --------------------
