@@ -7,9 +7,9 @@ from the sign-off where one ran and from the layout tool's own extraction otherw
 Figures of the top rest on the typical-only SRAM models and on the tile's placed timing
 view, so they are estimates.
 
-================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
-Run                               Level       Stage        WNS func   TNS func   Hold      Overflow   DRC        Cell area
-================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
+================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
+Run                               Level       Stage        WNS func   TNS func   Hold      Overflow   DRC        Cell area   Shift hold SS  Shift hold FF
+================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 ``tile_place_first`` (first)      vtx_tile    placement    +49.4 ps   0          -6.7 ps   0.100      not run    5,758 um2
 ``tile_place_first`` (current)    vtx_tile    placement    +76.7 ps   0          -6.5 ps   0.099      not run    5,670 um2
 ``tile_floorplan_check``          vtx_tile    placement    n/a        n/a        n/a       n/a        not run    n/a
@@ -19,8 +19,10 @@ Run                               Level       Stage        WNS func   TNS func  
 ``tile_signoff_first`` (first)    vtx_tile    sign-off     +100.0 ps  0          +14.0 ps  0          0          5,838 um2
 ``tile_signoff_first`` (second)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ``tile_signoff_first`` (record)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
-``vt-recovery`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2
-================================  ==========  ===========  =========  =========  ========  =========  =========  ==========
+``vt-recovery`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2   +48.9 ps       +14.6 ps
+================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
-The top's runs stand in ``top-runs.csv``, with the netlist's cells, the die size and the
-shift mode's setup slack as further columns and the record of each run in the last.
+The shift-mode hold columns are filled where a run kept both corners' figures
+(``shift-hold.rst``). The top's runs stand in ``top-runs.csv``, with the netlist's
+cells, the die size, the shift mode's setup slack and its hold at SS and FF as further
+columns and the record of each run in the last.

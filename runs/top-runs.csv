@@ -1,15 +1,15 @@
-run,level,stage,netlist_cells,die_um,wns_func_ps,tns_func_ps,hold_func_ps,wns_shift_ps,overflow,drc,placed_area_um2,record
-top-first-place,coulee_vtx,global route,20723,392.7 x 302.9,66.8,0.0,5.0,6359.5,0,not run,5322,
-top-scan-tile-last,coulee_vtx,global route,25785,432.4 x 342.9,-40.9,-40.9,5.1,6113.9,0,not run,,top-scan-order.rst
-top-scan-tile-first,coulee_vtx,placement,25785,432.4 x 342.9,-131.6,-131.6,0.1,6202.4,,not run,,top-scan-order.rst
-top-scan-tile-middle,coulee_vtx,placement,25785,432.4 x 342.9,-28.6,-36.2,1.7,6373.0,,not run,,top-scan-order.rst
-top-scan-nearest,coulee_vtx,placement,25785,432.4 x 342.9,43.5,0.0,5.1,6377.5,,not run,6534,top-scan-order.rst
-top-trial,coulee_vtx,global route,26256,441.9 x 342.9,-36.4,-36.4,5.1,6429.7,0,not run,6544,top-placed-trial.rst
-top-cts-first,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6357,top-clock-tree.rst
-top-cts-sram-leaves,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6311,top-clock-tree.rst
-top-route-first,coulee_vtx,routed,23704,430.7 x 331.0,139.1,0.0,14.0,,0,0,6841,top-route-first.rst
-top-route-second,coulee_vtx,routed,23709,430.7 x 331.0,119.9,0.0,16.9,681.5,0,0,6659,top-route-first.rst
-top-signoff-first,coulee_vtx,sign-off,23709,430.7 x 331.0,127.8,0.0,16.4,,0,0,6607,top-signoff-first.rst
-top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,6662,top-power-grid.rst
-top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,top-signoff-first.rst
-top-recovered,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,vt-recovery.rst
+run,level,stage,netlist_cells,die_um,wns_func_ps,tns_func_ps,hold_func_ps,wns_shift_ps,overflow,drc,placed_area_um2,hold_shift_ss_ps,hold_shift_ff_ps,record
+top-first-place,coulee_vtx,global route,20723,392.7 x 302.9,66.8,0.0,5.0,6359.5,0,not run,5322,,,
+top-scan-tile-last,coulee_vtx,global route,25785,432.4 x 342.9,-40.9,-40.9,5.1,6113.9,0,not run,,,,top-scan-order.rst
+top-scan-tile-first,coulee_vtx,placement,25785,432.4 x 342.9,-131.6,-131.6,0.1,6202.4,,not run,,,,top-scan-order.rst
+top-scan-tile-middle,coulee_vtx,placement,25785,432.4 x 342.9,-28.6,-36.2,1.7,6373.0,,not run,,,,top-scan-order.rst
+top-scan-nearest,coulee_vtx,placement,25785,432.4 x 342.9,43.5,0.0,5.1,6377.5,,not run,6534,,,top-scan-order.rst
+top-trial,coulee_vtx,global route,26256,441.9 x 342.9,-36.4,-36.4,5.1,6429.7,0,not run,6544,,,top-placed-trial.rst
+top-cts-first,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6357,,,top-clock-tree.rst
+top-cts-sram-leaves,coulee_vtx,clock tree,23704,430.7 x 331.0,78.5,0.0,12.0,,,not run,6311,,,top-clock-tree.rst
+top-route-first,coulee_vtx,routed,23704,430.7 x 331.0,139.1,0.0,14.0,,0,0,6841,,,top-route-first.rst
+top-route-second,coulee_vtx,routed,23709,430.7 x 331.0,119.9,0.0,16.9,681.5,0,0,6659,46.7,12.4,top-route-first.rst
+top-signoff-first,coulee_vtx,sign-off,23709,430.7 x 331.0,127.8,0.0,16.4,,0,0,6607,,,top-signoff-first.rst
+top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,6662,,,top-power-grid.rst
+top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,,,top-signoff-first.rst
+top-recovered,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,41.2,15.6,vt-recovery.rst
