@@ -222,10 +222,12 @@ ci-flow:
 	@$(MAKE) --no-print-directory tile-check
 
 # Whole sign-off of the routed tile
-# SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
+# SIGNOFF_OUT gives the run a folder of its own, SIGNOFF_ONLY limits it to some groups,
+# SIGNOFF_RECORD renews runs/signoff.csv and SIGNOFF_RELEASE applies the release bars.
 tile-signoff: $(TILE_GDS) $(TILE_VIEWS)
 	signoff run signoff/$(TILE).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record)
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
+	  $(if $(SIGNOFF_RELEASE),--release)
 
 # Constraints and taps of the placed tile under the early sign-off
 tile-early: $(TILE_DIR)/place.odb

@@ -123,10 +123,12 @@ $(TOP_DIR)/$(TOP)_route.png: $(TOP_GDS) flow/image.tcl $(TOP_SETTINGS)
 top-image-route: $(TOP_DIR)/$(TOP)_route.png
 
 # Whole sign-off of the routed top
-# SIGNOFF_OUT gives the run a folder of its own, and SIGNOFF_ONLY limits it to some groups.
+# SIGNOFF_OUT gives the run a folder of its own, SIGNOFF_ONLY limits it to some groups,
+# SIGNOFF_RECORD renews runs/signoff.csv and SIGNOFF_RELEASE applies the release bars.
 top-signoff: $(TOP_GDS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record)
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
+	  $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: top-cts top-route top-recover top-final top-image-route top-signoff
 
