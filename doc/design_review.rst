@@ -271,7 +271,7 @@ what is still missing.
      - minor
      - None needed, because the library's conditional arcs time A to Y at FF.
      - ``runs/xor-arcs.rst``.
-     - open: ``runs/xor-arcs.rst``
+     - passes: no placed cell has an untimed arc at FF
    * - C-4
      - The requirement states its throughput limits at two fit contexts, while
        the engine is built and tested at three.
@@ -296,15 +296,18 @@ what is still missing.
        size").
      - run
    * - C-6
-     - The supply feed points of the top's static drop analysis
-       (``power.sources`` in ``signoff/coulee_vtx.toml``) were typed in, so a
-       change of the grid settings could leave them off the M9 straps.
+     - The supply feed points of the static drop analysis (``power.sources``
+       in both sign-off configurations) were typed in, so a change of the grid
+       settings could leave them off the straps. The tile's points lay 4.4 um
+       east of the top's VSS straps and 1.0 um west of its VDD straps.
      - minor
-     - The points are generated from the grid settings by
-       ``scripts/gen_power_sources.py`` (``make power-sources``).
+     - The points are generated from the grid settings, the bump settings in
+       ``flow/settings/coulee_vtx_bumps.tcl`` and the outlines by
+       ``scripts/gen_power_sources.py`` (``make power-sources``). The tile's
+       drop moved from 0.350% to 0.346% (VDD) and from 0.335% to 0.329% (VSS).
      - ``make check-power-sources``, which fails when the points in the
        configuration differ from the grid settings.
-     - open: a recorded run of ``make check-power-sources``
+     - passes (``make check-power-sources``)
    * - C-7
      - The layout repaired hold with the ``func`` constraints only, so hold in
        ``shift``, with ``scan_en`` and ``test_mode`` high, was left to the
@@ -317,14 +320,14 @@ what is still missing.
      - Slack items ``hold/shift/SS`` and ``hold/shift/FF`` of the whole
        sign-off runs recorded in ``runs/signoff.csv``, and the runs table
        (``runs/README.rst`` and ``runs/top-runs.csv``).
-     - open: the shift hold columns of the runs table
+     - passes: the lowest shift hold is +14.6 ps (tile, FF)
    * - C-8
      - The hand-off SDC files sourced the sign-off command's own SDC
        procedures from a path on the build machine, so they could not be read
        anywhere else.
      - serious
-     - ``make views`` writes resolved SDC files (``<level>.<mode>.sdc``, every
+     - ``make views`` writes resolved SDC files (``<level>.<mode>.<corner>.sdc``, every
        value resolved), and a check compares timing with them against the
        sign-off's slacks.
      - ``runs/views-timing.rst``.
-     - open: ``runs/views-timing.rst``
+     - passes: all 16 slacks equal the sign-off's

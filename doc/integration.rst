@@ -21,16 +21,26 @@ Views
 ``build/views/<level>/``. You need those of ``coulee_vtx``. The tile's views
 serve only a flat analysis of the engine.
 
-=========================== =======================================================
-file                        content
-=========================== =======================================================
-``<level>.lef``             abstract with the outline, pins and blockages
-``<level>_<corner>.lib``    timing model on the extracted wires at SS, TT or FF
-``<level>.<mode>.sdc``      constraints of ``func`` or ``shift``, every value resolved
-``<level>.gds``             layout, merged with the kit's cells and the tile's layout
-``<level>.v``               routed netlist with the scan chains
-``<level>.spef``            parasitics of the routed level
-=========================== =======================================================
+================================= =======================================================
+file                              content
+================================= =======================================================
+``<level>.lef``                   abstract with the outline, pins and blockages
+``<level>_<corner>.lib``          timing model on the extracted wires at SS, TT or FF
+``<level>.<mode>.<corner>.sdc``   constraints of ``func`` or ``shift`` at one corner,
+                                  every value resolved
+``<level>.gds``                   layout, merged with the kit's cells and the tile's layout
+``<level>.v``                     routed netlist with the scan chains
+``<level>_<corner>.spef``         parasitics of the routed level, as the sign-off
+                                  extracted them
+================================= =======================================================
+
+Each SDC file gives every port delay as a number on ``-clock``, counted from the
+clock's arrival at that corner's reference register. Read the file of your analysis
+corner with propagated clocks. It names no internal pin and needs no procedure of the
+sign-off. The kit's clock gate cells make their falling clock arc conditional on
+``(ENA) + (!ENA * SE)``. With that condition OpenSTA leaves most endpoints of the shift
+mode unconstrained, so the sign-off and ``make check-views`` time the gates on run-time
+copies of the register libraries without it, and your timer needs the same.
 
 ``build/views/MANIFEST`` gives the commit, each level's sign-off verdict and the
 size and SHA-256 checksum of every view. SS (0.63 V, 100 C) is the setup corner
