@@ -1,6 +1,8 @@
 # Fit tile testbenches
 
 TILE_RTL ?= rtl/vtx_pkg.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_CHECK := tb/vtx_tile_reset_check.sv tb/vtx_tile_sequencer_check.sv tb/vtx_tile_result_check.sv \
+  tb/vtx_tile_feed_check.sv tb/vtx_tile_checker.sv
 TILE_TESTS := workload normal special backpressure feedgaps reset config
 TILE_PERIOD_NS := 1.111
 TILE_SIM_DIR := $(BUILD)/sim/tile
@@ -14,7 +16,7 @@ sim-tile:
 	for test in $(TILE_TESTS); do \
 	  log=$(TILE_SIM_DIR)/$$test.log; \
 	  echo "sim-tile: +test=$$test"; \
-	  $(SIM_TILE_CMD) $(TILE_RTL) tb/vtx_tile_tb.sv +test=$$test +period_ns=$(TILE_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_TILE_CMD) $(TILE_RTL) $(TILE_CHECK) tb/vtx_tile_tb.sv +test=$$test +period_ns=$(TILE_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(FIGURE|BENCH|ERROR)' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
