@@ -44,6 +44,7 @@ signoff:
 	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile"; \
 	$(MAKE) top-signoff SIGNOFF_OUT=$(BUILD)/signoff/coulee_vtx || failed="$$failed coulee_vtx"; \
 	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) sim-gates || failed="$$failed sim-gates"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the project's checks passed"; \

@@ -986,6 +986,24 @@ current RTL. Both benches print ``FIGURE cycles_per_pair`` in their
 ``workload`` run, and the top bench's idle interval and sustained run give the
 activity for the idle ratio.
 
+A checker of the tile's seven internal invariants (``tb/vtx_tile_checker.sv``
+with the ``tb/vtx_tile_*_check.sv`` files) is bound to ``vtx_sequencer``,
+``vtx_result_port`` and ``vtx_tile_feed_port``. It checks a single register
+write a cycle, issue only when a context is loaded, no compare of a context
+at its claim, no overflow of the result queue, the end of a pair on its last
+beat, configuration only between pairs and no beat into a full landing slot.
+Its assertions are held off until the tile's own reset has been asserted for at
+least 48 cycles in a row and released, because the 37 flops between ``rst_n``
+and the tile's reset start random in the engine's gate-level runs, whereas a
+minimum ``rst_n`` of 64 cycles reaches the tile as at least 63. The checker
+runs in ``make sim-tile``, ``make sim-top`` and ``make sim-gates``. The last
+runs the top bench's ``workload`` and ``core_reset`` on the engine's final
+netlist with the tiles as RTL, from two random two-state starts, and ``make
+signoff`` calls it. The sign-off's bench rules forbid a bench that reaches
+inside the design, so the design descriptions list the benches without the
+checker, and the sign-off's own bench, gate-level, coverage and mutant runs do
+not carry it (``runs/tile-checker.rst``).
+
 Some behavior cannot be seen at the ports within the benches' run time, so no
 test covers it:
 
