@@ -1563,6 +1563,39 @@ module coulee_vtx_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Root clock gates
+
+  // A root gate closes at most 12 cycles after its tile's last wake and 1 cycle after res_busy falls.
+  localparam int GATE_CLOSE_CYCLES = 16;
+
+  // The gate checks of tb/coulee_vtx_checker.sv count themselves and the cycles they watch.
+  int gate_checks = 0;
+  longint gate_cycles_watched = 0;
+  bit tiles_stopped = 1'b0;
+
+  // Wait while every tile is empty and no pair, enable or reset comes. After the close delay
+  // the gate checks fail on any edge of a tile clock.
+  task automatic wait_tiles_empty(int cycles);
+    longint watched_before;
+    longint watched;
+    wait_clk(GATE_CLOSE_CYCLES);
+    watched_before = gate_cycles_watched;
+    tiles_stopped = 1'b1;
+    wait_clk(cycles - GATE_CLOSE_CYCLES);
+    tiles_stopped = 1'b0;
+    watched = gate_cycles_watched - watched_before;
+    if (gate_checks == 0) begin
+      note("tile clock check not run: no gate check is bound in this build");
+    end else if (gate_checks != TILES) begin
+      fail($sformatf("%0d clock gate cells checked, the engine has %0d root gates", gate_checks, TILES));
+    end else if (watched < longint'(TILES) * longint'(cycles - GATE_CLOSE_CYCLES - 1)) begin
+      fail($sformatf("the gate checks watched %0d gate cycles of %0d", watched, TILES * (cycles - GATE_CLOSE_CYCLES)));
+    end else begin
+      note($sformatf("every tile clock stood still for %0d cycles", cycles - GATE_CLOSE_CYCLES));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Throughput
 
   longint retired_sample_cycle[$];
@@ -1669,7 +1702,7 @@ module coulee_vtx_tb;
     wait_clk(200);
     records_before = output_beats;
     idle_start = $realtime;
-    wait_clk(IDLE_CYCLES);
+    wait_tiles_empty(IDLE_CYCLES);
     idle_end = $realtime;
     if (output_beats != records_before || !source_idle()) begin
       fail("traffic in the idle interval");
@@ -1955,7 +1988,7 @@ module coulee_vtx_tb;
     sent = 0;
     for (int e = 0; sent < TILES + 1; e = (e + 1) % cases[short_case].events) begin
       if (case_events[cases[short_case].first_event + e].pairs > 0) begin
-        wait_clk(2000);
+        wait_tiles_empty(2000);
         send_events(short_case, e, 1);
         wait_drained();
         sent++;

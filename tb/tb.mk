@@ -4,7 +4,7 @@ TOP_RTL ?= rtl/vtx_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
   $(sort $(wildcard rtl/top/*.sv))
 TOP_BENCH := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx2_ASAP7_75t_R.sv \
   tb/vtx_tile_reset_check.sv tb/vtx_tile_sequencer_check.sv tb/vtx_tile_result_check.sv \
-  tb/vtx_tile_feed_check.sv tb/vtx_tile_checker.sv tb/coulee_vtx_tb.sv
+  tb/vtx_tile_feed_check.sv tb/vtx_tile_checker.sv tb/coulee_vtx_checker.sv tb/coulee_vtx_tb.sv
 TOP_TESTS := workload throughput sizes errors backpressure idle_gap core_reset csr_reset reset_sweep registers
 TOP_PERIOD_NS := 1.111
 TOP_SIM_DIR := $(BUILD)/sim/top
