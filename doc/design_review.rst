@@ -262,9 +262,13 @@ what is still missing.
        search for differences that no output uses was stopped before it tried
        them. The plan lists each of them under "Verification and sign-off".
      - minor
-     - Better tests and proofs for the survivors.
+     - Better tests and proofs for the survivors. The equivalence checker
+       proved the mutated feeder (28), track input (93) and sequencer (98)
+       equal to the originals. Checks bound to the root gates catch 105 and
+       107 in ``make sim-top``, which the sign-off's bench cannot carry.
      - ``runs/mutant-survivors.rst``.
-     - open: ``runs/mutant-survivors.rst``
+     - open: 24 needs 2,097,152 events, and 103 changes only a tile's
+       ``res_busy`` pin
    * - C-3
      - The FF library version of the RVT cells has no unconditional arc from
        A to Y on its XOR and XNOR cells, and the layout tool passes those arcs

@@ -343,11 +343,16 @@ Known limits
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the
   cells' pins, and extracts no device.
 * Seven drawn mutants of the top's sign-off survive, as ``doc/plan.rst`` lists
-  them under "Verification and sign-off". One is a counter carry that needs more
-  events than the benches can run. The six others were judged from the RTL,
-  without a proof, to change no port. The sign-off's search for differences
-  that no output uses was stopped before it tried them. The tile's own run
-  leaves 4 of its 30 drawn mutants alive (86.7%, against at least 85%).
+  them under "Verification and sign-off". The equivalence checker proved three
+  of them to change no output of their module, and the project's own bench
+  catches two more, which hold a root clock gate open, with checks that the
+  sign-off's bench cannot carry. One is a counter carry that needs more events
+  than the benches can run, and one changes only a tile's ``res_busy`` pin. The
+  tile's own run leaves 4 of its 30 drawn mutants alive (86.7%, against at least
+  85%).
+* The tile's internal invariants are checked by a bound checker in the
+  project's own RTL and gate-level runs (``make sim-tile``, ``make sim-top``,
+  ``make sim-gates``), not in the sign-off's runs.
 * The tile's ``feed_last`` port is not read inside the tile, because its feed
   port counts the six beats of a pair itself. The port is listed as an unread
   input in ``signoff/vtx_tile.toml``.

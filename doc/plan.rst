@@ -590,6 +590,11 @@ gates must stop the tiles' clocks whenever a tile is empty. The enable of tile
 * ``res_busy`` of tile *k*, which stays high until every output register of the
   tile is idle.
 
+The enable of each cycle is the OR of these terms in the cycle before, and a
+wake counts for its own cycle and the 10 cycles after it, so with no reset in
+progress a gate passes no clock edge later than 12 cycles after its tile's last
+wake or 1 cycle after ``res_busy`` falls.
+
 ``test_mode`` opens the gate through its test enable. In the idle interval only
 the top's own logic, the clock trunk and the leakage of every cell remain.
 ``make check-idle-ratio``, run by ``make signoff`` on the routed netlists of
@@ -1011,16 +1016,29 @@ test covers it:
   2^32 counts, so a high-word latch that a counter clear also cleared would read
   the same as the specified one. The ``registers`` run checks the latch across a
   clear only for the value 0.
-* A carry into bit 21 of the events counter needs 2,097,152 events, about 58 s
-  of simulation at 5 cycles an event, more than the 40 s that all runs may take.
-  One drawn mutant there survives.
-* Six more drawn mutants survive and were judged from the RTL, without a proof,
-  to change no port: the four copies of the feeder's beat select are equal in
-  every cycle, the track input's compare flag is read only in the cycle after
-  its load, the sequencer's decode kill is constant at three fit contexts,
-  ``feed_active`` is covered in ``res_busy`` by the root gate's wake stretch,
-  and a root clock gate held open (two mutants) only turns an idle tile's
-  context rotor, which does not change results or their timing.
+* A carry into bit 21 of the events counter needs 2,097,152 events and so at
+  least 2,097,152 cycles. Those take 18 s or more in the RTL runs, against 5 s
+  for all ten runs now, and 500 to 1,000 s in each gate-level run. One drawn
+  mutant there (24) survives.
+* Three drawn mutants change registers but no output of their module after a
+  reset. The four copies of the feeder's beat select are equal in every cycle
+  (28), the track input's compare flag is read only in the cycle after its load
+  (93), and the sequencer's decode kill is constant at three fit contexts (98).
+  Each mutated module was proved equal to the original by the equivalence
+  checker (``runs/mutant-survivors.rst``).
+* In one drawn mutant (103), ``feed_active`` is left out of a tile's
+  ``res_busy``. The root gate's wake stretch covers the difference, so only that
+  pin of the tile changes, and no proof was found.
+* Two drawn mutants (105, 107) hold a root clock gate open, which changes only
+  the idle power. The checks of ``tb/coulee_vtx_checker.sv`` catch both in a
+  build of the sign-off's mutant bench with that file added. Those checks are
+  bound into the design, so ``make sim-top`` runs them and the sign-off's bench
+  does not.
+
+The tile's own mutant run leaves four survivors (4, 7, 22 and 26), in the FMA's
+normalization and addend framing and in one bit of the microcode ROM. No
+better test was written for them, and the tile passes the mutant bars with
+them.
 
 The project needs the ``signoff`` command, configured in ``signoff/`` for each
 level, for its sign-off. The project's own checks in ``scripts/checks/``
