@@ -9,9 +9,12 @@ give what you need to place, supply, clock, close and test it. The ports and
 registers are specified in ``doc/interface.rst``, and the structure, floorplan
 and budgets in ``doc/plan.rst``.
 
-Both levels pass a whole run of the ``signoff`` command and every project check
-(``make signoff``, recorded in ``runs/signoff.csv``). Each figure below names
-the run or check that gave it. Figures that rest on the SRAMs' typical-only
+These notes describe release 1.0, commit ``ecc19a4``. A fresh clone of it
+passed a whole run of the ``signoff`` command at both levels under the release
+bars, and every project check, with ``make signoff SIGNOFF_RELEASE=1``
+(``runs/release-1.0.rst``, ``doc/releases.rst``). Its figures equal those
+recorded in ``runs/signoff.csv``. Each figure below names the run or check that
+gave it. Figures that rest on the SRAMs' typical-only
 views are marked as estimates.
 
 Views

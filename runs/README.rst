@@ -20,6 +20,7 @@ Run                               Level       Stage        WNS func   TNS func  
 ``tile_signoff_first`` (second)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ``tile_signoff_first`` (record)   vtx_tile    sign-off     +75.7 ps   0          +14.6 ps  0          0          5,841 um2
 ``vt-recovery`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2   +48.9 ps       +14.6 ps
+``release-1.0`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2   +48.9 ps       +14.6 ps
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
 The shift-mode hold columns are filled where a run kept both corners' figures

@@ -13,7 +13,12 @@ Commit            Layouts             vtx_tile      coulee_vtx    own checks   w
 ================  ==================  ============  ============  ===========  ==========
 ``eb8b8fe``       before recovery     PASS (27)     PASS (29)     all pass     58:40
 ``9b8d38e``       after recovery      PASS (27)     PASS (29)     all pass     67:09
+``ecc19a4``       release 1.0         PASS (28)     PASS (30)     all pass     1:21:32
 ================  ==================  ============  ============  ===========  ==========
+
+The third run is release 1.0, with ``SIGNOFF_RELEASE=1``, in a clone beside the working
+checkout so that the locked limits were compared. It also ran the gate-level engine
+runs and wrote and timed the hand-off views (``runs/release-1.0.rst``).
 
 The last lines of the second run::
 

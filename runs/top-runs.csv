@@ -13,3 +13,4 @@ top-signoff-first,coulee_vtx,sign-off,23709,430.7 x 331.0,127.8,0.0,16.4,,0,0,66
 top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,6662,,,top-power-grid.rst
 top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,,,top-signoff-first.rst
 top-recovered,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,41.2,15.6,vt-recovery.rst
+release-1.0,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,41.2,15.6,release-1.0.rst

@@ -12,26 +12,30 @@ two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: signed off at both levels.** The tile and the top each give SIGNOFF PASS in a
-whole run on the current RTL and GDS, recorded in `runs/signoff.csv`, and every check of
-the project's own passes on the same routed levels. `make signoff THREADS=8` from a clean
-clone rebuilt both levels to GDS and passed at both levels and in every own check
-(`runs/make-signoff.rst`).
+**Status: signed off at both levels, release 1.0.** Release 1.0 is commit `ecc19a4`. A
+fresh clone of it, with an empty `build/` and an empty home folder, ran
+`make signoff SIGNOFF_RELEASE=1 THREADS=8`: both levels gave SIGNOFF PASS under the release
+bars, every check of the project's own passed on the same layouts, and the hand-off views
+and their manifest were written and timed against the sign-off (`runs/release-1.0.rst`,
+`doc/releases.rst`). The same whole runs in the working tree renewed `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures come from `make signoff THREADS=8 SIGNOFF_RECORD=1`, whose whole sign-off runs
-are recorded in `runs/signoff.csv`, unless the run column names another. Figures that
+Figures come from the release run of commit `ecc19a4`, whose whole sign-off runs equal
+those recorded in `runs/signoff.csv`, unless the run column names another. Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Throughput (bench) | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
-| Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 23,709 | `make tile-synth`, `make top-synth` |
+| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
+| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 | `make sim-contexts2` |
+| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | whole runs |
+| Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 23,709 | whole runs |
 | Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +40.6 ps | whole runs |
-| Hold at FF and SS | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
+| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
+| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
 | Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 418.7 ps, 43.9 ps at SS | `make check-clock-insertion` |
-| Static IR drop | tile 1%, top 2% | VDD 0.35%, VSS 0.34% | VDD 1.59%, VSS 1.76% | whole runs |
+| Static IR drop | tile 1%, top 2% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | whole runs |
 | Routed utilization of the tile | 58% within one point | 58.3% | | `make check-utilization` |
 | SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% | recovery stage's report of the routed database |
 | SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.11%, 96.26% | `make check-vt` |
@@ -41,12 +45,29 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
 | Power at TT on the bench workload | reported | 10.16 mW | 131.6 mW with the tiles (estimate) | whole runs |
 | Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +16.0 ps hold at FF | `make check-flat-timing` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | `make check-views` |
 
 Closed figures are those of the routed databases, recovered ones those of the final
 layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
 to RVT, or from SLVT to LVT, and SLVT clock cells to LVT, while 25 ps (tile) or 40 ps
 (top) of setup and 12 ps of hold stay in hand. It cut the engine's standard-cell leakage
 at TT from 153.4 to 90.1 uW (`runs/vt-recovery.rst`).
+
+## Closed and open
+
+Every limit of both levels is met in the release run, and `signoff/pending` is empty.
+These items are open, and `doc/plan.rst` gives each with its reason:
+
+- Two drawn mutants of the top survive the sign-off: a carry into bit 21 of the events
+  counter, which needs 2,097,152 events, and one that changes only a tile's `res_busy`
+  pin. Two more, which hold a root clock gate open, are caught only by the project's
+  own bench checks, and three were proved to change no output of their module
+  (`runs/mutant-survivors.rst`). The tile's run leaves four survivors.
+- The tile's internal invariants run as a bound checker in `make sim-tile`, `make sim-top`
+  and `make sim-gates`. The sign-off's own benches cannot carry it, because its bench
+  rules forbid reaching inside the design (`runs/tile-checker.rst`).
+- The SRAMs have typical-only views, so every figure through them is an estimate, and the
+  DRC deck checks a sample of windows (`doc/integration.rst`, "Known limits").
 
 ## Outlines and RTL freeze
 
@@ -62,16 +83,21 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
-at both levels, the tile's flow through placement with its equivalence proof and
+at both levels, the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
 floorplan check, and the early sign-off of both levels' constraints.
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both levels to GDS, runs the sign-off of each and the project's own checks |
+| `make signoff` | builds both levels to GDS, runs the sign-off of each, the project's own checks and the gate-level engine runs, then writes and times the hand-off views |
 | `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the two whole runs |
-| `make views` | collects each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
-| `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
+| `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
+| `make views` | writes each level's GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode to `build/views`, with a manifest |
+| `make check-views` | times each level from the views folder alone against its sign-off run |
 | `make sim` | runs the tile, FMA and top benches in the simulator |
+| `make sim-contexts2` | runs the tile and top benches on a copy of the design at two fit contexts |
+| `make sim-gates` | runs the top bench on the engine's final netlist with the tiles as RTL and the tile checker |
+| `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
+| `make power-sources` | regenerates the sign-off's supply feed points from the grid settings |
 | `make tile-final`, `make top-final` | builds a level to GDS (stages `-synth` to `-route` stop earlier) |
 | `make checks` | runs the project's own checks of `scripts/checks/` |
 
@@ -92,6 +118,6 @@ generated result and starts empty. Open items stand in `signoff/pending`.
 | `flow/` | layout scripts by stage, with settings by level in `flow/settings/` |
 | `scripts/` | the floorplan check, the project's own checks and the design description generator |
 | `signoff/` | sign-off configurations, the specification's limits and `pending` |
-| `doc/` | specification (`plan.rst`), interface, design review and integration notes |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes and release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
