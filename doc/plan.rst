@@ -1049,9 +1049,11 @@ slew. The tools that run each step of the flow are listed in
 ``tools/README.rst``.
 
 ``make signoff`` builds both levels to GDS, runs the ``signoff`` command on
-each and then ``make checks``. In its whole run recorded in
-``runs/signoff.csv``, the tile passed 27 checks and the top 29, and every
-project check passed. The four-state run reads the synthesized netlists and the
+each, ``make checks``, the feed point check and ``make sim-gates``, and then
+writes the hand-off views and times them. In the release run of 1.0
+(``runs/release-1.0.rst``), whose figures equal those recorded in
+``runs/signoff.csv``, the tile passed 28 checks and the top 30 under the
+release bars, and every project check passed. The four-state run reads the synthesized netlists and the
 other checks the final layouts. The clock-slew check measures nothing, because
 no constraint limits the slew of clock paths. The sign-off figures of that run
 are the following, with each tile counted in the top's power at the 10.16 mW
