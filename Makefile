@@ -17,6 +17,8 @@ include flow/top.mk
 include scripts/checks/checks.mk
 include scripts/power_sources.mk
 include flow/views.mk
+include eco/eco.mk
+include flow/eco.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:

@@ -93,6 +93,16 @@ def top():
     }
 
 
+def eco(build="build"):
+    """The top after the ECO of release 1.1, from the patched copy that make eco-sources writes."""
+    source = build + "/eco/src/"
+    design = top()
+    design["files"] = [source + path for path in design["files"]]
+    design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
+    design["bench"]["plusargs"].append("+test=stall_counter")
+    return design
+
+
 def write(path, content):
     text = json.dumps(content, indent=2) + "\n"
     with open(path, "w") as handle:
@@ -103,4 +113,5 @@ def write(path, content):
 if __name__ == "__main__":
     write("designs/vtx_tile.json", tile())
     write("design.json", top())
+    write("eco/design.json", eco())
     sys.exit(0)

@@ -417,8 +417,10 @@ def main():
         }
 
         # Compare or rewrite the configurations
+        # The changed top of release 1.1 keeps the released outline and grid, so it takes the top's points.
         stale = []
-        for level, path in configs.items():
+        targets = list(configs.items()) + [(TOP, ROOT / "signoff" / f"{TOP}_eco.toml")]
+        for level, path in targets:
             head, committed, tail = split_config(path)
             if committed == blocks[level]:
                 say(f"{path.relative_to(ROOT)}: up to date")
