@@ -306,10 +306,11 @@ address  name              access        reset        content
 0x24+8k  counter k, high   RO            0            the latched bits 63:32
 ======== ================= ============= ============ ================================
 
-Counters run for k = 0 to 7, so the last mapped address is 0x5C. The
-addresses 0x18, 0x1C and 0x60 to 0xFC are not mapped. Bits that the tables
-below do not name read as 0 and ignore writes. The ``status`` reset value is
-the value after a core reset with nothing in flight.
+Counters run for k = 0 to 8, so the last mapped address is 0x64. The
+addresses 0x18, 0x1C and 0x68 to 0xFC are not mapped. Counter 8 exists from
+release 1.1, and release 1.0 answers SLVERR at 0x60 and 0x64. Bits that the
+tables below do not name read as 0 and ignore writes. The ``status`` reset
+value is the value after a core reset with nothing in flight.
 
 ``control``:
 
@@ -320,7 +321,7 @@ bit   name            function
                       next event boundary.
 1     resync          reads the resync state. Writing 0 clears it, writing 1
                       has no effect.
-2     clear_counters  writing 1 clears all eight counters. Reads 0.
+2     clear_counters  writing 1 clears all nine counters. Reads 0.
 ===== =============== =====================================================
 
 ``status``:
@@ -361,8 +362,8 @@ Counters
 The counters are 64 bits wide and wrap. Reading counter k's low word returns
 bits 31:0 and latches bits 63:32 of the same value into counter k's high word,
 which you read next. Each counter has its own latch, which only a core reset
-clears and only a low-word read loads. The counts are exact whenever
-``status.idle`` is 1.
+clears and only a low-word read loads. Counters 0 to 7 are exact whenever
+``status.idle`` is 1, and counter 8 is exact under the rule given below.
 
 === =================== =====================================================
 k   counter             counts one for each
@@ -376,7 +377,33 @@ k   counter             counts one for each
 5   pairs issued        pair sent to a tile
 6   pairs retired       result taken from a tile by the collector
 7   vertices            passing result taken from a tile by the collector
+8   track stream stall  core cycle in which a beat is offered on the track
+    cycles              stream and not taken (``trk_tvalid`` = 1 and
+                        ``trk_tready`` = 0 at the pins in that ``clk`` cycle)
 === =================== =====================================================
+
+Track stream stall counter
+--------------------------
+
+Counter 8 shows how long the engine holds back the track-fit block, which is
+what the throughput requirement is about. A stall cycle, in which a beat waits
+at the pins, is counted whatever the reason for it: the engine is disabled,
+the input is full, or ``trk_tready`` is still low after a core reset.
+
+The count is taken from registered copies of the two pins, so a stall cycle is
+in the count from the fourth core cycle after it. The count is therefore exact
+whenever no beat has been offered in the four core cycles before the read or
+the clear reaches the register block. Because you can't see when a transfer
+reaches the register block, hold ``trk_tvalid`` low from four core cycles
+before you start the read or the clear until its response has arrived, and
+the count is exact. Otherwise the outcome follows the table in `Where requests
+meet`_.
+
+Counter 8 is 0 after every core reset. Stall cycles while the core reset is in
+effect are not counted, and stall cycles in the first four core cycles after
+the core reset ends may or may not be counted. The core reset ends before the
+AXI4-Lite side reopens, so every stall cycle from the 59th core cycle after
+``rst_n`` rises is counted.
 
 Back-pressure
 =============
@@ -582,6 +609,13 @@ resource, with the outcome.
    * - A clear and a counter read.
      - They cannot meet, because transfers are carried out one at a time. The
        high-word latches keep their values across a clear.
+   * - A stall cycle and a read of counter 8 that reaches the register block
+       before the stall cycle is in the count.
+     - The read leaves the stall cycle out, and a later read includes it.
+   * - A stall cycle and a clear that reaches the register block before the
+       stall cycle is in the count.
+     - The stall cycle may be lost, because the clear wins over its increment,
+       or it may be counted after the clear.
    * - A write and a read on one output queue SRAM, in one cycle.
      - The write wins. The read is repeated in the next cycle, and the two-entry
        prefetch keeps the output at one beat a cycle.

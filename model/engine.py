@@ -86,3 +86,18 @@ def run(beats, ip_chi2_cut, vtx_chi2_cut, min_r2_cut, fit, first_event=0):
 def track_beats(words, last=False):
     """Three beats of a 12-word track; TLAST on the third when last."""
     return [(last and k == 2, list(words[4 * k:4 * k + 4])) for k in range(3)]
+
+
+# Counter 8, from release 1.1
+STALL_COUNT_DELAY = 4
+
+
+def stall_cycles(trace, at=None):
+    """Counter 8 from a trace of (tvalid, tready) pairs, one a core cycle from 0.
+
+    A stall cycle is in the count from the fourth cycle after it, so with at the
+    result is the count that a read in that cycle returns.
+    """
+    if at is not None:
+        trace = trace[:max(0, at - STALL_COUNT_DELAY + 1)]
+    return sum(1 for valid, ready in trace if valid and not ready) % (1 << 64)

@@ -295,6 +295,25 @@ class Engine(unittest.TestCase):
             check_records(records, [(2, [1 << 16, 2 << 16, 0, 0x20000000])])
 
 
+# Counter 8, from release 1.1
+class StallCounter(unittest.TestCase):
+
+    TRACE = [(0, 0), (1, 0), (1, 0), (1, 1), (0, 1), (1, 0), (0, 0), (1, 1)]
+
+    def test_offered_and_refused_cycles(self):
+        self.assertEqual(engine.stall_cycles(self.TRACE), 3)
+        self.assertEqual(engine.stall_cycles([]), 0)
+        self.assertEqual(engine.stall_cycles([(0, 0)] * 5 + [(1, 1)] * 5), 0)
+
+    def test_count_from_the_fourth_cycle(self):
+        counts = [engine.stall_cycles(self.TRACE, at=n) for n in range(12)]
+        self.assertEqual(counts, [0, 0, 0, 0, 0, 1, 2, 2, 2, 3, 3, 3])
+
+    def test_taken_beats_give_another_count(self):
+        taken = sum(1 for valid, ready in self.TRACE if valid and ready)
+        self.assertNotEqual(engine.stall_cycles(self.TRACE), taken)
+
+
 class GeneratedFiles(unittest.TestCase):
     """The committed ROM, table and cases are what the generators write now."""
 
