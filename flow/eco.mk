@@ -27,22 +27,48 @@ TOPECO_MACRO_LIBS := $(TOP_MACRO_LIBS)
 ECO_LAYOUT = $(call layout,TOPECO,$(1),$(2),$(TOP_CORNERS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) \
   ECO_SETTINGS=flow/settings/$(TOP)_eco.tcl $(3))
 
+# Functional patch of the routed top
+# The patch holds the logic that the changed RTL adds or replaces, as commands for the
+# layout stage, with a report and the patched netlist for the proof.
+ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
+ECO_PATCH_LIBS = $(SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib
 $(ECO_TOP_DIR)/patch.hash: FORCE $(ECO_TOP_DIR)/synth.hash $(TOP_DIR)/final.hash
-	$(call stamp,$(ECO_TOP_DIR)/synth.hash $(TOP_DIR)/final.hash flow/eco/extract_patch.py $(SS_LIBS),)
+	$(call stamp,$(ECO_TOP_DIR)/synth.hash $(TOP_DIR)/final.hash flow/eco/extract_patch.py $(ECO_PATCH_LIBS),)
 $(ECO_PATCH): $(ECO_TOP_DIR)/patch.hash $(ECO_TOP_DIR)/synth/synth.v $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/start.ok
-	@mkdir -p $(@D)
-	@echo "flow: patch of $(TOP)"
+	@mkdir -p $(@D) $(ECO_TOP_DIR)/logs
+	@echo "flow: functional patch of $(TOP)"
 	@set -o pipefail; $(PYTHON) flow/eco/extract_patch.py --old $(TOP_FINAL_DIR)/$(TOP).v \
-	  --new $(ECO_TOP_DIR)/synth/synth.v --libs $(SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib \
-	  --out-tcl $@.part --out-netlist $(@D)/patched.v --report $(@D)/patch.rpt --seed 1 \
-	  2>&1 | tee $(ECO_TOP_DIR)/logs/patch.log
-	@mv $@.part $@
+	  --new $(ECO_TOP_DIR)/synth/synth.v --libs $(ECO_PATCH_LIBS) --out-tcl $@.part \
+	  --out-netlist $(@D)/patched.v --report $(@D)/patch.rpt --seed 1 2>&1 | tee $(ECO_TOP_DIR)/logs/patch.log
+	@mv -f $@.part $@
 eco-patch: $(ECO_PATCH)
+
+# Proof of the patched netlist against the synthesized patched RTL
+# Both netlists lose their scan outputs, as in the tile's layout proof.
+ECO_PROOF := $(TOP)
+ECO_PROOF_DIR := $(ECO_TOP_DIR)/equiv
+ECO_PROOF_MACRO_LEFS = $(TOP_MACRO_LEFS)
+ECO_PROOF_MACRO_LIBS = $(TOP_MACRO_LIBS)
+ECO_PROOF_LIBS = $(foreach lib,$(ECO_PATCH_LIBS),'$(abspath $(lib))',)
+$(ECO_PROOF_DIR)/pass: $(ECO_PATCH) tools/equiv.$(TOP)_eco.yaml flow/equiv_netlist.tcl
+	@rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)/in
+	$(call layout,ECO_PROOF,flow/equiv_netlist.tcl,equiv_synth,NETLIST_IN=$(ECO_TOP_DIR)/synth/synth.v \
+	  NETLIST_OUT=$(ECO_PROOF_DIR)/in/synth_functional.v)
+	$(call layout,ECO_PROOF,flow/equiv_netlist.tcl,equiv_patched,NETLIST_IN=$(ECO_PATCH_DIR)/patched.v \
+	  NETLIST_OUT=$(ECO_PROOF_DIR)/in/patched_functional.v)
+	@sed -e "s|@LIBS@|$(ECO_PROOF_LIBS)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" tools/equiv.$(TOP)_eco.yaml \
+	  > $(ECO_PROOF_DIR)/patch.yaml
+	@echo "flow: equivalence of the patched $(TOP)"
+	@set -o pipefail; cd "$$(realpath $(ECO_PROOF_DIR))" && start=$$(date +%s) && \
+	  $(EQUIV_RUN) patch.yaml 2>&1 | tee logs/equiv.patch.log && \
+	  echo "flow: patched $(TOP) proved equal in $$(( $$(date +%s) - start )) s"
+	@touch $@
+eco-proof: $(ECO_PROOF_DIR)/pass
 
 # Place, clock, stitch, repair and route the patch
 $(ECO_TOP_DIR)/eco.hash: FORCE $(ECO_TOP_DIR)/patch.hash
 	$(call stamp,$(ECO_TOP_DIR)/patch.hash flow/eco/patch.tcl flow/settings/$(TOP)_eco.tcl flow/stitch.tcl,)
-$(ECO_TOP_DIR)/eco.odb: $(ECO_TOP_DIR)/eco.hash $(ECO_PATCH)
+$(ECO_TOP_DIR)/eco.odb: $(ECO_TOP_DIR)/eco.hash $(ECO_PROOF_DIR)/pass
 	$(call ECO_LAYOUT,flow/eco/patch.tcl,eco)
 eco-route: $(ECO_TOP_DIR)/eco.odb
 
@@ -53,7 +79,7 @@ $(ECO_TOP_DIR)/final.hash: FORCE $(ECO_TOP_DIR)/eco.hash
 $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.hash $(ECO_TOP_DIR)/eco.odb
 	$(call ECO_LAYOUT,flow/eco/final.tcl,final,FINAL_DIR=$(ECO_FINAL_DIR))
 
-.PHONY: eco-patch eco-route
+.PHONY: eco-patch eco-proof eco-route
 
 # Stream the changed top into the cell layouts and the tile's GDS
 ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds

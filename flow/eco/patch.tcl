@@ -112,6 +112,48 @@ set line [format "eco: patch adds %d cells and %d nets, rewires %d pins, removes
 puts $line
 puts $report $line
 
+# Move the patch's loads on released nets behind buffers of their own
+# Repair may not touch released nets, so a released net that gains many loads, or that
+# feeds a new flop's data input straight, could keep a slew or hold miss. Its new loads
+# go onto a new net, driven by a buffer on the released one, which repair can then size,
+# split or delay.
+set is_new_net [dict create]
+foreach net $new_nets {
+  dict set is_new_net $net 1
+}
+set new_loads [dict create]
+set must_isolate [dict create]
+foreach inst $new_insts {
+  set flop [string match SDFH* [[$inst getMaster] getName]]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [dict exists $is_new_net $net] || ![$term isInputSignal]} continue
+    if {[$term getSigType] in {POWER GROUND CLOCK} || [[$term getMTerm] getName] in {CLK SE SI}} continue
+    dict lappend new_loads $net $term
+    if {$flop && [[$term getMTerm] getName] eq "D"} { dict set must_isolate $net 1 }
+  }
+}
+set isolated 0
+set buffer_master [$db findMaster $eco_isolation_buffer]
+dict for {net terms} $new_loads {
+  if {[llength $terms] <= $eco_shared_load_limit && ![dict exists $must_isolate $net]} continue
+  set name "eco_isolation_$isolated"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set isolated_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $isolated_net
+  foreach term $terms {
+    $term disconnect
+    $term connect $isolated_net
+  }
+  lappend new_insts $buffer
+  lappend new_nets $isolated_net
+  dict set touched_nets [$net getName] 1
+  incr isolated
+  puts $report [format "isolation: %d new loads of %s behind %s" [llength $terms] [$net getName] $name]
+}
+puts "eco: $isolated released nets give their new loads to a buffer"
+
 # Drop nets that the removals left without pins
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
@@ -301,8 +343,19 @@ if {[llength $flops] > 0} {
   }
 
   # Splice them in, with the anchor's scan enable
+  # The anchor drives the first new flop through a buffer, so that hold repair, which may
+  # not touch the anchor's released net, can delay that scan path.
   set scan_enable [[[$anchor findITerm SE] getNet] getName]
-  set previous [[$anchor findITerm QN] getNet]
+  set splice [odb::dbInst_create $block [$db findMaster $eco_isolation_buffer] eco_scan_splice]
+  set previous [odb::dbNet_create $block eco_scan_splice_net]
+  [$splice findITerm A] connect [[$anchor findITerm QN] getNet]
+  [$splice findITerm Y] connect $previous
+  set box [$anchor getBBox]
+  $splice setLocation [$box xMin] [$box yMin]
+  $splice setPlacementStatus PLACED
+  lappend new_insts $splice
+  lappend new_nets $previous
+  dict set touched_nets [[[$anchor findITerm QN] getNet] getName] 1
   foreach inst $ordered {
     eco_connect $inst SE $scan_enable
     eco_connect $inst SI [$previous getName]
@@ -339,9 +392,8 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 report_slack eco.placed $stage_dir/reports/eco.placed.slack.rpt
 
-# Repair the new nets' slew and load, then hold and setup of the new paths
+# Repair the new nets' slew and load, and setup of the new paths
 repair_design -slew_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 set repaired {}
 foreach inst [$block getInsts] {
@@ -359,16 +411,6 @@ detailed_placement -max_displacement $eco_place_displacement
 check_placement -verbose
 report_slack eco.repaired $stage_dir/reports/eco.repaired.slack.rpt
 
-# Give every released cell and net its status back
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $released_status $name]} { $inst setPlacementStatus [dict get $released_status $name] }
-  $inst setDoNotTouch [expr {[dict exists $held_insts $inst] ? [dict get $held_insts $inst] : 0}]
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch [expr {[dict exists $held_nets $net] ? [dict get $held_nets $net] : 0}]
-}
-
 # Route the changed nets again from scratch
 set rerouted 0
 foreach name [dict keys $touched_nets] {
@@ -384,6 +426,29 @@ puts "eco: wires of $rerouted released nets removed for routing"
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/reports/eco.congestion.rpt
 detailed_route -output_drc $stage_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair the new paths on the extracted routes
+# Released cells and nets stay locked and untouched, so only new paths can change.
+tool_hook routed_repair
+set routed_repair {}
+foreach inst [$block getInsts] {
+  if {![dict exists $released_status [$inst getName]] && ![dict exists $is_new $inst] && [lsearch -exact $repaired $inst] < 0} {
+    lappend routed_repair $inst
+  }
+}
+puts "eco: repair on the routes added [llength $routed_repair] cells"
+puts $report "eco: repair on the routes added [llength $routed_repair] cells"
+
+# Give every released cell and net its status back
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released_status $name]} { $inst setPlacementStatus [dict get $released_status $name] }
+  $inst setDoNotTouch [expr {[dict exists $held_insts $inst] ? [dict get $held_insts $inst] : 0}]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [expr {[dict exists $held_nets $net] ? [dict get $held_nets $net] : 0}]
+}
+
 
 # Check the routed antennas
 set antennas [check_antennas -report_file $stage_dir/reports/eco.antenna.rpt]

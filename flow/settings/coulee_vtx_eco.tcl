@@ -17,6 +17,8 @@ set eco_leaf_fanout_limit 40
 set eco_scan_exclude {*sync*}
 
 # Repair of the new nets
+set eco_isolation_buffer BUFx2_ASAP7_75t_R
+set eco_shared_load_limit 4
 set eco_slew_margin 10
 set eco_hold_margin 12
 set eco_setup_margin 15
