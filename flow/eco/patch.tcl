@@ -37,14 +37,23 @@ set removed 0
 set rewired 0
 set clock_of [dict create]
 
+# Escape the brackets of a name that are not a bus index
+# The database keeps a register's name as u_block.count\[3\]$_DFF_P_, while a port
+# net keeps its bus index plain. Lookups try the name as given, then escaped.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_find_net {name} {
   set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [db_name $name]] }
   if {$net eq "NULL"} { error "eco: no net $name" }
   return $net
 }
 
 proc eco_find_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { set inst [$::block findInst [db_name $name]] }
   if {$inst eq "NULL"} { error "eco: no instance $name" }
   return $inst
 }
@@ -63,6 +72,7 @@ proc eco_connect {inst pin net_name} {
 }
 
 proc eco_net {name} {
+  set name [db_name $name]
   if {[$::block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
   lappend ::new_nets [odb::dbNet_create $::block $name]
 }
@@ -70,6 +80,7 @@ proc eco_net {name} {
 proc eco_cell {name master pins} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "eco: no cell $master" }
+  set name [db_name $name]
   if {[$::block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
   set inst [odb::dbInst_create $::block $cell $name]
   foreach {pin net} $pins {
@@ -80,13 +91,13 @@ proc eco_cell {name master pins} {
 }
 
 proc eco_flop {name master pins clock} {
-  eco_cell $name $master $pins
-  dict set ::clock_of $name $clock
+  set inst [eco_cell $name $master $pins]
+  dict set ::clock_of [$inst getName] $clock
 }
 
 proc eco_gate {name master pins clock} {
-  eco_cell $name $master $pins
-  dict set ::clock_of $name $clock
+  set inst [eco_cell $name $master $pins]
+  dict set ::clock_of [$inst getName] $clock
 }
 
 proc eco_rewire {name pin net} {
@@ -344,13 +355,23 @@ if {[llength $flops] > 0} {
 
   # Splice them in, with the anchor's scan enable
   # The anchor drives the first new flop through a buffer, so that hold repair, which may
-  # not touch the anchor's released net, can delay that scan path.
-  set scan_enable [[[$anchor findITerm SE] getNet] getName]
+  # not touch the anchor's released net, can delay that scan path. The new flops take the
+  # scan enable through a buffer of their own, which repair then splits for slew.
+  set box [$anchor getBBox]
+  set enable_buffer [odb::dbInst_create $block [$db findMaster $eco_isolation_buffer] eco_scan_enable]
+  set enable_net [odb::dbNet_create $block eco_scan_enable_net]
+  [$enable_buffer findITerm A] connect [[$anchor findITerm SE] getNet]
+  [$enable_buffer findITerm Y] connect $enable_net
+  $enable_buffer setLocation [$box xMin] [$box yMin]
+  $enable_buffer setPlacementStatus PLACED
+  lappend new_insts $enable_buffer
+  lappend new_nets $enable_net
+  dict set touched_nets [[[$anchor findITerm SE] getNet] getName] 1
+  set scan_enable [$enable_net getName]
   set splice [odb::dbInst_create $block [$db findMaster $eco_isolation_buffer] eco_scan_splice]
   set previous [odb::dbNet_create $block eco_scan_splice_net]
   [$splice findITerm A] connect [[$anchor findITerm QN] getNet]
   [$splice findITerm Y] connect $previous
-  set box [$anchor getBBox]
   $splice setLocation [$box xMin] [$box yMin]
   $splice setPlacementStatus PLACED
   lappend new_insts $splice
@@ -393,7 +414,7 @@ set_propagated_clock [all_clocks]
 report_slack eco.placed $stage_dir/reports/eco.placed.slack.rpt
 
 # Repair the new nets' slew and load, and setup of the new paths
-repair_design -slew_margin $eco_slew_margin
+repair_limits $::env(SDC_FUNC) $repair_test_ports $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 set repaired {}
 foreach inst [$block getInsts] {
