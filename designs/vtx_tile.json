@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=normal",
       "+test=special",
+      "+test=rounding",
       "+test=backpressure",
       "+test=feedgaps",
       "+test=reset",

@@ -983,7 +983,7 @@ The tile bench (``tb/vtx_tile_tb.sv``, ``make sim-tile``) and the top bench
 (``tb/coulee_vtx_tb.sv``, ``make sim-top``) are self-checking against the model
 and are written from this specification and the interface specification. The
 tile bench has the runs ``workload``, ``normal``, ``special``,
-``backpressure``, ``feedgaps``, ``reset`` and ``config``. The top bench has the
+``backpressure``, ``feedgaps``, ``reset``, ``config`` and ``rounding``. The top bench has the
 runs ``workload``, ``throughput``, ``sizes``, ``errors``, ``backpressure``,
 ``idle_gap``, ``core_reset``, ``csr_reset``, ``reset_sweep`` and
 ``registers``. Every run of both benches and the FMA bench passes on the
@@ -1035,10 +1035,13 @@ test covers it:
   bound into the design, so ``make sim-top`` runs them and the sign-off's bench
   does not.
 
-The tile's own mutant run leaves four survivors (4, 7, 22 and 26), in the FMA's
-normalization and addend framing and in one bit of the microcode ROM. No
-better test was written for them, and the tile passes the mutant bars with
-them.
+The tile's own mutant run left four survivors (4, 7, 22 and 26). The bench run
+``rounding`` now catches the three in the FMA's normalization and addend
+framing with track pairs whose FMAs round exact ties. A property check proves
+that the fourth, a ROM bit read only at pc 512 and above, changes nothing,
+because after a reset of at least four cycles the sequencer's pc never passes
+400 (``runs/mutant-survivors.rst``). The sign-off still lists 22, because its
+own search starts from zeros without the reset length.
 
 The project needs the ``signoff`` command, configured in ``signoff/`` for each
 level, for its sign-off. The project's own checks in ``scripts/checks/``

@@ -297,6 +297,41 @@ def special_pairs(rng):
     return pairs
 
 
+# Track words that make one FMA of the fit round an exact tie, where a single bit of the
+# window decides between rounding up and rounding to even. They were found by a search over
+# vertex pairs, and each changes x, y, z or chi2 when that bit is lost.
+ROUNDING_PAIRS = (
+    # numx of the last iteration cancels about ten leading bits (normalization count 38 and 36)
+    # and its exact sum is a tie with window bit 25 set
+    ("3f7d746a c10a675b 3d8a43b3 beb236d9 41cf7af7 3a948a5f b3f25844 352e761b 3a564966 b6d06d97 341d2d0c 460a3369",
+     "3eb41224 c0975902 3d7eefbb be551d8c 41875dd7 3acec4a1 36a4a306 33a4ccc9 3a9721b9 35a37346 32cc0dfd 44b2d066"),
+    ("bfa2ac6b c0d4b163 be2708c6 befe2d72 41924749 3ae2d21d b7aef60f 35114d7a 3afa67f5 36e9c6e8 342516e0 46ebf204",
+     "408cfa6a 3f5e8329 3e346b33 3e15b8d4 420dfe3e 39775ebd 3686c6d1 33f8f661 3adbcfb9 b7346cdc 34491a1f 47e2a31b"),
+
+    # Track B lies at z = 0 with x = 0 and track A's x is tiny, so seed_dx0 is a_x - b_tx * a_z.
+    # The product leads the addend by 59 window places, addend bits 8:0 are shifted out and
+    # only bit 8 of them is set, so that bit alone makes the sum round up.
+    ("afad1900 c0d5f4df 3ddc8e71 be05dff2 417cb37e 3a0cc0f1 3525725c 34a336d3 3b20e092 35ea5af2 32e8f068 461ae443",
+     "00000000 bfe38f5a 3e4655c6 3c58994e 00000000 3a4d3147 36c73877 351a4a14 3a3f275c 360224fb 343286a9 470649e5"),
+    ("aead3700 4101cf5d 3cb6ccac 3e708de1 416fb0f9 398a30cb b58ef74b 323ca999 3ab922fd b705f26a 33e03da5 4631319a",
+     "00000000 40947f7b 3d5502cd 3e742d4b 00000000 39308dff 350c3457 32924196 3a7960fc 35cbd3d0 32996db5 46ac3823"),
+
+    # the same at 67 places, where addend bit 16 alone is set among the lost bits
+    ("ac590000 c1a2fb5d 3d0d3220 beb748a1 4200fe94 3a73b0d3 b4e9c5cd 350bf7d8 3b20b713 33fc5dfd 3392fa68 4629d68d",
+     "00000000 bf0ace85 3dc8cb41 3debcf5f 00000000 3b188d15 b728e20c 34086057 3a56b0de 3590b683 32f037ca 45f4cbc4"),
+    ("ac0f0000 40c3bbc8 3e33dbdf 3e83eac3 410b5979 3998697a b5c8c9be 3297cbe2 3a8931e0 b6007739 327b3006 478adfb5",
+     "00000000 40a1674e 3e868841 3ea5557c 00000000 3b0e0c05 362f3046 327fbee5 3b043f70 361dc60f 34bdd97b 45e11a92"),
+)
+
+
+def rounding_pairs(rng):
+    pairs = [([int(w, 16) for w in a.split()], [int(w, 16) for w in b.split()]) for a, b in ROUNDING_PAIRS]
+
+    # regular pairs among them, failing ones included
+    pairs += mix_pairs(rng, 6, 0.5)
+    return pairs
+
+
 def gen_tile(name, pairs, fitter, vtx_chi2_cut=VTX_CHI2_CUT, min_r2_cut=MIN_R2_CUT):
     words = [len(pairs), vtx_chi2_cut, min_r2_cut]
     outcomes = [0, 0]
@@ -468,7 +503,8 @@ def main():
 
     for name, seed, make in (("normal", 2001, lambda r: mix_pairs(r, 60, 0.6)),
                              ("special", 2002, special_pairs),
-                             ("workload", 2003, lambda r: mix_pairs(r, 40, 0.6))):
+                             ("workload", 2003, lambda r: mix_pairs(r, 40, 0.6)),
+                             ("rounding", 2004, rounding_pairs)):
         path, count, passed = gen_tile(name, make(random.Random(seed)), fitter)
         print("%-28s %d pairs, %d pass" % (os.path.basename(path), count, passed))
 

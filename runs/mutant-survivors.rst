@@ -151,3 +151,118 @@ without a mutant, 28 of the 30 mutants drawn over all modules and 15 of the 20 i
 control logic were caught (85% and 70% are needed), and the seven survivors above
 remain, because the sign-off's bench does not compile the checker file. The ten bench
 runs took 5.0 s together in the sign-off's bench check.
+
+Tile survivors
+==============
+
+The tile's mutant run (``signoff run signoff/vtx_tile.toml --only mutants``) left four
+survivors of the 50 drawn mutants. Three lie in the FMA and are now caught by a new
+bench run, ``rounding``. The fourth lies in the microcode ROM, at addresses that the
+sequencer never reaches, and was proved to change no output.
+
+========  ==============================================  ===========================================
+mutant    change                                          status
+========  ==============================================  ===========================================
+4 (all)   bit 5 of the normalization count stuck at 0     caught by ``test=rounding``
+          in the comparator of ``low_mask[25]``
+7 (all)   ``~addend_frame`` stuck at 0 in                 caught by ``test=rounding``
+          ``lost_mask[8]``
+22 (all)  bit 17 of the ROM word set for every pc of      proved unreachable, still listed by the
+          512 and above                                   sign-off
+26 (all)  ``addend_frame`` inverted in ``lost_mask[16]``  caught by ``test=rounding``
+========  ==============================================  ===========================================
+
+FMA rounding
+------------
+
+Each FMA mutant changes one instance of a generate loop, as the mutated netlist of the
+run shows. Mutant 4 adds magnitude bit 25 to the sticky bit when the normalization
+count lies between 32 and 55. Mutant 7 drops lost addend bit 8, and mutant 26 drops
+lost addend bit 16 in the product frame. Each therefore shows only where the FMA's sum
+is an exact tie apart from that one bit, so that the bit alone decides between rounding
+up and rounding to even.
+
+The existing pairs never reach such a case at an output. Mutant 4 changes an FMA result
+in 17 of the 40 ``workload`` pairs, mostly the Newton error term of a reciprocal or a
+late z step, but the next Newton step or iteration absorbs the change. No FMA of the existing pairs adds
+an addend that lies 59 or more window places below the product, which mutants 7 and 26
+need.
+
+The pairs were found with a bit-level model of the FMA datapath, written in Python for
+the search and not kept in the repository. It matched the reference model on the 4,302
+FMA vectors and on 200,000 random operand sets, and the three mutants were applied to it
+bit by bit. The search ran the whole fit with the mutated and the plain FMA and kept
+pairs whose x, y, z or chi2 differ:
+
+* mutant 4: pairs from a vertex close to x = 0, whose ``numx`` of the last iteration
+  cancels enough leading bits to end in a tie,
+* mutants 7 and 26: tracks that meet at a vertex, with track B at z = 0 and x = 0 and a
+  tiny x on track A, so that ``seed_dx0`` is ``a_x - b_tx * a_z``. Its product leads the
+  addend by 59 (mutant 7) or 67 (mutant 26) window places, and the lost addend bits hold
+  a single 1 in bit 8 or bit 16.
+
+Two pairs for each mutant, with six regular pairs, form ``tests/cases/tile_pairs_rounding.hex``
+(``model/gen_cases.py``, set ``rounding``). The six searched pairs pass the file cuts,
+and five of the regular pairs fail them. The run streams the set under the file cuts and then under open
+cuts, so that every result is checked in full.
+
+Each mutant was applied by hand to a copy of its RTL file in a scratch folder and run
+in the simulator (``SIM_TILE_CMD``):
+
+=======  ============  ===================================================================
+mutant   run           result
+=======  ============  ===================================================================
+none     all eight     passed (``make sim-tile``)
+4        ``rounding``  failed, pair 0 x: 3b6ee42b, expected 3b6ee42a
+4        ``workload``  passed
+7        ``rounding``  failed, pair 2 x: c0750663, expected c0750668
+7        ``workload``  passed
+26       ``rounding``  failed, pair 4 x: bfdbabed, expected bfdbabeb
+26       ``workload``  passed
+=======  ============  ===================================================================
+
+Microcode ROM above pc 511
+--------------------------
+
+At three fit contexts the ROM holds words for pc 0 to 399 and 0 elsewhere. Mutant 22
+sets bit 17 of the word for every pc of 512 and above, which is bit 3 of ``src_a`` of a
+NOP. A context's pc counts up to the END at 399, reaches 400 at most when it fetches the
+next word, and is written with 0 or 399 when the END issues, so the mutant is never read.
+The sign-off's own proof starts from zeros and ended undecided.
+
+The equivalence checker was run as for mutant 98 above, with the ROM synthesized into
+both designs and the mutated copy in the candidate. With the reset held for one cycle,
+it ended NOT-EQUIVALENT (exit 1) after 35 s. In its witness an idle claim in the second
+cycle after the reset writes ``issue_pc``, which has no reset and still holds its
+power-up value, into the pc ring. The tile's reset lasts at least 63 cycles, and three
+cycles clear ``fetched_pc`` and ``issue_pc``, so the job was run again with
+``reset_cycles: 4``. It ended INCONCLUSIVE (exit 2) after 891 s, with no relation between
+the registers found.
+
+The mutant was then proved with SymbiYosys and the PDR engine of ABC. A copy of
+``vtx_sequencer`` instantiates the mutated ROM as a second ROM on ``pc_ring[0]``. The
+check assumes the reset for the first four cycles, leaves every other input and every
+register without a reset free, and asserts in each later cycle that the two ROM words
+are equal. Where they are equal in every reachable state, the mutated sequencer takes
+the same steps as the original, so no output differs.
+
+==============================================  ======================  ======
+check                                           verdict                 time
+==============================================  ======================  ======
+mutated ROM, reset held 4 cycles                PASS, property proved   95 s
+bit 17 also inverted in the word of pc 7        FAIL at step 28         19 s
+mutated ROM, reset held 1 cycle                 FAIL at step 2          3 s
+==============================================  ======================  ======
+
+The two failing checks show that the assertion can fail, and that the proof needs the
+reset to act for more than one cycle. Mutant 22 stays a survivor in the sign-off's list,
+because the sign-off's proof does not hold the reset.
+
+Sign-off run
+------------
+
+With the ``rounding`` run added, ``signoff run signoff/vtx_tile.toml --only mutants``
+drew the same 50 mutants. Every run passed without a mutant, 29 of the 30 mutants drawn
+over all modules and all 20 in control logic were caught (85% and 70% are needed), and
+mutant 22 is the only survivor. The eight bench runs took 13.6 s together in the
+sign-off's bench check (``--only design,bench``).

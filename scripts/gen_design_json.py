@@ -34,6 +34,7 @@ def tile():
                 "+test=workload",
                 "+test=normal",
                 "+test=special",
+                "+test=rounding",
                 "+test=backpressure",
                 "+test=feedgaps",
                 "+test=reset",

@@ -604,6 +604,13 @@ module vtx_tile_tb;
     run_open_cuts();
   endtask
 
+  // Run the tie pairs under the file cuts, then under open cuts so that every
+  // result is checked in full.
+  task automatic test_rounding();
+    run_stream(1'b0);
+    run_open_cuts();
+  endtask
+
   task automatic test_backpressure();
     ready_mode = READY_PATTERN;
     for (int p = 0; p < pairs.size() && !finished; p++) send_pair(p, pairs[p].pass);
@@ -804,6 +811,7 @@ module vtx_tile_tb;
     case (test_name)
       "workload": load_pairs("workload", limit);
       "special": load_pairs("special", limit);
+      "rounding": load_pairs("rounding", limit);
       "normal", "backpressure", "feedgaps", "reset", "config": load_pairs("normal", limit);
       default: abort($sformatf("unknown test '%s'", test_name));
     endcase
@@ -814,6 +822,7 @@ module vtx_tile_tb;
         "workload": test_workload();
         "normal": run_stream(1'b0);
         "special": test_special();
+        "rounding": test_rounding();
         "backpressure": test_backpressure();
         "feedgaps": test_feedgaps();
         "reset": test_reset();
