@@ -4,6 +4,16 @@ VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_SDC_SCRIPT := flow/views_sdc.tcl
 
+# Results and sign-off run of each level
+# The top is the one in TOP_RESULT_DIR (scripts/checks/checks.mk), judged by the sign-off run
+# of the same name. Each level is listed as its name, result folder and run folder.
+TILE_SIGNOFF_DIR := $(BUILD)/signoff/$(TILE)
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/$(notdir $(TOP_RESULT_DIR))
+VIEW_TOP_VIEW_DIR = $(TOP_RESULT_DIR)/views
+VIEW_LEVELS = $(TILE) $(TILE_DIR) $(TILE_SIGNOFF_DIR) $(TOP) $(TOP_RESULT_DIR) $(TOP_SIGNOFF_DIR)
+VIEW_TOP_FILES = $(TOP_RESULT_DIR)/final/$(TOP).gds $(VIEW_TOP_VIEW_DIR)/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP_VIEW_DIR)/$(TOP)_$(corner).lib)
+
 # Run-time copies of the kit's register libraries without the condition on the clock gates' falling arc
 # With the condition, the timer leaves most ends of shift mode unconstrained and moves the clock
 # arrivals of that mode, while sign-off times the gates without it. The views and their check
@@ -20,34 +30,34 @@ $(VIEW_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 # Resolved constraints by level, mode and corner, one session each
 # A session reads the DEF that sign-off judges, with the libraries of its corner alone, and at
 # the top also the SRAMs' typical view and the tile's view of that corner. The wires are those
-# of the level's sign-off run.
+# of the level's sign-off run. The top's files go to the views folder of its results.
 # The sessions run in OpenROAD, where the sign-off's SDC procedure takes the same branch as in sign-off. In the
 # layout tool it takes another, which picked a different reference register at every corner.
 VIEW_SDC_TIMER ?= openroad
 VIEW_SDC_RUN = $(VIEW_SDC_TIMER) -no_init -no_splash -exit -threads 1
 TILE_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE).$(mode).$(corner).sdc))
-TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/$(TOP).$(mode).$(corner).sdc))
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP_VIEW_DIR)/$(TOP).$(mode).$(corner).sdc))
+signoff_spef = $(1)/parasitics/$(2).spef
 top_libs = $(call corner_libs,$(1)) $(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_$(1).lib
 
-# Run one session: level, its folder, corner, macro LEF files and libraries
+# Run one session: level, its folder, corner, macro LEF files, libraries and sign-off run folder
 define view_sdc_session
 	@mkdir -p $(2)/logs
 	@echo "views: constraints of $(1) in $$* mode at $(3)"
 	@set -o pipefail; DESIGN=$(1) MODE=$$* CORNER=$(3) SDC=constraints/$(1).$$*.sdc VIEW_SDC=$$@ \
-	  VIEW_DEF=$(2)/final/$(1).def VIEW_SPEF=$(call signoff_spef,$(1),$(3)) TECH_LEF='$(TECH_LEF)' \
+	  VIEW_DEF=$(2)/final/$(1).def VIEW_SPEF=$(call signoff_spef,$(6),$(3)) TECH_LEF='$(TECH_LEF)' \
 	  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(4)' LIBS='$(5)' \
 	  $(VIEW_SDC_RUN) $(VIEW_SDC_SCRIPT) 2>&1 | tee $(2)/logs/views_sdc.$$*.$(3).log | grep -e '^views:' -e 'rror'
 endef
 
 define view_sdc_rules
-$(TILE_VIEW_DIR)/$(TILE).%.$(1).sdc: $(TILE_DIR)/final.odb $(call signoff_spef,$(TILE),$(1)) constraints/$(TILE).%.sdc \
-  $(VIEW_SDC_SCRIPT) $(VIEW_SEQ_COPIES)
-$(call view_sdc_session,$(TILE),$(TILE_DIR),$(1),,$(call corner_libs,$(1)))
+$(TILE_VIEW_DIR)/$(TILE).%.$(1).sdc: $(TILE_DIR)/final.odb $(call signoff_spef,$(TILE_SIGNOFF_DIR),$(1)) \
+  constraints/$(TILE).%.sdc $(VIEW_SDC_SCRIPT) $(VIEW_SEQ_COPIES)
+$(call view_sdc_session,$(TILE),$(TILE_DIR),$(1),,$(call corner_libs,$(1)),$(TILE_SIGNOFF_DIR))
 
-$(TOP_VIEW_DIR)/$(TOP).%.$(1).sdc: $(TOP_DIR)/final.odb $(TILE_VIEWS) $(call signoff_spef,$(TOP),$(1)) \
-  constraints/$(TOP).%.sdc $(VIEW_SDC_SCRIPT) $(VIEW_SEQ_COPIES)
-$(call view_sdc_session,$(TOP),$(TOP_DIR),$(1),$(TOP_MACRO_LEFS),$(call top_libs,$(1)))
+$(VIEW_TOP_VIEW_DIR)/$(TOP).%.$(1).sdc: $(TOP_RESULT_DIR)/final.odb $(TILE_VIEWS) \
+  $(call signoff_spef,$(TOP_SIGNOFF_DIR),$(1)) constraints/$(TOP).%.sdc $(VIEW_SDC_SCRIPT) $(VIEW_SEQ_COPIES)
+$(call view_sdc_session,$(TOP),$(TOP_RESULT_DIR),$(1),$(TOP_MACRO_LEFS),$(call top_libs,$(1)),$(TOP_SIGNOFF_DIR))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rules,$(corner))))
 
@@ -80,8 +90,8 @@ $(VIEW_CHECK_DIR)/%.tsv: FORCE $(VIEW_SEQ_COPIES)
 	  || echo "check-views: session $* failed, see $(VIEW_CHECK_DIR)/$*.log"
 
 check-views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_CHECK_DIR)/$(session).tsv)
-	@$(PYTHON) scripts/check_views.py --signoff $(BUILD)/signoff --results $(VIEW_CHECK_DIR) \
-	  --tolerance-ps $(VIEW_TOLERANCE_PS) $(VIEW_SESSIONS)
+	@$(PYTHON) scripts/check_views.py --run $(TILE) $(TILE_SIGNOFF_DIR) --run $(TOP) $(TOP_SIGNOFF_DIR) \
+	  --results $(VIEW_CHECK_DIR) --tolerance-ps $(VIEW_TOLERANCE_PS) $(VIEW_SESSIONS)
 
 # The same check on views whose func constraints at SS carry a setup uncertainty 20 ps larger
 # It must fail on the setup slack of both levels, and for no other reason.

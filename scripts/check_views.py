@@ -22,8 +22,8 @@ def read_results(folder, session):
     return found
 
 
-def signoff_figure(folder, level, name):
-    path = folder / level / "report.json"
+def signoff_figure(folder, name):
+    path = folder / "report.json"
     if not path.is_file():
         raise ValueError(f"no sign-off report {path}")
     report = json.loads(path.read_text())
@@ -37,11 +37,15 @@ def signoff_figure(folder, level, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("LEVEL", "FOLDER"),
+                        help="a level and the folder of its sign-off run")
     parser.add_argument("--results", type=Path, required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("sessions", nargs="+", help="level.mode.corner")
     args = parser.parse_args()
+    runs = {level: Path(folder) for level, folder in args.run}
+    for level, folder in runs.items():
+        print(f"check-views: {level} against the sign-off run in {folder}")
 
     # Compare each session's setup and hold slack with the figures of the same mode and corner
     rows = []
@@ -60,7 +64,9 @@ def main():
                 if check not in views:
                     raise ValueError(f"session {session} gave no {check} slack")
                 slack, path = views[check]
-                reference = signoff_figure(args.signoff, level, figure)
+                if level not in runs:
+                    raise ValueError(f"no sign-off run given for {level}")
+                reference = signoff_figure(runs[level], figure)
             except ValueError as error:
                 failures.append(str(error))
                 rows.append((level, mode, corner, check, "-", "-", "-", "fail"))

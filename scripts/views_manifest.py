@@ -37,20 +37,23 @@ def utc(seconds):
 
 
 def signoff_verdict(report_path, level, problems):
-    """The verdict line of the level's last sign-off run, or None where it did not pass."""
+    """The verdict line of the sign-off run that judged the level, or None where it did not pass."""
     if not report_path.is_file():
         problems.append(f"{level}: no sign-off report {report_path}")
         return None, {}
     report = json.loads(report_path.read_text())
     verdict = report.get("verdict")
-    if report.get("name") != level or verdict != "PASS" or report.get("not_run"):
+    if report.get("top") != level:
+        problems.append(f"{level}: {report_path} judged the design {report.get('top')}")
+        return None, {}
+    if verdict != "PASS" or report.get("not_run"):
         problems.append(f"{level}: sign-off verdict in {report_path} is {verdict}"
                         + (f", not run: {', '.join(report['not_run'])}" if report.get("not_run") else ""))
         return None, {}
     checks = report.get("checks", {})
     passed = sum(1 for check in checks.values() if check.get("status") == "pass")
     idle = [name for name, check in checks.items() if check.get("status") == "n/a"]
-    line = f"SIGNOFF PASS {level}: {passed} passed; not applicable: {', '.join(idle) or 'none'}"
+    line = f"SIGNOFF PASS {report.get('name')}: {passed} passed; not applicable: {', '.join(idle) or 'none'}"
     return f"{line} (signoff {report.get('version')}, {report_path}, written {utc(report_path.stat().st_mtime)})", \
         report.get("inputs", {})
 
@@ -78,9 +81,13 @@ def compare_inputs(level, inputs, views, levels, problems):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True)
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+",
+                        help="for each level its name, the folder of its layout results and that of its sign-off run")
     args = parser.parse_args()
+    if len(args.levels) % 3:
+        parser.error("give each level as LEVEL RESULTS RUN")
+    triples = [args.levels[index:index + 3] for index in range(0, len(args.levels), 3)]
+    levels = [level for level, _, _ in triples]
 
     manifest = args.views / "MANIFEST"
     manifest.unlink(missing_ok=True)
@@ -95,10 +102,10 @@ def main():
         f"written {utc(datetime.datetime.now().timestamp())}",
     ]
 
-    for level in args.levels:
-        verdict, inputs = signoff_verdict(args.signoff / level / "report.json", level, problems)
-        changed = compare_inputs(level, inputs, args.views, args.levels, problems)
-        lines += ["", f"level {level}", f"signoff {verdict or 'missing or not passed'}"]
+    for level, results, run in triples:
+        verdict, inputs = signoff_verdict(Path(run) / "report.json", level, problems)
+        changed = compare_inputs(level, inputs, args.views, levels, problems)
+        lines += ["", f"level {level}", f"results {results}", f"signoff {verdict or 'missing or not passed'}"]
         if changed:
             lines.append(f"inputs of that run that differ in this work tree: {', '.join(changed)}")
         lines.append("bytes        sha256                                                            file")
@@ -115,7 +122,7 @@ def main():
     for path in sorted(args.views.iterdir()):
         if path.name == "MANIFEST":
             continue
-        if not path.is_dir() or path.name not in args.levels:
+        if not path.is_dir() or path.name not in levels:
             problems.append(f"unknown entry {path} in the views folder")
             continue
         for extra in sorted(set(child.name for child in path.iterdir()) - set(expected_views(path.name))):
@@ -127,7 +134,7 @@ def main():
         print(f"views: no manifest written, {len(problems)} problems")
         return 1
     manifest.write_text("\n".join(lines) + "\n")
-    print(f"views: manifest of {len(args.levels)} levels written to {manifest} at commit {head[:12]} ({state})")
+    print(f"views: manifest of {len(levels)} levels written to {manifest} at commit {head[:12]} ({state})")
     return 0
 
 

@@ -1,9 +1,10 @@
 # Engine netlist with the tile checker
 
-GATES_NETLIST ?= $(BUILD)/coulee_vtx/final/coulee_vtx.v
+# TOP_RESULT_DIR and TOP_BENCH_FILE (scripts/checks/checks.mk) pick the top and its bench.
+GATES_NETLIST ?= $(TOP_RESULT_DIR)/final/coulee_vtx.v
 GATES_TESTS ?= workload core_reset
 GATES_SEEDS ?= 1 2
-GATES_SIM_DIR ?= $(BUILD)/sim/gates
+GATES_SIM_DIR ?= $(BUILD)/sim/gates$(TOP_RESULT_TAG)
 GATES_CELLS = $(GATES_SIM_DIR)/cells.v
 GATES_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -13,7 +14,7 @@ GATES_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVB
 # tb/coulee_vtx_checker.sv is left out, because its binds name engine units that the
 # netlist no longer holds, and its gate check would count the netlist's clock gate cells.
 GATES_SOURCES = $(GATES_CELLS) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
-  tb/models/ICGx2_ASAP7_75t_R.sv $(GATES_NETLIST) $(TILE_RTL) $(TILE_CHECK) tb/coulee_vtx_tb.sv
+  tb/models/ICGx2_ASAP7_75t_R.sv $(GATES_NETLIST) $(TILE_RTL) $(TILE_CHECK) $(TOP_BENCH_FILE)
 
 .PHONY: sim-gates
 
@@ -30,7 +31,7 @@ sim-gates:
 	@awk '/^module ICGx2_ASAP7_75t_R /{skip=1} !skip{print} /^endmodule/{skip=0}' $(GATES_KIT_MODELS) > $(GATES_CELLS)
 	@for vt in L SL; do sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(GATES_KIT_MODELS) >> $(GATES_CELLS) || exit 1; done
 
-	@echo "sim-gates: netlist $(GATES_NETLIST)"
+	@echo "sim-gates: netlist $(GATES_NETLIST)$(if $(filter-out tb/coulee_vtx_tb.sv,$(TOP_BENCH_FILE)), with $(TOP_BENCH_FILE))"
 	@declare -A jobs; \
 	begin=$$(date +%s); \
 	for test in $(GATES_TESTS); do \

@@ -3,9 +3,19 @@
 include tools/checks/checks.mk
 
 CHECKS := scripts/checks
-CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE := vtx_tile
 CHECK_TOP := coulee_vtx
+
+# Result folder and testbench of the top
+# A folder other than the flow's own holds a top changed by an ECO on the released database.
+# Its checks write to a CHECK_DIR named after that folder, beside those of the released top.
+TOP_RESULT_DIR ?= $(BUILD)/$(CHECK_TOP)
+TOP_BENCH_FILE ?= tb/coulee_vtx_tb.sv
+TOP_ECO = $(filter-out $(abspath $(BUILD)/$(CHECK_TOP)),$(abspath $(TOP_RESULT_DIR)))
+TOP_RESULT_TAG = $(if $(TOP_ECO),-$(notdir $(TOP_RESULT_DIR)))
+eco_level = $(and $(TOP_ECO),$(filter $(CHECK_TOP),$(1)))
+
+CHECK_DIR ?= $(BUILD)/checks$(TOP_RESULT_TAG)
 CHECK_LEVELS := $(CHECK_TILE) $(CHECK_TOP)
 CHECK_PACKAGE := rtl/vtx_pkg.sv
 LEVEL ?= $(CHECK_TILE)
@@ -29,11 +39,12 @@ check-% checks checks-selftest $(CHECK_DIR)/%: export PYTHONDONTWRITEBYTECODE = 
 
 # Files of a level
 # The routed netlist, parasitics and DEF are those that the layout flow leaves in final/.
-synth_netlist = $(BUILD)/$(1)/synth/synth.v
-placed_db = $(BUILD)/$(1)/place.odb
-routed_def = $(BUILD)/$(1)/final/$(1).def
-routed_netlist = $(BUILD)/$(1)/final/$(1).v
-routed_spef = $(BUILD)/$(1)/final/$(1).spef
+level_dir = $(if $(filter $(CHECK_TOP),$(1)),$(TOP_RESULT_DIR),$(BUILD)/$(1))
+synth_netlist = $(call level_dir,$(1))/synth/synth.v
+placed_db = $(call level_dir,$(1))/place.odb
+routed_def = $(call level_dir,$(1))/final/$(1).def
+routed_netlist = $(call level_dir,$(1))/final/$(1).v
+routed_spef = $(call level_dir,$(1))/final/$(1).spef
 first_found = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
 # Views and structure of each level
@@ -62,18 +73,22 @@ $(CELL_MODELS): $(CHECKS)/cell_models.py $(wildcard tb/models/ICG*.sv)
 	  --override $(wildcard tb/models/ICG*.sv)
 
 # Threshold-voltage shares
-VT_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(BUILD)/$(LEVEL)/place.def $(call synth_netlist,$(LEVEL))))
+VT_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call level_dir,$(LEVEL))/place.def \
+  $(call synth_netlist,$(LEVEL))))
 check-vt:
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) $(CHECKS)/vt_share.py --level $(LEVEL) --db $(VT_DB) --out $(CHECK_DIR)/vt-share.$(LEVEL).txt
 
 # Leakage at the typical corner
-# The closed figure reads the routed database ahead of threshold voltage recovery.
+# The closed figure reads the routed database ahead of threshold voltage recovery. An ECO top
+# starts from the released database after recovery, so its closed figure is the released top's.
 LEAKAGE_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL)) $(call synth_netlist,$(LEVEL))))
 LEAKAGE_DIR = $(CHECK_DIR)/leakage
 LEAKAGE_NAME = $(LEVEL)$(LEAKAGE_STATE)
 comma := ,
-LEAKAGE_NOTE = $(if $(LEAKAGE_STATE),closed before threshold voltage recovery$(if $(LEVEL_BLOCK),$(comma) ))$(if \
+LEAKAGE_RELEASED = $(if $(LEAKAGE_STATE),$(call eco_level,$(LEVEL)))
+LEAKAGE_NOTE = $(if $(LEAKAGE_STATE),closed before threshold voltage recovery$(if $(LEAKAGE_RELEASED), on the released \
+  top$(comma) which the ECO starts from after recovery)$(if $(LEVEL_BLOCK),$(comma) ))$(if \
   $(LEVEL_BLOCK),$(LEVEL_BLOCK) instances not included)
 check-leakage:
 	@mkdir -p $(LEAKAGE_DIR) && rm -f $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json
@@ -102,7 +117,9 @@ check-utilization:
 	  $(UTILIZATION_TARGET_$(LEVEL)) --source $(UTILIZATION_DB) --out $(CHECK_DIR)/utilization.$(LEVEL).txt
 
 # Four-state reset run of the synthesized netlists
-FOUR_STATE_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call synth_netlist,$(level))))
+# An ECO top runs on its final netlist, since no other netlist holds its layout.
+four_state_netlist = $(if $(call eco_level,$(1)),$(call routed_netlist,$(1)),$(call synth_netlist,$(1)))
+FOUR_STATE_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call four_state_netlist,$(level))))
 FOUR_STATE_DIR = $(CHECK_DIR)/four_state
 check-four-state: $(CELL_MODELS)
 	@mkdir -p $(FOUR_STATE_DIR)
@@ -115,17 +132,22 @@ check-four-state: $(CELL_MODELS)
 
 # Scan shift through every chain of the stitched netlists
 # Each level's stitched netlist is written from its routed DEF, or its placed database until then.
+# An ECO top shifts through its final netlist.
 scan_db = $(call first_found,$(call routed_def,$(1)) $(call placed_db,$(1)))
 SCAN_DIR = $(CHECK_DIR)/scan_shift
-SCAN_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(SCAN_DIR)/$(level).v))
+scan_netlist = $(if $(call eco_level,$(1)),$(call routed_netlist,$(1)),$(SCAN_DIR)/$(1).v)
+SCAN_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call scan_netlist,$(level))))
+SCAN_WRITTEN = $(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(if $(call eco_level,$(level)),,$(level)))
 scan_source = $(if $(filter $(1),$(LEVEL)),$(or $(DB),$(call scan_db,$(1))),$(call scan_db,$(1)))
 check-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
-	@$(if $(NETLIST),true,$(foreach level,$(LEVEL) $(LEVEL_BLOCK),\
+	@$(if $(NETLIST),true,$(foreach level,$(SCAN_WRITTEN),\
 	  echo "scan-shift: stitched netlist of $(level) from $(call scan_source,$(level))" && \
 	  CHECK_LEVEL=$(level) CHECK_DB=$(call scan_source,$(level)) CHECK_LEFS='$(CHECK_LEFS_$(level))' CHECK_LIBS='' \
 	  CHECK_NETLIST=$(SCAN_DIR)/$(level).v $(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(level).netlist.log \
 	  --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl &&) true)
+	@$(foreach level,$(if $(NETLIST),,$(filter-out $(SCAN_WRITTEN),$(LEVEL) $(LEVEL_BLOCK))),\
+	  echo "scan-shift: final netlist of $(level) from $(call routed_netlist,$(level))";)
 	@$(PYTHON) $(CHECKS)/scan_chains.py --level $(LEVEL) --chains $(CHECK_CHAINS_$(LEVEL)) --netlist $(SCAN_NETLISTS) \
 	  --plusargs $(SCAN_DIR)/$(LEVEL).plusargs --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt
 	@$(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(LEVEL).log --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt \
@@ -212,7 +234,7 @@ check-idle-ratio: $(filter $(IDLE_DIR)/workload.vcd,$(IDLE_VCD))
 # Record the netlists and testbench that the dump came from
 $(IDLE_DIR)/sources.hash: CHECK_FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(IDLE_NETLISTS) tb/coulee_vtx_tb.sv $(CHECKS)/power_probe.py > $@.new 2>&1 || true
+	@sha256sum $(IDLE_NETLISTS) $(TOP_BENCH_FILE) $(CHECKS)/power_probe.py > $@.new 2>&1 || true
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Run the workload once for its windows, then again with the dump
@@ -225,14 +247,14 @@ $(IDLE_DIR)/workload.vcd: $(IDLE_DIR)/sources.hash $(CELL_MODELS)
 	@echo "idle-ratio: workload on $(IDLE_NETLISTS)"
 	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/workload.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
 	  -- $(CHECK_SIM_RANDOM_START) coulee_vtx_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
-	  tb/coulee_vtx_tb.sv $(IDLE_WORKLOAD)
+	  $(TOP_BENCH_FILE) $(IDLE_WORKLOAD)
 	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/workload.log \
 	  --busy-slice-ns $(IDLE_BUSY_SLICE_NS) --plusargs $(IDLE_DIR)/windows.plusargs --windows $(IDLE_DIR)/windows.part
 	@$(PYTHON) $(CHECKS)/power_probe.py --bench coulee_vtx_tb --netlist $(firstword $(IDLE_NETLISTS)) --level $(LEVEL) \
 	  --block $(CHECK_TILE) --out $(IDLE_DIR)/power_dump.sv
 	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/dump.log --timeout 1800 --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
 	  -- $(CHECK_SIM_RANDOM_START) power_dump $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
-	  tb/coulee_vtx_tb.sv $(IDLE_DIR)/power_dump.sv $(IDLE_WORKLOAD) $$(cat $(IDLE_DIR)/windows.plusargs) +dump_file=$@.part
+	  $(TOP_BENCH_FILE) $(IDLE_DIR)/power_dump.sv $(IDLE_WORKLOAD) $$(cat $(IDLE_DIR)/windows.plusargs) +dump_file=$@.part
 	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/dump.log --same-as $(IDLE_DIR)/workload.log
 	@mv $(IDLE_DIR)/windows.part $(IDLE_DIR)/windows
 	@mv $@.part $@
