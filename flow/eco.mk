@@ -25,6 +25,7 @@ TOPECO_DIR := $(ECO_TOP_DIR)
 TOPECO_MACRO_LEFS := $(TOP_MACRO_LEFS)
 TOPECO_MACRO_LIBS := $(TOP_MACRO_LIBS)
 ECO_LAYOUT = $(call layout,TOPECO,$(1),$(2),$(TOP_CORNERS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) \
+  ECO_START_SPEF=$(TOP_FINAL_DIR)/$(TOP).spef \
   ECO_SETTINGS=flow/settings/$(TOP)_eco.tcl $(3))
 
 # Functional patch of the routed top

@@ -13,6 +13,13 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $stage_dir/reports/eco.patch.rpt w]
 
+# Time the released clock tree on its extracted wires
+# The leaf arrivals choose where new flops and gates join the tree.
+read_spef $::env(ECO_START_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
 # Open the released routes for incremental routing
 set_routing_layers -signal $floorplan_routing_layers -clock $floorplan_clock_layers
 set_global_routing_layer_adjustment $floorplan_routing_layers $route_layer_adjustment
@@ -231,23 +238,42 @@ check_placement -verbose
 # Attach new flops and gates to the nearest register leaf of their clock
 # A leaf qualifies when every sink on it is a flop or a clock gate, not a root gate or a macro.
 set leaves {}
+set arrivals [dict create]
 foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> clock]} continue
   set driver ""
   set sinks 0
+  set gates 0
   set register_leaf 1
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { set driver [$term getInst]; continue }
     set master [[$term getInst] getMaster]
     if {[$master isBlock] || [regexp $floorplan_root_gate_pattern [[$term getInst] getName]]} { set register_leaf 0 }
     if {![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} { set register_leaf 0 }
+    if {[string match ICG* [$master getName]]} { incr gates }
     incr sinks
   }
   if {!$register_leaf || $driver eq ""} continue
   set box [$driver getBBox]
-  lappend leaves [dict create net $net clock $clock x [$box xCenter] y [$box yCenter] sinks $sinks]
+  set arrival [get_property [get_pins [plain_name $driver]/Y] arrival_max_rise]
+  set kind [expr {2 * $gates > $sinks ? "gate" : "flop"}]
+  lappend leaves [dict create net $net clock $clock kind $kind x [$box xCenter] y [$box yCenter] sinks $sinks \
+    arrival $arrival]
+  dict lappend arrivals "$clock $kind" $arrival
 }
 puts "eco: [llength $leaves] register leaves"
+
+# Aim at the median arrival of the leaves of each clock that clock the same kind of sink
+# The tree brings leaves that feed clock gates in earlier than those that feed flops, by
+# the gates' delay. A leaf close by but late in the tree would add its lateness to the
+# skew, so the choice weighs the distance against the distance from that median.
+set target [dict create]
+dict for {key values} $arrivals {
+  set sorted [lsort -real $values]
+  dict set target $key [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts $report [format "clock: %s leaves arrive at %.1f to %.1f ps, median %.1f ps" $key \
+    [lindex $sorted 0] [lindex $sorted end] [dict get $target $key]]
+}
 
 set attached 0
 foreach inst $new_insts {
@@ -261,14 +287,23 @@ foreach inst $new_insts {
   }
   if {![regexp {^root:(.+)$} $clock -> root]} { error "eco: clock $clock of $name not understood" }
   set box [$inst getBBox]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "flop"}]
+  set key "$root $kind"
+  if {![dict exists $target $key]} { error "eco: no leaf of $root clocks a $kind" }
   set best -1
-  set best_distance 1e30
+  set best_score 1e30
+  set best_distance 0
   for {set k 0} {$k < [llength $leaves]} {incr k} {
     set leaf [lindex $leaves $k]
     if {[dict get $leaf clock] ne $root || [dict get $leaf sinks] >= $eco_leaf_fanout_limit} continue
+    if {[dict get $leaf kind] ne $kind} continue
     set distance [expr {abs([dict get $leaf x] - [$box xCenter]) + abs([dict get $leaf y] - [$box yCenter])}]
-    if {$distance < $best_distance} {
+    set lateness [expr {abs([dict get $leaf arrival] - [dict get $target $key])}]
+    set score [expr {$lateness + $eco_leaf_ps_per_um * double($distance) / $dbu}]
+    if {$distance > $eco_leaf_radius * $dbu} { set score [expr {$score + 1e6}] }
+    if {$score < $best_score} {
       set best $k
+      set best_score $score
       set best_distance $distance
     }
   }
@@ -279,8 +314,8 @@ foreach inst $new_insts {
   lset leaves $best $leaf
   [$block findNet [[dict get $leaf net] getName]] setSigType CLOCK
   incr attached
-  puts $report [format "clock: %s on %s, %.1f um from its driver" $name [[dict get $leaf net] getName] \
-    [expr {double($best_distance) / $dbu}]]
+  puts $report [format "clock: %s on %s, %.1f um from its driver, which the clock reaches at %.1f ps" $name \
+    [[dict get $leaf net] getName] [expr {double($best_distance) / $dbu}] [dict get $leaf arrival]]
 }
 puts "eco: $attached cells attached to register leaves"
 

@@ -7,9 +7,13 @@ set eco_place_rounds 20
 set eco_place_displacement {40 20}
 
 # Clock attachment
-# A new flop or clock gate joins the nearest leaf of its clock's tree that clocks only
-# flops and gates, so that the tree's root gates, macros and trunk stay as released.
+# A new flop or clock gate joins a leaf of its clock's tree that clocks only flops and
+# gates, so that the tree's root gates, macros and trunk stay as released. Among the
+# leaves within the radius, each picosecond from the median leaf arrival counts like
+# two microns of distance.
 set eco_leaf_fanout_limit 40
+set eco_leaf_radius 40
+set eco_leaf_ps_per_um 0.5
 
 # Scan
 # New flops join the core chain whose element lies nearest to them, between two
