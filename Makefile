@@ -9,6 +9,13 @@ THREADS ?= 4
 
 all: cases sim
 
+# Top of the current release
+# The checks, the gate-level runs and the views take the top changed by the ECO of 1.1 and
+# its patched bench. TOP_RESULT_DIR=$(BUILD)/coulee_vtx TOP_BENCH_FILE=tb/coulee_vtx_tb.sv
+# takes release 1.0's top.
+TOP_RESULT_DIR ?= $(BUILD)/coulee_vtx_eco
+TOP_BENCH_FILE ?= $(BUILD)/eco/src/tb/coulee_vtx_tb.sv
+
 include model/model.mk
 include tb/tb.mk
 include tools/tools.mk

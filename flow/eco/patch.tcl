@@ -118,7 +118,7 @@ proc eco_remove {name} {
     set net [$term getNet]
     if {$net ne "NULL" && [$term getSigType] ni {POWER GROUND}} { dict set ::touched_nets [$net getName] 1 }
   }
-  dict unset ::released_status $name
+  dict unset ::released_status [$inst getName]
   odb::dbInst_destroy $inst
   incr ::removed
 }
