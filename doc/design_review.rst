@@ -8,7 +8,8 @@ Each row below gives a case that failed, its severity, the fix now in the plan
 and the interface specification, the test or run that covers it, and its
 status. Rows DR-1 to DR-14 come from the review of the plan, R2-1 to R2-6 from
 a second pass over the fixed plan, A-1 from the later change to three fit
-contexts, and C-1 to C-8 from the closure of both levels through the sign-off.
+contexts, C-1 to C-8 from the closure of both levels through the sign-off, and
+E-1 to E-4 from the review of counter 8, which release 1.1 adds by an ECO.
 
 The top bench is ``tb/coulee_vtx_tb.sv`` (``make sim-top``) and the tile bench
 ``tb/vtx_tile_tb.sv`` (``make sim-tile``). A test is named by its bench and its
@@ -337,3 +338,49 @@ what is still missing.
        sign-off's slacks.
      - ``runs/views-timing.rst``.
      - passes: all 16 slacks equal the sign-off's
+   * - E-1
+     - The rule that every count is exact while ``status.idle`` is 1 fails for
+       counter 8. A disabled engine is idle, and a source that keeps a beat
+       offered stalls it every cycle.
+     - minor
+     - The rule covers counters 0 to 7. Counter 8 is exact when no beat has
+       been offered for four core cycles before the read or clear reaches the
+       register block.
+     - Top ``stall_counter`` (disabled engine with a beat offered, then a
+       clear in mid-count), and counter 8 in every counter check of the top
+       bench.
+     - passes
+   * - E-2
+     - A clear that reaches the register block while stall cycles are still
+       in the registered copies or the increment register can lose them or
+       count them after the clear, and a user cannot see which.
+     - minor
+     - Both outcomes are stated in ``doc/interface.rst`` ("Where requests
+       meet"), with the way to get an exact count: hold ``trk_tvalid`` low
+       around the clear.
+     - Top ``stall_counter``, which checks the count against the range the
+       specification allows.
+     - passes
+   * - E-3
+     - The core reset ends before the streams reopen, so a source that keeps
+       ``trk_tvalid`` high across a reset finds counter 8 above 0 before the
+       AXI4-Lite side answers again.
+     - minor
+     - The specification states that stall cycles from the 59th core cycle
+       after ``rst_n`` rises are always counted and earlier ones after the
+       reset may be.
+     - Top ``stall_counter`` and ``core_reset`` (reset with the beat kept
+       offered across the release).
+     - passes
+   * - E-4
+     - Counting a stall needs ``trk_tvalid`` in a flop, and no flop of the
+       released top holds it, because the skid buffer loads only on
+       ``trk_tvalid & trk_tready``. A counter fed from the pins would put new
+       logic on a port path.
+     - minor
+     - The pin gets one new load, the D input of a copy flop, and the count is
+       formed from that copy and a copy of ``trk_tready``, so no gate stands
+       between a port and a register.
+     - The changed top's sign-off (port budgets and port register skew) and
+       its equivalence with the resynthesized RTL.
+     - run

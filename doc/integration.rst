@@ -9,13 +9,30 @@ give what you need to place, supply, clock, close and test it. The ports and
 registers are specified in ``doc/interface.rst``, and the structure, floorplan
 and budgets in ``doc/plan.rst``.
 
-These notes describe release 1.0, commit ``ecc19a4``. A fresh clone of it
-passed a whole run of the ``signoff`` command at both levels under the release
-bars, and every project check, with ``make signoff SIGNOFF_RELEASE=1``
-(``runs/release-1.0.rst``, ``doc/releases.rst``). Its figures equal those
-recorded in ``runs/signoff.csv``. Each figure below names the run or check that
-gave it. Figures that rest on the SRAMs' typical-only
-views are marked as estimates.
+These notes describe release 1.1, the commit that follows release 1.0, which adds counter 8 to the engine
+by an ECO on release 1.0's routed top (`Changes in release 1.1`_). The tile is
+release 1.0's. Each figure below names the run or check that gave
+it, and the top's figures are those of the changed top. Figures that rest on the
+SRAMs' typical-only views are marked as estimates.
+
+Changes in release 1.1
+======================
+
+The outline, the pins and their order, the supply straps and every placed cell
+of release 1.0 are unchanged, and nothing that you connect to changes. Inside,
+``trk_tvalid`` drives one more flop, the copy from which the stall count is
+formed, and the engine holds 595 more cells (105 flops, 11 clock gates, 375
+gates of logic and 104 buffers) in the free rows around the register block.
+
+At the registers, counter 8 counts the core cycles in which a beat is offered
+on the track stream and not taken. Read it at 0x60 (the low word, which latches
+the high word) and 0x64. ``control.clear_counters`` clears it with counters 0
+to 7, and release 1.0 answers SLVERR at both addresses. ``doc/interface.rst``
+gives the counter's rules around reads, clears and resets.
+
+The views of the engine below are those of the changed top. The chain that
+holds the new flops is 105 flops longer (`Scan`_), and the clock tree's
+insertion and skew changed by a few picoseconds (`Clocks and resets`_).
 
 Views
 =====
@@ -48,6 +65,11 @@ copies of the register libraries without it, and your timer needs the same.
 ``build/views/MANIFEST`` gives the commit, each level's sign-off verdict and the
 size and SHA-256 checksum of every view. SS (0.63 V, 100 C) is the setup corner
 and FF the hold corner, and TT serves power and leakage.
+
+The kit has one set of extraction rules, with no corner of its own for the wires.
+The SS, TT and FF parasitic files of a level are therefore the same file, and
+their checksums in the manifest are equal. The corners differ only in the cell
+libraries and in the SRAM derates of the constraints.
 
 Outline and placement
 =====================
@@ -221,19 +243,19 @@ The clock uncertainty is 33 ps on ``clk`` and 67 ps on ``csr_clk`` for setup, an
 
 ``make check-clock-insertion`` reads both routed levels flat with their
 parasitics and measures the core clock, without derates, from the ``clk`` pin to
-all 77,868 register and SRAM clock pins. The limits are 600 ps of insertion and 100 ps of
+all 77,973 register and SRAM clock pins. The limits are 600 ps of insertion and 100 ps of
 skew. At both corners the latest sink is an SRAM clock pin, whose load comes
 from the SRAMs' typical-only views, so the figures are estimates.
 
 ======= ============== ========== =====================================
 corner  insertion      skew       mean arrival at the port registers
 ======= ============== ========== =====================================
-SS      418.7 ps       43.9 ps    391.9 ps
-FF      269.5 ps       37.4 ps    252.2 ps
+SS      424.4 ps       49.5 ps    392.3 ps
+FF      269.6 ps       37.6 ps    252.4 ps
 ======= ============== ========== =====================================
 
-The mean arrivals come from the whole sign-off run (416 port registers on
-``clk``). Every port delay of the engine counts from that mean, so balance your
+The mean arrivals come from the whole sign-off run of the changed top, over its
+port registers on ``clk``. Every port delay of the engine counts from that mean, so balance your
 ``clk`` branch to the engine against it. ``csr_clk`` has a short tree of its
 own, and the sign-off reads a mean arrival of 87.3 ps at SS and 50.0 ps at FF
 at its 84 AXI4-Lite port registers, with 3.8 ps of skew among them at SS.
@@ -270,11 +292,11 @@ through the SRAMs use their typical views derated by 10% and are estimates.
 ====== ===================== ===================== =====================
 mode   figure                sign-off              flat check
 ====== ===================== ===================== =====================
-func   setup at SS           +40.6 ps              +25.1 ps
-func   hold at FF            +15.6 ps              +16.0 ps
-shift  setup at SS           +747.9 ps             +749.9 ps
+func   setup at SS           +35.3 ps              +25.1 ps
+func   hold at FF            +11.2 ps              +11.7 ps
+shift  setup at SS           +747.9 ps             +749.8 ps
 shift  hold at SS            +41.2 ps              +43.3 ps
-shift  hold at FF            +15.6 ps              +16.0 ps
+shift  hold at FF            +11.2 ps              +11.7 ps
 ====== ===================== ===================== =====================
 
 Scan
@@ -292,14 +314,14 @@ test mode, so a capture cycle (``scan_en`` low, ``test_mode`` high) is not timed
 as a mode of its own.
 
 ``make check-scan-shift`` shifts a pattern through every chain of the final
-netlist at 100 MHz and compares 95,243 bits. It passes with the lengths below.
-A full load takes 8,652 shift cycles, 86.5 us.
+netlist at 100 MHz and compares 97,238 bits. It passes with the lengths below.
+A full load takes 8,757 shift cycles, 87.6 us.
 
 ============== ==================== ===============
 chains         length (flops)       clock
 ============== ==================== ===============
 0 to 7         8,651 each           ``clk``
-8              8,652                ``clk``
+8              8,757                ``clk``
 9              97                   ``csr_clk``
 ============== ==================== ===============
 
@@ -313,7 +335,9 @@ database before that stage and "recovered" the final layout. The shares come
 from the layout flow's reports, and ``make check-vt`` reads the same recovered
 shares from the final DEF files. The TT leakage comes from
 ``make check-leakage-closed`` and ``make check-leakage``, the top's figures
-without the tiles.
+without the tiles. The top's closed figures are release 1.0's, because the ECO
+starts from the recovered layout, and its recovered ones those of the changed
+top.
 
 =========================== ============ ============ ============ ============
 level                       ``vtx_tile``              ``coulee_vtx``
@@ -323,10 +347,10 @@ figure                      closed       recovered    closed       recovered
 RVT                         93.1%        95.9%        86.2%        96.3%
 LVT                         6.0%         3.9%         8.4%         3.6%
 SLVT                        0.9%         0.2%         5.4%         0.1%
-TT leakage, standard cells  14.2 uW      9.8 uW       39.4 uW      12.0 uW
+TT leakage, standard cells  14.2 uW      9.8 uW       39.4 uW      12.2 uW
 =========================== ============ ============ ============ ============
 
-The standard cells of the whole engine, eight tiles and the top, leak 90.1 uW
+The standard cells of the whole engine, eight tiles and the top, leak 90.3 uW
 after recovery and 153.4 uW before it. The SRAMs add 1,031.2 uW in both states,
 an estimate from their typical-only views. The power at TT in the sustained run
 and in the idle interval is given under `Current`_.
@@ -345,14 +369,17 @@ Known limits
   Markers in rules that the kit's stock blocks also break are not judged.
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the
   cells' pins, and extracts no device.
-* Seven drawn mutants of the top's sign-off survive, as ``doc/plan.rst`` lists
-  them under "Verification and sign-off". The equivalence checker proved three
-  of them to change no output of their module, and the project's own bench
-  catches two more, which hold a root clock gate open, with checks that the
-  sign-off's bench cannot carry. One is a counter carry that needs more events
-  than the benches can run, and one changes only a tile's ``res_busy`` pin. The
-  tile's own run leaves 4 of its 30 drawn mutants alive (86.7%, against at least
-  85%).
+* Eight drawn mutants of the changed top's sign-off survive, as
+  ``doc/plan.rst`` lists them under "Verification and sign-off". The
+  equivalence checker proved three of them to change no output of their module,
+  and the project's own bench catches two more, which hold a root clock gate
+  open, with checks that the sign-off's bench cannot carry. Two need more events
+  or pairs than the benches can run (a counter carry and a counter clear), and
+  one changes only a tile's ``res_busy`` pin. The tile's own run leaves one of
+  its 30 drawn mutants alive, a ROM bit that a property check proves is never
+  read.
+* Counter 8's high word can only be 0 in simulation, so its high-word latch is
+  tested with that value alone.
 * The tile's internal invariants are checked by a bound checker in the
   project's own RTL and gate-level runs (``make sim-tile``, ``make sim-top``,
   ``make sim-gates``), not in the sign-off's runs.

@@ -1051,9 +1051,12 @@ insertion and skew across both levels, flat timing, the idle ratio and clock
 slew. The tools that run each step of the flow are listed in
 ``tools/README.rst``.
 
-``make signoff`` builds both levels to GDS, runs the ``signoff`` command on
-each, ``make checks``, the feed point check and ``make sim-gates``, and then
-writes the hand-off views and times them. In the release run of 1.0
+From release 1.1, ``make signoff`` builds both released levels to GDS, applies
+the ECO of the changed top (see "ECO of release 1.1"), runs the ``signoff``
+command on the tile and on the changed top, then ``make checks``, the feed point
+check and ``make sim-gates`` on the changed top with its patched bench, and
+writes the hand-off views of the tile and the changed top and times them. The
+released top itself is built but not signed off again. In the release run of 1.0
 (``runs/release-1.0.rst``), whose figures equal those recorded in
 ``runs/signoff.csv``, the tile passed 28 checks and the top 30 under the
 release bars, and every project check passed. The four-state run reads the synthesized netlists and the
@@ -1075,3 +1078,60 @@ die                              145.26 x 72.63 um  430.70 x 331.02 um
 router violations                0                  0
 judged DRC markers               0                  0
 ================================ ================== ====================
+
+ECO of release 1.1
+==================
+
+Release 1.1 adds counter 8, the track stream stall counter (``doc/interface.rst``),
+to the engine top without a respin of the released layout. The RTL of release 1.0
+stays frozen in ``rtl/``, with the scripts that build its databases, and the change
+stands as ``eco/rtl.patch``, which ``make eco-sources`` applies without fuzz to a
+copy in ``build/eco/src/``. The bench change is ``eco/tb.patch`` on the same copy.
+
+The counter counts from two new flops, a copy of ``trk_tvalid`` and a copy of
+``trk_tready``, so no gate stands between a port and a register. It is decoded on its
+own (``stall_word``), which leaves the decode and the high-word latches of counters 0
+to 7 as they were, and its read branch sits between the counter branch and the other
+registers. In a layout this means 105 new flops, 11 new clock gates and a new branch
+in front of the 33 read-data and error registers.
+
+The ECO runs in these steps, each a make target on the released top's final
+database:
+
+==================  ==========================================================
+target              step
+==================  ==========================================================
+``eco-start``       compare the rebuilt release with release 1.0's digests
+                    (``runs/release-1.0.sha256``)
+``eco-synth``       synthesize the patched RTL with the released script
+``eco-patch``       extract the logic that the change adds or replaces
+                    (``flow/eco/extract_patch.py``)
+``eco-proof``       prove the released netlist with the patch equal to the
+                    resynthesized one
+``eco-route``       place, clock, stitch, repair and route the patch
+                    (``flow/eco/patch.tcl``)
+``eco-final``       fill, extract, write the database, DEF, netlist and GDS
+                    (``flow/eco/final.tcl``)
+``eco-views``       abstract and timing views of the changed top
+``eco-signoff``     the sign-off of ``signoff/coulee_vtx_eco.toml``
+==================  ==========================================================
+
+The extractor matches nets of the two netlists by their values on random patterns,
+copies the cones of new registers and clock gates, and rectifies each register whose
+next state changed as ``select ? data : old`` against its released next-state net.
+No released cell is removed. The layout stage locks every released cell, legalizes
+the new ones around them, hangs new flops and gates on the nearest register leaf of
+``clk``, and splices the new flops into the core chain that passes nearest to them.
+Repair may touch only the patch's cells and nets, so a released net that would gain
+many loads, or that feeds a new flop's data input straight, gives them to a buffer of
+its own.
+
+``signoff/coulee_vtx_eco.toml`` includes the locked limits of the top unchanged and
+describes the patched copy (``eco/design.json``). Its ``[frozen]`` table starts at the
+released top's final DEF and keeps ports, pins, pin order, outline and placement. Its
+goals are no cell moved and at most 920 cells added, twice the estimate of about 460
+cells from the resynthesis. Equivalence runs against the resynthesized patched RTL,
+and the benches and mutants against the patched copy. The run that took the change
+to sign-off is recorded in ``runs/eco-1.1.rst``: 595 cells added, none moved or
+removed, setup +35.3 ps at SS and hold +11.2 ps at FF.
+

@@ -152,6 +152,31 @@ control logic were caught (85% and 70% are needed), and the seven survivors abov
 remain, because the sign-off's bench does not compile the checker file. The ten bench
 runs took 5.0 s together in the sign-off's bench check.
 
+Changed top of release 1.1
+==========================
+
+The sign-off of the changed top (``signoff/coulee_vtx_eco.toml``) draws its mutants
+from the patched copy, so the draw differs from release 1.0's. Its run caught 28 of 30
+over all modules and 14 of 20 in control logic (85% and 70% needed), with eleven bench
+runs, ``stall_counter`` among them. Seven survivors are those of the table above under
+their old numbers, the same lines of the same modules. The proof of 93 was made on release
+1.0's ``vtx_track_input``. The patch adds two flops to that module, which the mutated
+line doesn't reach, and the proof was not repeated on the patched module. One survivor
+is new:
+
+================  =========================================  ==============================================
+mutant            change                                     status
+================  =========================================  ==============================================
+94 (control)      the clear of ``segment_full[5][0]`` loads  open, needs 65,534 pairs issued before a
+                  the segment's full flag instead of 0       clear
+================  =========================================  ==============================================
+
+The mutant differs only when ``control.clear_counters`` meets counter 5 (pairs issued)
+with its low segment at 0xFFFE, which takes 65,534 pairs, about 3.3 million cycles of
+the engine, against the benches' 40 s. It is of the same kind as mutant 24 and stays
+listed with that reason. In release 1.0's draw the same line was mutated on another
+counter and caught by ``core_reset``.
+
 Tile survivors
 ==============
 

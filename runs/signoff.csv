@@ -28,19 +28,19 @@ coulee_vtx_eco,bench_cycles_per_pair_pairs1,50
 coulee_vtx_eco,bench_cycles_per_pair_pairs3,50
 coulee_vtx_eco,bench_idle_end_ns,32064
 coulee_vtx_eco,bench_idle_start_ns,25398
-coulee_vtx_eco,cell_area_um2,6731.41
+coulee_vtx_eco,cell_area_um2,6730.39
 coulee_vtx_eco,core_area_um2,140931
 coulee_vtx_eco,die_area_um2,142572
 coulee_vtx_eco,excepted_endpoints,314
 coulee_vtx_eco,exceptions,14
-coulee_vtx_eco,hold_slack_ns,0.011732
+coulee_vtx_eco,hold_slack_ns,0.011221
 coulee_vtx_eco,max_delays_ns,1.111
 coulee_vtx_eco,period_ns,1.111
-coulee_vtx_eco,power_mw,131.75
-coulee_vtx_eco,setup_slack_ns,0.035931
+coulee_vtx_eco,power_mw,131.753
+coulee_vtx_eco,setup_slack_ns,0.035308
 coulee_vtx_eco,synth_cells,24163
 coulee_vtx_eco,timed_endpoints,46100
-coulee_vtx_eco,wire_length_um,448990
+coulee_vtx_eco,wire_length_um,448993
 vtx_tile,bench_cycles_per_pair,399.9
 vtx_tile,cell_area_um2,5841.19
 vtx_tile,core_area_um2,10084.3

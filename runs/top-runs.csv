@@ -14,3 +14,7 @@ top-grid-12um,coulee_vtx,routed,23709,430.7 x 331.0,125.3,0.0,16.6,720.1,0,0,666
 top-signoff-second,coulee_vtx,sign-off,23709,430.7 x 331.0,110.8,0.0,16.2,733.4,0,0,6662,,,top-signoff-first.rst
 top-recovered,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,41.2,15.6,vt-recovery.rst
 release-1.0,coulee_vtx,sign-off,23709,430.7 x 331.0,40.6,0.0,15.6,747.9,0,0,6647,41.2,15.6,release-1.0.rst
+eco-1.1-cone-copy,coulee_vtx_eco,routed (layout tool's extraction),24179,430.7 x 331.0,2.5,0.0,11.2,,0,not run,6714,,,eco-1.1.rst
+eco-1.1-signoff-first,coulee_vtx_eco,sign-off (failed parasitics and slew),24163,430.7 x 331.0,,,,,0,0,6731,,,eco-1.1.rst
+eco-1.1-nearest-leaf,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.9,0.0,11.7,747.9,0,0,6731,41.2,11.7,eco-1.1.rst
+eco-1.1,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,eco-1.1.rst

@@ -12,40 +12,42 @@ two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: signed off at both levels, release 1.0.** Release 1.0 is commit `ecc19a4`. A
-fresh clone of it, with an empty `build/` and an empty home folder, ran
-`make signoff SIGNOFF_RELEASE=1 THREADS=8`: both levels gave SIGNOFF PASS under the release
-bars, every check of the project's own passed on the same layouts, and the hand-off views
-and their manifest were written and timed against the sign-off (`runs/release-1.0.rst`,
-`doc/releases.rst`). The same whole runs in the working tree renewed `runs/signoff.csv`.
+**Status: release 1.1, counter 8 added by ECO.** Release 1.1 adds counter 8, the track
+stream stall counter at 0x60 and 0x64, as an ECO on release 1.0's routed top: no port,
+pin or placed cell of 1.0 moved, and the tile is unchanged. The changed top gave SIGNOFF
+PASS with its `[frozen]` table and goals (`signoff/coulee_vtx_eco.toml`, `runs/eco-1.1.rst`),
+and every check of the project's own passed on it. Release 1.0 is commit
+`ecc19a4` (`runs/release-1.0.rst`), and `doc/releases.rst` gives both.
 
 ## Targets and results
 
-Figures come from the release run of commit `ecc19a4`, whose whole sign-off runs equal
-those recorded in `runs/signoff.csv`, unless the run column names another. Figures that
-involve the SRAMs rest on their typical-only views and are estimates.
+The tile's figures are release 1.0's, whose whole runs equal those recorded in
+`runs/signoff.csv`. The top's are those of the changed top of release 1.1, from its whole
+sign-off run and the project's checks at the release commit. Figures that involve the
+SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Tile | Top | Run |
+| Target | Limit | Tile | Top, 1.1 | Run |
 |---|---|---|---|---|
 | Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
-| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 | `make sim-contexts2` |
+| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | `make sim-contexts2` |
 | Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | whole runs |
-| Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 23,709 | whole runs |
-| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +40.6 ps | whole runs |
-| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
-| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +15.6, +41.2 ps | whole runs |
-| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 418.7 ps, 43.9 ps at SS | `make check-clock-insertion` |
+| Synthesized cells | tile 52,000, top 24,000 (estimates 26,000 and 12,000) | 26,785 | 24,163 | whole runs |
+| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | whole run, `[frozen]` |
+| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | whole runs |
+| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | whole runs |
+| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | `make check-clock-insertion` |
 | Static IR drop | tile 1%, top 2% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | whole runs |
 | Routed utilization of the tile | 58% within one point | 58.3% | | `make check-utilization` |
-| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% | recovery stage's report of the routed database |
-| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.11%, 96.26% | `make check-vt` |
-| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
-| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.02 uW (tiles and SRAMs apart) | `make check-leakage` |
-| Idle over sustained standard-cell power | at most 15% | | 7.24% (5.70 over 78.69 mW, routed netlists with parasitics) | `make check-idle-ratio` |
+| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | recovery stage's report of the routed database |
+| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | `make check-vt` |
+| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | `make check-leakage-closed` |
+| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | `make check-idle-ratio` |
 | DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
-| Power at TT on the bench workload | reported | 10.16 mW | 131.6 mW with the tiles (estimate) | whole runs |
-| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +16.0 ps hold at FF | `make check-flat-timing` |
-| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | `make check-views` |
+| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | `make check-flat-timing` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart (1.0) | not yet timed on the final layout | `make check-views` |
 
 Closed figures are those of the routed databases, recovered ones those of the final
 layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
@@ -55,19 +57,34 @@ at TT from 153.4 to 90.1 uW (`runs/vt-recovery.rst`).
 
 ## Closed and open
 
-Every limit of both levels is met in the release run, and `signoff/pending` is empty.
-These items are open, and `doc/plan.rst` gives each with its reason:
+Every limit of both levels is met, and `signoff/pending` is empty. These items are open,
+and `doc/plan.rst` gives each with its reason:
 
-- Two drawn mutants of the top survive the sign-off: a carry into bit 21 of the events
-  counter, which needs 2,097,152 events, and one that changes only a tile's `res_busy`
-  pin. Two more, which hold a root clock gate open, are caught only by the project's
-  own bench checks, and three were proved to change no output of their module
-  (`runs/mutant-survivors.rst`). The tile's run leaves four survivors.
+- Three drawn mutants of the changed top survive the sign-off for want of a reachable
+  test: carries and a clear of the counters that need 2,097,152 events or 65,534 pairs,
+  and one that changes only a tile's `res_busy` pin. Two more, which hold a root clock
+  gate open, are caught only by the project's own bench checks, and three were proved to
+  change no output of their module (`runs/mutant-survivors.rst`). The tile's four
+  survivors are answered: the bench run `rounding` catches three, and a property check
+  proves that the fourth changes nothing.
 - The tile's internal invariants run as a bound checker in `make sim-tile`, `make sim-top`
   and `make sim-gates`. The sign-off's own benches cannot carry it, because its bench
   rules forbid reaching inside the design (`runs/tile-checker.rst`).
+- Counter 8's high word can't become nonzero in simulation (2^32 stall cycles), so the
+  bench checks its latch only with a high word of 0.
 - The SRAMs have typical-only views, so every figure through them is an estimate, and the
   DRC deck checks a sample of windows (`doc/integration.rst`, "Known limits").
+
+## ECO of release 1.1
+
+The RTL and the scripts that build release 1.0's databases stay as they are, so `make`
+rebuilds the released layouts, and the change stands as patches in `eco/`. `make
+signoff` rebuilds both released levels, checks the rebuilt top against release 1.0's
+digests, synthesizes the patched RTL, extracts the logic that the change adds or
+replaces (`flow/eco/extract_patch.py`), proves the patched netlist equal to the
+resynthesized one, lays the patch out on the released database with every released
+cell locked (`flow/eco/patch.tcl`), and signs off the tile and the changed top
+(`doc/plan.rst`, "ECO of release 1.1").
 
 ## Outlines and RTL freeze
 
@@ -83,26 +100,30 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
-at both levels, the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
+at both levels, the changed top's lock, design and bench checks on the patched copy
+(`make ci-eco`), the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
 floorplan check, and the early sign-off of both levels' constraints.
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both levels to GDS, runs the sign-off of each, the project's own checks and the gate-level engine runs, then writes and times the hand-off views |
+| `make signoff` | builds both released levels to GDS, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, then writes and times the hand-off views of the tile and the changed top |
 | `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the two whole runs |
 | `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
-| `make views` | writes each level's GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode to `build/views`, with a manifest |
+| `make views` | writes the GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode of the tile and the changed top to `build/views`, with a manifest (`TOP_RESULT_DIR=build/coulee_vtx` takes release 1.0's top) |
 | `make check-views` | times each level from the views folder alone against its sign-off run |
 | `make sim` | runs the tile, FMA and top benches in the simulator |
 | `make sim-contexts2` | runs the tile and top benches on a copy of the design at two fit contexts |
 | `make sim-gates` | runs the top bench on the engine's final netlist with the tiles as RTL and the tile checker |
 | `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
 | `make power-sources` | regenerates the sign-off's supply feed points from the grid settings |
-| `make tile-final`, `make top-final` | builds a level to GDS (stages `-synth` to `-route` stop earlier) |
+| `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier) |
+| `make eco-final` | applies the ECO of 1.1 to the released top and builds the changed top's GDS (`eco-synth`, `eco-patch`, `eco-proof`, `eco-route` stop earlier) |
+| `make sim-eco-top` | runs the top bench, with the stall counter's run, on the patched copy |
 | `make checks` | runs the project's own checks of `scripts/checks/` |
 
-The project needs the sign-off command `signoff`, which judges both levels from
-`signoff/vtx_tile.toml` and `signoff/coulee_vtx.toml`, and the tools listed in
+The project needs the sign-off command `signoff`, which judges the levels from
+`signoff/vtx_tile.toml`, `signoff/coulee_vtx.toml` (release 1.0's top) and
+`signoff/coulee_vtx_eco.toml` (the changed top of 1.1), and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. `build/` holds every
 generated result and starts empty. Open items stand in `signoff/pending`.
 
@@ -110,7 +131,8 @@ generated result and starts empty. Open items stand in `signoff/pending`.
 
 | Folder | Holds |
 |---|---|
-| `rtl/` | SystemVerilog: `vtx_pkg.sv`, `tile/`, `top/`, and the wrappers in `lib/` |
+| `rtl/` | SystemVerilog of release 1.0, frozen: `vtx_pkg.sv`, `tile/`, `top/`, and the wrappers in `lib/` |
+| `eco/` | the RTL and bench patches of release 1.1, the patched copy's design description and its make rules |
 | `model/` | the Python reference model, the fit program and its scheduler, the case generator |
 | `tb/` | the tile, FMA and top benches, and the project's SRAM and clock gate models |
 | `tests/cases/` | bench inputs and expected results written by `model/gen_cases.py` |
