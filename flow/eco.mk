@@ -104,6 +104,15 @@ $(ECO_TOP_DIR)/$(TOP)_route.png: $(ECO_GDS) flow/image.tcl $(TOP_SETTINGS)
 	  2>&1 | tee $(ECO_TOP_DIR)/logs/image_route.log
 eco-image: $(ECO_TOP_DIR)/$(TOP)_route.png
 
+# Picture of the ECO's cells, highlighted on a 60 um square around their median
+ECO_IMAGE_CELLS := eco_* *counter\\\[8\\\]* *high_latch\\\[8\\\]* clockgate$$_113* clockgate$$_114*
+$(ECO_TOP_DIR)/$(TOP)_eco_cells.png: $(ECO_GDS) flow/eco/image.tcl
+	@echo "flow: picture of the ECO's cells"
+	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  DEF=$(ECO_FINAL_DIR)/$(TOP).def IMAGE=$@ IMAGE_WIDTH=800 IMAGE_SPAN=60 ECO_CELLS='$(ECO_IMAGE_CELLS)' \
+	  $(VIEWER_RUN) -gui flow/eco/image.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/image_eco.log
+eco-image-cells: $(ECO_TOP_DIR)/$(TOP)_eco_cells.png
+
 # Abstract and timing views of the changed top, one corner a session
 ECO_VIEW_DIR := $(ECO_TOP_DIR)/views
 ECO_VIEWS := $(ECO_VIEW_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
@@ -123,7 +132,7 @@ eco-signoff: $(ECO_GDS) $(ECO_SRC)/applied
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)
 
-.PHONY: eco-final eco-image eco-views eco-signoff
+.PHONY: eco-final eco-image eco-image-cells eco-views eco-signoff
 
 # Compare the rebuilt start with release 1.0's hand-off views
 # runs/release-1.0.sha256 holds the digests of release 1.0's GDS and netlists, as its

@@ -101,6 +101,13 @@ on its extracted wires and, within 40 um, takes the leaf nearest the median arri
 the leaves that clock the same kind of sink, clock gates (374.7 ps) or flops
 (410.8 ps). Insertion and skew came back to 424.4 and 49.5 ps.
 
+``coulee_vtx_eco_cells.png`` (``make eco-image-cells``) shows the ECO's cells
+highlighted on a 60 um square around their median, in the channel between the event
+store's SRAMs and the first tile column, where the register block lies.
+
+.. image:: coulee_vtx_eco_cells.png
+   :width: 400
+
 Sign-off
 --------
 
