@@ -9,9 +9,11 @@ give what you need to place, supply, clock, close and test it. The ports and
 registers are specified in ``doc/interface.rst``, and the structure, floorplan
 and budgets in ``doc/plan.rst``.
 
-These notes describe release 1.1, the commit that follows release 1.0, which adds counter 8 to the engine
+These notes describe release 1.1, commit ``bc642aa``, which adds counter 8 to the engine
 by an ECO on release 1.0's routed top (`Changes in release 1.1`_). The tile is
-release 1.0's. Each figure below names the run or check that gave
+release 1.0's. A fresh clone of it passed ``make signoff SIGNOFF_RELEASE=1``
+at both levels with every project check (``runs/release-1.1.rst``,
+``doc/releases.rst``). Each figure below names the run or check that gave
 it, and the top's figures are those of the changed top. Figures that rest on the
 SRAMs' typical-only views are marked as estimates.
 

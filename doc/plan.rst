@@ -1056,7 +1056,9 @@ the ECO of the changed top (see "ECO of release 1.1"), runs the ``signoff``
 command on the tile and on the changed top, then ``make checks``, the feed point
 check and ``make sim-gates`` on the changed top with its patched bench, and
 writes the hand-off views of the tile and the changed top and times them. The
-released top itself is built but not signed off again. In the release run of 1.0
+released top itself is built but not signed off again. The release run of 1.1
+(``runs/release-1.1.rst``) passed the tile with 28 checks and the changed top
+with 31 under the release bars, with every project check. In the release run of 1.0
 (``runs/release-1.0.rst``), whose figures equal those recorded in
 ``runs/signoff.csv``, the tile passed 28 checks and the top 30 under the
 release bars, and every project check passed. The four-state run reads the synthesized netlists and the

@@ -26,7 +26,14 @@ What changed at the ports and registers
 Release run
 -----------
 
-The release run from a clean clone is recorded in ``runs/release-1.1.rst`` once it has run.
+Release 1.1 is commit ``bc642aa``. A fresh clone of it, placed beside the
+working checkout, ran ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` with an empty
+``build/`` and an empty home folder in 1:17:11. It rebuilt both levels of 1.0,
+found them equal to release 1.0's digests, applied the ECO, signed off the tile
+and the changed top under the release bars, ran every project check and the
+gate-level runs on the changed top, and wrote and timed the hand-off views
+(``runs/release-1.1.rst``). ``make views`` at this release ships the tile and
+the changed top.
 
 Figures
 -------

@@ -18,3 +18,4 @@ eco-1.1-cone-copy,coulee_vtx_eco,routed (layout tool's extraction),24179,430.7 x
 eco-1.1-signoff-first,coulee_vtx_eco,sign-off (failed parasitics and slew),24163,430.7 x 331.0,,,,,0,0,6731,,,eco-1.1.rst
 eco-1.1-nearest-leaf,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.9,0.0,11.7,747.9,0,0,6731,41.2,11.7,eco-1.1.rst
 eco-1.1,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,eco-1.1.rst
+release-1.1,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,release-1.1.rst

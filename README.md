@@ -16,14 +16,19 @@ two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
 stream stall counter at 0x60 and 0x64, as an ECO on release 1.0's routed top: no port,
 pin or placed cell of 1.0 moved, and the tile is unchanged. The changed top gave SIGNOFF
 PASS with its `[frozen]` table and goals (`signoff/coulee_vtx_eco.toml`, `runs/eco-1.1.rst`),
-and every check of the project's own passed on it. Release 1.0 is commit
+and every check of the project's own passed on it. A fresh clone of the release commit
+`bc642aa`, with an empty `build/` and an empty home folder, ran `make signoff
+SIGNOFF_RELEASE=1 THREADS=8`: the tile and the changed top gave SIGNOFF PASS under the
+release bars, and the checks, gate-level runs and hand-off views passed
+(`runs/release-1.1.rst`). Release 1.0 is commit
 `ecc19a4` (`runs/release-1.0.rst`), and `doc/releases.rst` gives both.
 
 ## Targets and results
 
 The tile's figures are release 1.0's, whose whole runs equal those recorded in
 `runs/signoff.csv`. The top's are those of the changed top of release 1.1, from its whole
-sign-off run and the project's checks at the release commit. Figures that involve the
+sign-off run and the project's checks at the release commit `bc642aa`, which the release
+run found again. Figures that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Tile | Top, 1.1 | Run |
@@ -47,7 +52,7 @@ SRAMs rest on their typical-only views and are estimates.
 | DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
 | Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | whole runs |
 | Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | `make check-flat-timing` |
-| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart (1.0) | not yet timed on the final layout | `make check-views` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | `make check-views` |
 
 Closed figures are those of the routed databases, recovered ones those of the final
 layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
