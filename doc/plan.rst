@@ -817,50 +817,65 @@ Planned size
 
 The requirements estimated the tile at about 26,000 cells and the top's own
 logic at about 12,000, which made about 220,000 placed cells for the engine
-(8 x 26,000 + 12,000). The top came out at twice its estimate, and the layout
-adds a further 18,209 cells to it, so the engine is about 283,000 placed cells.
-The planned sizes are therefore the measured ones below. They are the
-``synth_cells`` and ``placed_cells`` figures in the reports of the whole
-sign-off runs recorded in ``runs/signoff.csv``, without SRAMs, tiles, taps and
-fill.
+(8 x 26,000 + 12,000). The top came out at about twice its estimate. The layout
+adds a further 18,209 cells to release 1.0's top and the ECO of 1.1 places 595
+more, so the engine is about 284,000 placed cells. The measured sizes below
+therefore replace the estimates in this plan. They are the ``synth_cells`` and
+``placed_cells`` figures in the reports of the whole sign-off runs ``vtx_tile``,
+``coulee_vtx`` and ``coulee_vtx_eco`` recorded in ``runs/signoff.csv``, without
+SRAMs, tiles, taps and fill.
 
-============== =============== ============== ==============
-level          estimate        synthesized    placed
-============== =============== ============== ==============
-``vtx_tile``   26,000          26,785         30,190
-``coulee_vtx`` 12,000          23,709         41,846
-engine         220,000         237,989        283,366
-============== =============== ============== ==============
+===================== ========== ========== ============= ==========
+level                 estimate   planned    synthesized   placed
+===================== ========== ========== ============= ==========
+``vtx_tile``          26,000     52,000     26,785        30,190
+``coulee_vtx``, 1.0   12,000     24,000     23,709        41,846
+``coulee_vtx``, 1.1   12,000     24,000     24,163        42,441
+engine, 1.1           220,000               238,443       283,961
+===================== ========== ========== ============= ==========
 
-The engine's figures are eight tiles and the top (8 x 30,190 + 41,846 placed).
-The top's synthesized count stands at 98.8% of the ``cells`` setting of 24,000
-in ``signoff/coulee_vtx.limits.toml``, which leaves the top's RTL about 290
-cells of growth within the plan. The sign-off's ``size`` check fails only above
-1.5 times that setting (36,000 cells, counted without buffers and ties).
+The engine's figures are eight tiles and the changed top (8 x 30,190 + 42,441
+placed). The planned size of a level is the ``cells`` setting of its locked limits
+(``signoff/vtx_tile.limits.toml``, ``signoff/coulee_vtx.limits.toml``), twice its
+estimate. The sign-off's ``size`` check fails only above 1.5 times that setting,
+78,000 cells for the tile and 36,000 for the top, counted without buffers and ties.
+Release 1.0's top stood at 98.8% of its setting and left about 290 cells of growth.
+The patched RTL of 1.1 adds 454 cells in synthesis, and the changed top is 163 cells
+(0.7%) above its planned 24,000. The difference comes from the function that counter
+8 adds, and no logic was removed or added to bring the count back to the setting.
+The ``size`` check counted 24,152 cells in the changed top and 26,779 in the tile, and
+both passed. The limits of the 1.1 GHz grade carry the same ``cells`` settings.
 
-The top's synthesized cells and flops by unit are the following. The event
-table, at the 64 entries that A-1 of the design review set, holds a third of
-the top's cells and nearly half of its flops.
+The top's synthesized cells and flops by unit are the following, for release 1.0
+and for the synthesis of the patched RTL of 1.1. The event table, at the 64 entries
+that A-1 of the design review set, holds a third of the top's cells and nearly half
+of its flops.
 
-============================ ========= =========
-unit                         cells     flops
-============================ ========= =========
-``u_track_input``            964       389
-``u_event_store``            1,473     619
-``u_pair_builder``           2,064     923
-``u_event_table``            8,195     4,364
-``u_feeder``                 996       222
-``g_spine[*]``               2,629     902
-``u_collector``              1,500     539
-``u_output``                 902       394
-``u_register_block``         4,094     962
-``u_csr_slave``              313       97
-``u_csr_bridge_core``        258       80
-``u_reset_control``          102       50
-``g_tile[*].u_clock_gate``   178       40
-shared by several units      41        0
-total                        23,709    9,581
-============================ ========= =========
+============================ ========== ========== ========== ==========
+unit                         1.0 cells  1.0 flops  1.1 cells  1.1 flops
+============================ ========== ========== ========== ==========
+``u_track_input``            964        389        968        391
+``u_event_store``            1,473      619        1,476      619
+``u_pair_builder``           2,064      923        2,059      923
+``u_event_table``            8,195      4,364      8,202      4,364
+``u_feeder``                 996        222        987        222
+``g_spine[*]``               2,629      902        2,631      902
+``u_collector``              1,500      539        1,498      539
+``u_output``                 902        394        903        394
+``u_register_block``         4,094      962        4,534      1,065
+``u_csr_slave``              313        97         320        97
+``u_csr_bridge_core``        258        80         262        80
+``u_reset_control``          102        50         102        50
+``g_tile[*].u_clock_gate``   178        40         177        40
+shared by several units      41         0          44         0
+total                        23,709     9,581      24,163     9,686
+============================ ========== ========== ========== ==========
+
+Counter 8 adds 440 cells and 103 flops to ``u_register_block`` (the counter, its
+high-word latch, its address decode and its read selection) and 4 cells and 2 flops
+to ``u_track_input`` (the copies of ``trk_tvalid`` and ``trk_tready``). The RTL of
+the other units is unchanged. Their counts differ by at most 9 cells each, 10 in
+all, with the same flops, because synthesis maps the patched design afresh.
 
 ``g_spine[*]`` holds both feed spines with their result stages, and
 ``g_tile[*].u_clock_gate`` the eight root clock gates with their enables. Flops
@@ -868,10 +883,10 @@ and other named cells are counted by the prefix of their instance name. Synthesi
 leaves combinational cells and its inferred clock gates unnamed, so each of them
 is counted with the unit whose registers, clock gates or SRAM pins its outputs
 reach. Where they reach several units, the cell is counted with the unit whose
-registers feed it, and the 41 cells that neither rule places are listed as
-shared. The final DEF gives what the layout adds to the synthesized netlist,
-with each added buffer sorted by the pins that it drives, through any further
-added buffers:
+registers feed it, and the cells that neither rule places (41 in 1.0, 44 in
+1.1) are listed as shared. The final DEF of release 1.0's top gives what the
+layout adds to its synthesized netlist, with each added buffer sorted by the pins
+that it drives, through any further added buffers:
 
 =================================== =========
 kind                                cells
@@ -901,14 +916,21 @@ registers (1,065) and the event table's flops (789), nearly all of these at
 their scan inputs. The clock trees take 413 buffers on ``clk``, 8 SRAM leaf
 buffers and 5 buffers on ``csr_clk``. Scan adds nothing but its 9 output
 buffers, because the scan flops replace the 9,581 flops in place. The tile
-grows from 26,785 to 30,190 cells in its layout. Both tables were made by this
-command, whose last lines break the "elsewhere" rows down by unit::
+grows from 26,785 to 30,190 cells in its layout. The 1.0 columns and the layout
+table were made by this command, whose last lines break the "elsewhere" rows down
+by unit::
 
    python3 scripts/count_top_cells.py --netlist build/coulee_vtx/synth/synth.v \
      --def build/coulee_vtx/final/coulee_vtx.def \
      --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
      $FLOW_HOME/platforms/asap7/lef/fakeram{_256x128,7_256x32}.lef \
      build/vtx_tile/views/vtx_tile.lef
+
+The 1.1 columns come from the same command with
+``--netlist build/coulee_vtx_eco/synth/synth.v`` and without ``--def``. The
+changed top's layout is release 1.0's database with the patch placed on it, not a
+layout of that netlist, so the ECO's own run record gives its added cells
+(``runs/eco-1.1.rst``).
 
 Pin sides and layers
 --------------------
