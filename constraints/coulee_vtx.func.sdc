@@ -2,8 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+# Core clock by speed grade
+# SPEED_GRADE in the environment selects the grade: 900 MHz unless it is set, or the
+# 1.1 GHz grade (1100).
+set speed_grade 900
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set core_period [dict get {900 1111 1100 909} $speed_grade]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -11,6 +18,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name csr_clk -period 2222 [get_ports csr_clk]
 set_clock_uncertainty -setup 67 [get_clocks csr_clk]
 set_clock_uncertainty -hold 8 [get_clocks csr_clk]
+
+# Clock-path transition of the 1.1 GHz grade
+# 80 ps at SS keeps every flop and clock gate at or near the 60 ps that the clock pins are
+# held to at TT, by the kit's SS to TT ratio of transition (doc/plan.rst).
+if {$speed_grade == 1100} {
+  set_max_transition -clock_path 80 [all_clocks]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -81,7 +95,7 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[9]}]
 # stable while it is up, so each path is bounded to one core period and has no hold check.
 set core_capture [get_cells {u_csr_bridge_core.u_request_sync.meta* u_csr_bridge_core.access_write*
   u_csr_bridge_core.access_address* u_csr_bridge_core.access_data* u_csr_bridge_core.access_strobe_full*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks csr_clk] -to $core_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to $core_capture
 set_false_path -hold -from [get_clocks csr_clk] -to $core_capture
 
 # Acknowledge, response and core status from clk into csr_clk
@@ -90,12 +104,12 @@ set_false_path -hold -from [get_clocks csr_clk] -to $core_capture
 # hold check.
 set register_capture [get_cells {u_csr_slave.u_ack_sync.meta* u_csr_slave.u_ready_sync.meta*
   u_csr_slave.u_alive_sync.meta* u_csr_slave.csr_bresp* u_csr_slave.csr_rresp* u_csr_slave.csr_rdata*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $register_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $register_capture
 set_false_path -hold -from [get_clocks clk] -to $register_capture
 
 # Core reset into csr_clk
 # rst_n is asynchronous at the pin and also enters a two-flop synchronizer in csr_clk, which
 # drops the AXI4-Lite readies, so that path is bounded to one core period and has no hold check.
 set register_reset_sync [get_cells {u_csr_slave.u_core_rst_sync.meta*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $register_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $register_reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $register_reset_sync

@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Functional core period by speed grade
+# SPEED_GRADE in the environment selects the grade: 900 MHz unless it is set, or the
+# 1.1 GHz grade (1100). Shift mode keeps the functional bound on the handshake paths.
+set speed_grade 900
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set core_period [dict get {900 1111 1100 909} $speed_grade]
+
 # Shift clocks on both clock ports
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
@@ -9,6 +18,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_clock_uncertainty -setup 67 [get_clocks csr_clk]
 set_clock_uncertainty -hold 8 [get_clocks csr_clk]
+
+# Clock-path transition of the 1.1 GHz grade
+# 80 ps at SS keeps every flop and clock gate at or near the 60 ps that the clock pins are
+# held to at TT, by the kit's SS to TT ratio of transition (doc/plan.rst).
+if {$speed_grade == 1100} {
+  set_max_transition -clock_path 80 [all_clocks]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -59,7 +75,7 @@ set_output_delay {*}$register -min 0 $register_outputs
 # since the csr_clk tree is about 330 ps shorter than the core tree with the tiles.
 set core_capture [get_cells {u_csr_bridge_core.u_request_sync.meta* u_csr_bridge_core.access_write*
   u_csr_bridge_core.access_address* u_csr_bridge_core.access_data* u_csr_bridge_core.access_strobe_full*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks csr_clk] -to $core_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to $core_capture
 set_false_path -hold -from [get_clocks csr_clk] -to $core_capture
 
 # Acknowledge, response and core status from clk into csr_clk
@@ -67,5 +83,5 @@ set_false_path -hold -from [get_clocks csr_clk] -to $core_capture
 # functional mode.
 set register_capture [get_cells {u_csr_slave.u_ack_sync.meta* u_csr_slave.u_ready_sync.meta*
   u_csr_slave.u_alive_sync.meta* u_csr_slave.csr_bresp* u_csr_slave.csr_rresp* u_csr_slave.csr_rdata*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $register_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $register_capture
 set_false_path -hold -from [get_clocks clk] -to $register_capture

@@ -2,10 +2,28 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# SPEED_GRADE in the environment selects the grade: 900 MHz unless it is set, or the
+# 1.1 GHz grade (1100).
+set speed_grade 900
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+if {$speed_grade ni {900 1100}} {
+  error "unknown speed grade $speed_grade"
+}
+
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Clock-path transition of the 1.1 GHz grade
+# 80 ps at SS keeps every flop and clock gate at or near the 60 ps that the clock pins are
+# held to at TT, by the kit's SS to TT ratio of transition (doc/plan.rst).
+if {$speed_grade == 1100} {
+  set_max_transition -clock_path 80 [all_clocks]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
