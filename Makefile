@@ -5,6 +5,29 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 4
 
+# Speed grade
+# GRADE=1100 builds the 1.1 GHz grade of release 1.1 in a folder of its own under the build
+# folder, from the patched copy of the sources that the 900 MHz build keeps. The constraints
+# read the grade from SPEED_GRADE.
+GRADE ?= 900
+ROOT_BUILD := $(BUILD)
+ifeq ($(GRADE),1100)
+override BUILD := $(ROOT_BUILD)/grade-1100
+export SPEED_GRADE := 1100
+CORE_PERIOD_NS := 0.909
+GRADE_SUFFIX := _1100
+FLOW_RTL_DIR := $(ROOT_BUILD)/eco/src/rtl
+FLOW_RTL_READY := $(ROOT_BUILD)/eco/src/applied
+else ifeq ($(GRADE),900)
+unexport SPEED_GRADE
+CORE_PERIOD_NS := 1.111
+GRADE_SUFFIX :=
+FLOW_RTL_DIR := rtl
+FLOW_RTL_READY :=
+else
+$(error GRADE must be 900 or 1100)
+endif
+
 .PHONY: all cases sim ci ci-function ci-early signoff views clean design-json
 
 all: cases sim
@@ -13,8 +36,9 @@ all: cases sim
 # The checks, the gate-level runs and the views take the top changed by the ECO of 1.1 and
 # its patched bench. TOP_RESULT_DIR=$(BUILD)/coulee_vtx TOP_BENCH_FILE=tb/coulee_vtx_tb.sv
 # takes release 1.0's top.
-TOP_RESULT_DIR ?= $(BUILD)/coulee_vtx_eco
-TOP_BENCH_FILE ?= $(BUILD)/eco/src/tb/coulee_vtx_tb.sv
+# The 1.1 GHz grade lays out the patched top in full, so its top is the flow's own.
+TOP_RESULT_DIR ?= $(BUILD)/coulee_vtx$(if $(GRADE_SUFFIX),,_eco)
+TOP_BENCH_FILE ?= $(ROOT_BUILD)/eco/src/tb/coulee_vtx_tb.sv
 
 include model/model.mk
 include tb/tb.mk
@@ -41,28 +65,79 @@ ci-early: ci-flow
 	signoff run signoff/vtx_tile.toml --early $(BUILD)/vtx_tile/place.def --out $(BUILD)/ci/vtx_tile.early
 	signoff run signoff/coulee_vtx.toml --early $(BUILD)/coulee_vtx/synth/synth.v --out $(BUILD)/ci/coulee_vtx.early
 
+# Constraints of the 1.1 GHz grade under the early sign-off: the placed tile and the synthesized top
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(ROOT_BUILD)
+ci-early-grade: eco-sources
+	@$(GRADE_MAKE) GRADE=1100 tile-place top-synth
+	signoff run signoff/vtx_tile_1100.toml --early $(ROOT_BUILD)/grade-1100/vtx_tile/place.def \
+	  --out $(ROOT_BUILD)/ci/vtx_tile_1100.early
+	signoff run signoff/coulee_vtx_1100.toml --early $(ROOT_BUILD)/grade-1100/coulee_vtx/synth/synth.v \
+	  --out $(ROOT_BUILD)/ci/coulee_vtx_1100.early
+
 # Test command of the continuous integration
 # The benches also run at two fit contexts, the value at which the throughput limits are stated,
-# and the patched copy of release 1.1 runs its own lock, design and bench checks.
-ci: model-test ci-function ci-eco sim-contexts2 ci-flow ci-early
+# the patched copy of release 1.1 runs its own lock, design and bench checks, and the 1.1 GHz
+# grade's constraints pass the early sign-off.
+ci: model-test ci-function ci-eco sim-contexts2 ci-flow ci-early ci-early-grade
 
-# Release 1.1: the tile, and the top changed by ECO on the released database
-# Both released levels are built to GDS first, because the ECO starts from the released top.
-# The project's checks, the gate-level runs and the views then take the changed top and its
-# patched bench. Every check runs even after a failure, so that one run lists every miss.
-RELEASE_TOP = TOP_RESULT_DIR=$(ECO_TOP_DIR) TOP_BENCH_FILE=$(ECO_SRC)/tb/coulee_vtx_tb.sv
-RELEASE_GATES_TESTS := workload core_reset stall_counter
+# Sign-off of every grade
+# The 900 MHz engine of release 1.1 comes first, because the 1.1 GHz grade starts from its
+# patched sources and is held to its outlines and pins. SIGNOFF_GRADES=900 or 1100 runs one.
+SIGNOFF_GRADES ?= 900 1100
 signoff:
 	@failed=""; \
-	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile"; \
-	$(MAKE) eco-signoff SIGNOFF_OUT=$(BUILD)/signoff/coulee_vtx_eco || failed="$$failed coulee_vtx_eco"; \
-	$(MAKE) checks $(RELEASE_TOP) || failed="$$failed checks"; \
-	$(MAKE) sim-gates $(RELEASE_TOP) GATES_TESTS='$(RELEASE_GATES_TESTS)' || failed="$$failed sim-gates"; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: grade $$grade"; \
+	  $(GRADE_MAKE) GRADE=$$grade signoff-grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed grades:$$failed"; exit 1; fi; \
+	echo "signoff: grades $(SIGNOFF_GRADES) passed"
+
+# One grade: both levels, the project's checks, the gate-level runs and the views
+# Every check runs even after a failure, so that one run lists every miss. At 900 MHz the
+# top is the one changed by ECO on the released database, and the rebuilt views must equal
+# release 1.1's. The 1.1 GHz grade first makes sure that the released databases it is held
+# to are built.
+GATES_TESTS_RELEASE := workload core_reset stall_counter
+ifeq ($(GRADE),1100)
+GRADE_TOP_SIGNOFF := top-signoff
+GRADE_TOP_NAME := coulee_vtx
+GRADE_VIEWS_CHECK :=
+else
+GRADE_TOP_SIGNOFF := eco-signoff
+GRADE_TOP_NAME := coulee_vtx_eco
+GRADE_VIEWS_CHECK := check-release-views
+endif
+signoff-grade:
+	@$(if $(GRADE_SUFFIX),$(GRADE_MAKE) GRADE=900 tile-final eco-final || exit 1;) \
+	failed=""; \
+	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile$(GRADE_SUFFIX)"; \
+	$(MAKE) $(GRADE_TOP_SIGNOFF) SIGNOFF_OUT=$(BUILD)/signoff/$(GRADE_TOP_NAME) || failed="$$failed $(GRADE_TOP_NAME)$(GRADE_SUFFIX)"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) sim-gates GATES_TESTS='$(GATES_TESTS_RELEASE)' || failed="$$failed sim-gates"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the tile, the changed top and the project's checks passed"; \
-	$(MAKE) views $(RELEASE_TOP) || { echo "signoff: views failed"; exit 1; }; \
-	$(MAKE) check-views $(RELEASE_TOP) || { echo "signoff: timing of the views failed"; exit 1; }
+	if [ -n "$$failed" ]; then echo "signoff: grade $(GRADE) failed:$$failed"; exit 1; fi; \
+	echo "signoff: grade $(GRADE): both levels and the project's checks passed"; \
+	$(MAKE) views || { echo "signoff: grade $(GRADE): views failed"; exit 1; }; \
+	$(MAKE) check-views $(GRADE_VIEWS_CHECK) || { echo "signoff: grade $(GRADE): checks of the views failed"; exit 1; }
+
+# Release 1.1's views against the digests of its release run
+RELEASE_VIEW_DIGESTS := runs/release-1.1.sha256
+check-release-views:
+	$(PYTHON) scripts/check_release_digests.py $(RELEASE_VIEW_DIGESTS) --build $(BUILD)
+
+# The same comparison with one digest changed must fail
+check-release-views-bad:
+	@mkdir -p $(BUILD)/views-check
+	@awk '!done && /^[0-9a-f]{64}  /{ $$1 = "0" substr($$1, 2); done = 1 } { print }' $(RELEASE_VIEW_DIGESTS) \
+	  > $(BUILD)/views-check/release-bad.sha256
+	@if $(PYTHON) scripts/check_release_digests.py $(BUILD)/views-check/release-bad.sha256 --build $(BUILD) \
+	  > $(BUILD)/views-check/release-bad.log; then echo "check-release-views-bad: a changed digest passed"; exit 1; fi
+	@grep -c ': FAILED$$' $(BUILD)/views-check/release-bad.log | grep -qx 1 \
+	  || { echo "check-release-views-bad: not exactly the changed digest failed"; exit 1; }
+	@echo "check-release-views-bad: the changed digest failed, as it must"
+
+.PHONY: ci-early-grade signoff-grade check-release-views check-release-views-bad
 
 # Hand-off views of each level: GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC
 # of each mode, and a manifest that ties them to the commit and to each level's sign-off run

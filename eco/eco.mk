@@ -1,6 +1,6 @@
 # Release 1.1: the engine top with the track stream stall counter, as an ECO
 
-ECO_DIR := $(BUILD)/eco
+ECO_DIR := $(ROOT_BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.mk tb/models/*.sv))

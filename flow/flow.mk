@@ -5,10 +5,14 @@ TOP := coulee_vtx
 TILE_DIR := $(BUILD)/$(TILE)
 TOP_DIR := $(BUILD)/$(TOP)
 
-FLOW_PACKAGE_RTL := rtl/vtx_pkg.sv
-FLOW_LIB_RTL = $(sort $(wildcard rtl/lib/*.sv))
-FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(sort $(wildcard rtl/tile/*.sv))
-FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
+# Sources
+# The 1.1 GHz grade reads the patched copy (FLOW_RTL_DIR), which adds no file to rtl/.
+FLOW_RTL_DIR ?= rtl
+flow_rtl = $(patsubst rtl/%,$(FLOW_RTL_DIR)/%,$(sort $(wildcard $(1))))
+FLOW_PACKAGE_RTL := $(call flow_rtl,rtl/vtx_pkg.sv)
+FLOW_LIB_RTL = $(call flow_rtl,rtl/lib/*.sv)
+FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(call flow_rtl,rtl/tile/*.sv)
+FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(call flow_rtl,rtl/top/*.sv)
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
   tile-cts tile-route tile-recover tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
@@ -27,12 +31,18 @@ endef
 define layout
 	@mkdir -p $($(1)_DIR)/logs
 	@echo "flow: $(3) of $($(1))"
-	@set -o pipefail; FLOW_DIR=flow SETTINGS=flow/settings/$($(1)).tcl DESIGN=$($(1)) \
+	@set -o pipefail; FLOW_DIR=flow SETTINGS=$(call level_settings,$($(1))) DESIGN=$($(1)) \
 	  STAGE_DIR=$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	  MACRO_LEFS='$($(1)_MACRO_LEFS)' SLOW_LIBS='$(SS_LIBS)' MACRO_LIBS='$($(1)_MACRO_LIBS)' \
 	  NETLIST=$($(1)_DIR)/synth/synth.v SDC_FUNC=constraints/$($(1)).func.sdc LAYOUT_HOOKS=$(PNR_HOOKS) $(4) \
 	  $(PNR_RUN) $(2) 2>&1 | tee $($(1)_DIR)/logs/$(3).log
 endef
+
+# Settings of a level, and of its grade
+# A grade's file sources the level's own and changes some settings.
+level_settings = flow/settings/$(1)$(GRADE_SUFFIX).tcl
+level_settings_files = $(sort flow/settings/$(1).tcl $(call level_settings,$(1)))
+level_config = signoff/$(1)$(GRADE_SUFFIX).toml
 
 TILE_MACRO_LEFS :=
 TILE_MACRO_LIBS :=
@@ -43,7 +53,7 @@ FLOW_COMMON := flow/flow.mk flow/load.tcl tools/tools.mk
 # The microcode table stays a module of its own. Flattened, synthesis simplifies the
 # sequencer for program counters that are never reached, which equivalence cannot prove.
 TILE_KEEP_MODULES := vtx_ucode_rom
-$(TILE_DIR)/synth.hash: FORCE
+$(TILE_DIR)/synth.hash: FORCE $(FLOW_RTL_READY)
 	$(call stamp,$(FLOW_TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(TILE_KEEP_MODULES))
 $(TILE_DIR)/synth/synth.v: $(TILE_DIR)/synth.hash
 	@mkdir -p $(@D) $(TILE_DIR)/logs
@@ -54,7 +64,7 @@ tile-synth: $(TILE_DIR)/synth/synth.v
 
 # Tile floorplan, power grid, scan swap and placement
 $(TILE_DIR)/floorplan.hash: FORCE $(TILE_DIR)/synth.hash
-	$(call stamp,$(TILE_DIR)/synth.hash flow/vtx_tile/floorplan.tcl flow/settings/$(TILE).tcl $(FLOW_COMMON),)
+	$(call stamp,$(TILE_DIR)/synth.hash flow/vtx_tile/floorplan.tcl $(call level_settings_files,$(TILE)) $(FLOW_COMMON),)
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/synth/synth.v
 	$(call layout,TILE,flow/vtx_tile/floorplan.tcl,floorplan)
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -155,7 +165,7 @@ tile-equiv: $(TILE_EQUIV_DIR)/pass
 
 # Top synthesis, with the tile as a box
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-$(TOP_DIR)/synth.hash: FORCE
+$(TOP_DIR)/synth.hash: FORCE $(FLOW_RTL_READY)
 	$(call stamp,$(FLOW_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(THREADS))
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.hash
 	@mkdir -p $(@D) $(TOP_DIR)/logs
@@ -186,7 +196,7 @@ CHECK_SCRIPT := scripts/check_floorplan.tcl
 define floorplan_check
 	@mkdir -p $($(1)_DIR)/logs
 	@set -o pipefail; TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
-	  SETTINGS=flow/settings/$($(1)).tcl DESIGN=$($(1)) CHECK_DB=$(2) $(3) \
+	  SETTINGS=$(call level_settings,$($(1))) DESIGN=$($(1)) CHECK_DB=$(2) $(3) \
 	  $(PNR_RUN) $(CHECK_SCRIPT) 2>&1 | tee $($(1)_DIR)/logs/$(4).log
 endef
 tile-check: $(TILE_DIR)/place.odb
@@ -199,17 +209,17 @@ tile-check-on-scan:
 .PHONY: tile-check-bad tile-check-on-scan
 
 # Picture of the placed tile
-$(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl flow/settings/$(TILE).tcl
+$(TILE_DIR)/$(TILE)_place.png: $(TILE_DIR)/place.odb flow/image.tcl $(call level_settings_files,$(TILE))
 	@echo "flow: picture of $(TILE)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_DIR)/place.def \
-	  SETTINGS=flow/settings/$(TILE).tcl IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
+	  SETTINGS=$(call level_settings,$(TILE)) IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image.log
 tile-image: $(TILE_DIR)/$(TILE)_place.png
 
 # Picture of the routed tile
-$(TILE_DIR)/$(TILE)_route.png: $(TILE_DIR)/final.odb flow/image.tcl flow/settings/$(TILE).tcl
+$(TILE_DIR)/$(TILE)_route.png: $(TILE_DIR)/final.odb flow/image.tcl $(call level_settings_files,$(TILE))
 	@echo "flow: picture of the routed $(TILE)"
 	@set -o pipefail; TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='' DEF=$(TILE_FINAL_DIR)/$(TILE).def \
-	  SETTINGS=flow/settings/$(TILE).tcl IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_route.log
+	  SETTINGS=$(call level_settings,$(TILE)) IMAGE=$@ IMAGE_WIDTH=800 $(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_route.log
 tile-image-route: $(TILE_DIR)/$(TILE)_route.png
 
 # Continuous integration: synthesis of both levels, the tile through placement, its
@@ -225,10 +235,10 @@ ci-flow:
 # SIGNOFF_OUT gives the run a folder of its own, SIGNOFF_ONLY limits it to some groups,
 # SIGNOFF_RECORD renews runs/signoff.csv and SIGNOFF_RELEASE applies the release bars.
 tile-signoff: $(TILE_GDS) $(TILE_VIEWS)
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	signoff run $(call level_config,$(TILE)) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)
 
 # Constraints and taps of the placed tile under the early sign-off
 tile-early: $(TILE_DIR)/place.odb
-	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/place.def --out $(TILE_DIR)/early
+	signoff run $(call level_config,$(TILE)) --early $(TILE_DIR)/place.def --out $(TILE_DIR)/early

@@ -1,7 +1,7 @@
 # Engine top flow by stage
 
 TOP_FLOW := flow/$(TOP)
-TOP_SETTINGS := flow/settings/$(TOP).tcl
+TOP_SETTINGS := $(call level_settings,$(TOP))
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 EARLY_OUT ?= $(TOP_DIR)/early
 
@@ -11,7 +11,7 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEW_DIR)/$(TILE).lef
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib
 
 # Top floorplan, power grid, scan swap and placement
-TOP_FLOW_COMMON := flow/flow.mk flow/top.mk flow/load.tcl tools/tools.mk $(TOP_SETTINGS)
+TOP_FLOW_COMMON := flow/flow.mk flow/top.mk flow/load.tcl tools/tools.mk $(call level_settings_files,$(TOP))
 
 # The tile's views are stamped by content and never remade from here, since the tile's own
 # flow writes them.
@@ -63,7 +63,7 @@ top-check: $(TOP_DIR)/place.odb
 
 # Constraints and taps of the placed top
 top-early: $(TOP_DIR)/place.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out $(EARLY_OUT)
+	signoff run $(call level_config,$(TOP)) --early $(TOP_DIR)/place.def --out $(EARLY_OUT)
 
 .PHONY: top-congestion
 
@@ -126,7 +126,7 @@ top-image-route: $(TOP_DIR)/$(TOP)_route.png
 # SIGNOFF_OUT gives the run a folder of its own, SIGNOFF_ONLY limits it to some groups,
 # SIGNOFF_RECORD renews runs/signoff.csv and SIGNOFF_RELEASE applies the release bars.
 top-signoff: $(TOP_GDS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	signoff run $(call level_config,$(TOP)) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)
 

@@ -6,6 +6,7 @@ import json
 import sys
 
 PERIOD_NS = 1.111
+GRADE_PERIOD_NS = 0.909
 CSR_PERIOD_NS = 2.222
 
 
@@ -104,6 +105,23 @@ def eco(build="build"):
     return design
 
 
+def grade(design, build="build"):
+    """A level of the 1.1 GHz grade: the patched copy, with the core clock at 909 ps in every run."""
+    source = build + "/eco/src/"
+    design = json.loads(json.dumps(design))
+    if not design["files"][0].startswith(source):
+        design["files"] = [source + path for path in design["files"]]
+        design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
+    for clock in design["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = GRADE_PERIOD_NS
+            clock["target_ns"] = GRADE_PERIOD_NS
+    design["bench"]["plusargs"] = ["%s +period_ns=%.3f" % (args, GRADE_PERIOD_NS)
+                                   for args in design["bench"]["plusargs"]]
+    design["flow"]["config"] = design["flow"]["config"].replace(".tcl", "_1100.tcl")
+    return design
+
+
 def write(path, content):
     text = json.dumps(content, indent=2) + "\n"
     with open(path, "w") as handle:
@@ -115,4 +133,6 @@ if __name__ == "__main__":
     write("designs/vtx_tile.json", tile())
     write("design.json", top())
     write("eco/design.json", eco())
+    write("designs/vtx_tile_1100.json", grade(tile()))
+    write("designs/coulee_vtx_1100.json", grade(eco()))
     sys.exit(0)

@@ -417,9 +417,11 @@ def main():
         }
 
         # Compare or rewrite the configurations
-        # The changed top of release 1.1 keeps the released outline and grid, so it takes the top's points.
+        # The changed top of release 1.1 and both levels of the 1.1 GHz grade keep the released
+        # outlines and grids, so they take the released points.
         stale = []
         targets = list(configs.items()) + [(TOP, ROOT / "signoff" / f"{TOP}_eco.toml")]
+        targets += [(level, ROOT / "signoff" / f"{level}_1100.toml") for level in (TILE, TOP)]
         for level, path in targets:
             head, committed, tail = split_config(path)
             if committed == blocks[level]:

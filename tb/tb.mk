@@ -6,7 +6,7 @@ TOP_BENCH := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models
   tb/vtx_tile_reset_check.sv tb/vtx_tile_sequencer_check.sv tb/vtx_tile_result_check.sv \
   tb/vtx_tile_feed_check.sv tb/vtx_tile_checker.sv tb/coulee_vtx_checker.sv tb/coulee_vtx_tb.sv
 TOP_TESTS := workload throughput sizes errors backpressure idle_gap core_reset csr_reset reset_sweep registers
-TOP_PERIOD_NS := 1.111
+TOP_PERIOD_NS := $(CORE_PERIOD_NS)
 TOP_SIM_DIR := $(BUILD)/sim/top
 
 .PHONY: sim sim-top

@@ -4,7 +4,7 @@ TILE_RTL ?= rtl/vtx_pkg.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_CHECK := tb/vtx_tile_reset_check.sv tb/vtx_tile_sequencer_check.sv tb/vtx_tile_result_check.sv \
   tb/vtx_tile_feed_check.sv tb/vtx_tile_checker.sv
 TILE_TESTS := workload normal special rounding backpressure feedgaps reset config
-TILE_PERIOD_NS := 1.111
+TILE_PERIOD_NS := $(CORE_PERIOD_NS)
 TILE_SIM_DIR := $(BUILD)/sim/tile
 
 .PHONY: sim-tile sim-fma
