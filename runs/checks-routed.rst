@@ -29,9 +29,42 @@ The leakage lines that name ``route.odb`` are the closed figures, read before re
 The idle ratio comes from the top bench's workload run on the routed netlists with their
 parasitics, the SRAMs left out. The earlier figure of 3.5% came from the synthesized
 netlists without wires, and the layouts before recovery gave 7.72%. The SRAM leakage
-rests on their typical-only views and is an estimate. No constraint limits the slew of
-clock paths, so the clock-slew check measured nothing. ``make checks-selftest``, last
-run on the placed databases, saw every check fail its bad input.
+rests on their typical-only views and is an estimate. In this run no constraint limited
+the slew of clock paths, so the clock-slew check measured nothing. ``make checks-selftest``,
+last run on the placed databases, saw every check fail its bad input.
 
 Before recovery the same checks gave flat timing of +69.8 ps setup and +13.2 ps hold,
 and clock insertion of 427.6 ps with 43.7 ps of skew at SS.
+
+Clock-pin slew
+--------------
+
+The clock-slew check was reworked after this run. It now measures the slew at every pin
+of the clock network (clock buffers, clock gates, register and SRAM clock pins, and at the
+top each tile's clock pin) in both modes at SS, TT and FF, on the final netlists and
+parasitics. Each pin is compared with the clock-path limit that the timer holds from the
+constraints, or with the plan's 80 ps (``CLOCK_SLEW_LIMIT_PS``) where the constraints set
+none, as in those of the 900 MHz layouts. A tile's clock pin is measured at the first
+buffer inside the tile, because a flat design has no slew at a module pin. The tile's own
+tree is measured at its own level.
+
+``make check-clock-slew`` at each level was run on the final layouts of the tile, of the
+top changed by the ECO of 1.1 and of release 1.0's top. No pin was over 80 ps, and both
+modes gave the same figures. The worst pins were the following.
+
+======================== ======= ========================= ======== ==============
+layout                   pins    worst pin at SS           SS       TT / FF
+======================== ======= ========================= ======== ==============
+``vtx_tile``             10,691  ``clockgate$_467/CLK``    64.2 ps  50.2 / 44.7 ps
+``coulee_vtx``, 1.1 ECO  12,860  ``clockgate$_16/CLK``     77.7 ps  68.0 / 66.9 ps
+``coulee_vtx``, 1.0      12,733  ``clkbuf_4_0_0_clk/A``    72.2 ps  68.0 / 66.9 ps
+======================== ======= ========================= ======== ==============
+
+The worst pin of both tops at TT and FF is the input of ``clkbuf_4_0_0_clk``, whose slew
+comes mostly from its wire and so changes little between corners. The tiles' clock pins
+took at most 19.1 ps at SS. The same runs with a scratch copy of each level's constraints
+that adds ``set_max_transition -clock_path 80 [all_clocks]`` gave the same figures against
+the limit of the constraints. The two clock-slew bad inputs of ``make checks-selftest`` were
+run on their own: the routed tile under a clock-path limit of 40 ps failed with 970 pins
+over it, and the placed tile, whose clock net has no buffer, failed with all 10,385 clock
+pins over 80 ps.

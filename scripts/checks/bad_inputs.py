@@ -56,9 +56,9 @@ def main():
     write(args.out, "scan_enable_cut.v", scan[:middle.start()] + ".SE(1'b0)" + scan[middle.end():],
           f"scan enable of flop {len(enables) // 2} of {len(enables)} tied low")
 
-    # add a clock-path slew limit that no tree meets
-    write(args.out, "slew_limit.sdc", read(args.tile_sdc) + "\nset_max_transition 1 -clock_path [all_clocks]\n",
-          "clock-path slew limit of 1 ps")
+    # add a clock-path slew limit below the slew of the tile's clock gates
+    write(args.out, "slew_limit.sdc", read(args.tile_sdc) + "\nset_max_transition -clock_path 40 [all_clocks]\n",
+          "clock-path slew limit of 40 ps")
 
     # make the top's clocks ten times faster
     if os.path.isfile(args.top_sdc):

@@ -21,7 +21,7 @@ CHECK_PACKAGE := rtl/vtx_pkg.sv
 LEVEL ?= $(CHECK_TILE)
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
-CHECK_PERIOD_NS := 1.111
+CHECK_PERIOD_NS := $(CORE_PERIOD_NS)
 RUN_STEP = $(PYTHON) $(CHECKS)/run_step.py --level $(LEVEL)
 CHECK_FAIL = $(PYTHON) $(CHECKS)/check_result.py --level $(LEVEL)
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -259,27 +259,32 @@ $(IDLE_DIR)/workload.vcd: $(IDLE_DIR)/sources.hash $(CELL_MODELS)
 	@mv $(IDLE_DIR)/windows.part $(IDLE_DIR)/windows
 	@mv $@.part $@
 
-# Clock-path slew at every clock pin, where the constraints limit it
-# Routed files are read flat as for the insertion delay, and DB= reads a database with estimated wires.
+# Clock-path slew at every pin of the clock network, in each mode at each corner
+# Routed files are read flat with their parasitics, one corner per session. A block instance's
+# clock pin is measured at its loads inside the block, and the block's own tree at its own level.
+# Where a mode's constraints set no clock-path limit on a clock, as in the 900 MHz ones,
+# CLOCK_SLEW_LIMIT_PS applies to it. DB= reads a database with estimated wires instead.
+CLOCK_SLEW_LIMIT_PS ?= 80
 SLEW_DIR = $(CHECK_DIR)/clock_slew
-SLEW_SDC = $(foreach mode,$(CHECK_MODES),$(call level_sdc,$(LEVEL),$(mode)))
-SLEW_LIMITED = $(shell grep -l -e '-clock_path' $(SLEW_SDC) 2>/dev/null)
-SLEW_REPORTS = $(if $(SLEW_LIMITED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-  $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt)))
+SLEW_CORNERS := SS TT FF
+SLEW_SOURCE = $(or $(DB),$(call routed_files,$(LEVEL)))
+SLEW_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(SLEW_CORNERS),\
+  $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt))
 check-clock-slew:
-	@mkdir -p $(SLEW_DIR) && rm -f $(SLEW_DIR)/$(LEVEL).*.rpt
-	@$(if $(and $(SLEW_LIMITED),$(if $(DB),,$(call routed_missing,$(LEVEL)))),$(CHECK_FAIL) --check clock-slew \
-	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt,true)
-	@$(if $(SLEW_LIMITED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	@mkdir -p $(SLEW_DIR) && rm -f $(SLEW_DIR)/$(LEVEL).* $(CHECK_DIR)/clock-slew.$(LEVEL).txt
+	@$(if $(or $(DB),$(if $(call routed_missing,$(LEVEL)),,routed)),true,$(CHECK_FAIL) --check clock-slew \
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt)
+	@echo "clock-slew: $(LEVEL) from $(SLEW_SOURCE)"
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(SLEW_CORNERS),\
 	  CHECK_DB=$(DB) $(FLAT_ENV) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
 	  CHECK_LIBS='$($(corner)_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_SDC=$(call level_sdc,$(LEVEL),$(mode)) \
 	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
 	  CHECK_REPORT=$(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt \
 	  $(RUN_STEP) --check clock-slew --log $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).log \
-	  --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_slew.tcl &&)) true,true)
-	@$(PYTHON) $(CHECKS)/clock_slew.py --level $(LEVEL) \
-	  --sdc $(foreach mode,$(CHECK_MODES),$(mode)=$(call level_sdc,$(LEVEL),$(mode))) \
-	  --reports $(SLEW_REPORTS) --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
+	  --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_slew.tcl &&)) true
+	@$(PYTHON) $(CHECKS)/clock_slew.py --level $(LEVEL) --modes $(CHECK_MODES) --corners $(SLEW_CORNERS) \
+	  --reports $(SLEW_REPORTS) --plan-limit $(CLOCK_SLEW_LIMIT_PS) --source "$(SLEW_SOURCE)" \
+	  --over $(SLEW_DIR)/$(LEVEL).over --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
 
 # Every check at every level, going on past a failure
 CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-leakage-closed/$(level) \
@@ -323,7 +328,7 @@ checks-selftest:
 	expect_fail clock-insertion $(SELFTEST) check-clock-insertion LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)); \
 	expect_fail flat-timing $(SELFTEST) check-flat-timing SDC_func=$(SELFTEST_INPUTS)/fast_clock.sdc; \
 	expect_fail idle-ratio $(SELFTEST) check-idle-ratio IDLE_VCD=$(IDLE_VCD) IDLE_WINDOWS=$(SELFTEST_INPUTS)/windows_swapped; \
-	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)) \
-	  SDC_func=$(SELFTEST_INPUTS)/slew_limit.sdc; \
+	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) SDC_func=$(SELFTEST_INPUTS)/slew_limit.sdc; \
+	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)); \
 	if [ -n "$$failed" ]; then echo "checks-selftest: failed:$$failed"; exit 1; fi; \
 	echo "checks-selftest: every check failed its bad input"
