@@ -50,6 +50,7 @@ include scripts/power_sources.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
+include formal/mutants.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:

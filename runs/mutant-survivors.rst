@@ -5,8 +5,10 @@ Surviving mutants of the top
 The top's mutant run (``signoff run signoff/coulee_vtx.toml --only mutants``) left seven
 survivors of the 50 drawn mutants. Each was answered with a new check, with a proof
 that the mutant changes no output of its module, or with the reason why no run within
-the benches' time can see it. The mutated RTL was never committed: each mutant was
-applied to a copy of its module in a scratch folder.
+the benches' time can see it. No mutated RTL is committed. The mutants with a proof
+(22, 28, 93 and 98) are kept as patches in ``formal/mutants/``, which their make targets
+apply to a copy in the build folder, and the others were applied by hand to a copy of
+their module.
 
 ================  =========================================  ==============================================
 mutant            change                                     status
@@ -82,39 +84,54 @@ reset. The four copies of the beat select are equal in every cycle after a reset
 compare flag is read only in the cycle after its load, and at three contexts the
 fetched and the issuing context always differ, so ``kill_decode`` is never 1.
 
-For each mutant, a copy of the module with the mutation was synthesized with
-``tools/synth.tcl`` (the project's settings, with a clock of 1.111 ns), and the
-equivalence checker compared it with the reference of the original RTL. The job follows
+Each mutant is a patch of its RTL file (``formal/mutants/coulee_vtx_eco_28.patch``,
+``coulee_vtx_eco_93.patch`` and ``coulee_vtx_eco_98.patch``). Its make target applies the
+patch with ``patch -p1 --fuzz=0`` to a copy in ``$(BUILD)/formal/``, synthesizes the
+copy with ``tools/synth.tcl`` (the project's settings, with the clock of
+``formal/mutants/clock.sdc`` at 1,111 ps), and the equivalence checker compares the
+netlist with the reference of the original RTL (``tools/equiv.mutant.sh`` and the job
+``tools/equiv.mutant.yaml``). The copy of 93 and its reference are those of release 1.1
+(``make eco-sources``), because the ECO changed ``vtx_track_input``. The job follows
 ``tools/equiv.vtx_tile.yaml`` with these changes: both designs start from the module's
-reset held for one cycle, registers may be merged or moved, a register that no reset
-sets may hold any value after the reset, and an x of the RTL must match every value.
-For the sequencer the microcode ROM was a box in both designs, so the proof holds for
-any program. The commands, from the repository's root, were:
+reset, registers may be merged or moved, a register that no reset sets may hold any
+value after the reset, and an x of the RTL must match every value. For the sequencer the
+microcode ROM is a box in both designs, so the proof holds for any program.
 
-::
+Each target then runs the same proof on a change that does reach an output, kept in the
+patch of the same name ending in ``_bad``: ``first_beat`` read from bit 1 of copy 1,
+``stage_low_greater_equal`` also loading 1 on a pop, and ``issue_end`` killed in context
+1. A target passes only when the mutant is proved equal (exit 0) and the bad change is
+found unequal (exit 1). Any other exit, such as 2 for no answer within the budget of
+900 s, fails it, as do a patch that does not apply and a failed synthesis.
 
-  DESIGN=vtx_feeder RTL_FILES="rtl/vtx_pkg.sv MUTANT/vtx_feeder.sv" SYNTH_OUT=OUT/synth \
-    SYNTH_LIBS="$(SS_LIBS)" SYNTH_SDC=clk.sdc $(SYNTH_RUN)
-  $(EQUIV_REF) --top vtx_feeder --ignore-assertions -o OUT/proof/in/ref.v rtl/vtx_pkg.sv rtl/top/vtx_feeder.sv
-  cd OUT/proof && $(EQUIV_RUN) job.yaml
+The ECO added two flops without a reset to ``vtx_track_input`` (``offered`` and
+``refused``). With the reset held for one cycle, the job of 93 on the patched module
+ended INCONCLUSIVE (exit 2) after 570 s, with no relation between the registers found.
+The same job on release 1.0's module, which lacks those flops, proved the mutant in
+34 s. Held for two cycles, the reset loads ``refused`` from the reset value of
+``trk_tready`` and ``offered`` from an input, and the job proves the mutant in seconds.
+The engine holds ``core_rst`` for far longer than two cycles, so the target of 93 holds
+it for two.
 
-with ``vtx_track_input`` and ``vtx_sequencer`` in the same way, the latter with
-``SYNTH_BLACKBOXES=vtx_ucode_rom`` and ``--blackbox vtx_ucode_rom``.
+``make prove-mutants`` passed from an empty build folder in 218 s, and each target
+(``make prove-coulee_vtx_eco_28`` and the like) was then run once more on its own for
+the times below. The checker uses more cores than its job allows, so every run was held
+to two cores, except the two runs of 93 with a one-cycle reset above.
 
-=======  ===================  ======  =====================  ========
-mutant   module               cells   verdict                time
-=======  ===================  ======  =====================  ========
-28       ``vtx_feeder``       1,038   EQUIVALENT (exit 0)    4 s
-93       ``vtx_track_input``  1,763   EQUIVALENT (exit 0)    122 s
-98       ``vtx_sequencer``    1,607   EQUIVALENT (exit 0)    70 s
-=======  ===================  ======  =====================  ========
+=======  ======  ===========================  =====  ======  =========================  =====
+mutant   copy    module                       reset  cells   verdict                    time
+=======  ======  ===========================  =====  ======  =========================  =====
+28       mutant  ``vtx_feeder``               1      989     EQUIVALENT (exit 0)        3 s
+28       bad     ``vtx_feeder``               1      \-      NOT-EQUIVALENT (exit 1)    2 s
+93       mutant  ``vtx_track_input`` of 1.1   2      1,585   EQUIVALENT (exit 0)        4 s
+93       bad     ``vtx_track_input`` of 1.1   2      \-      NOT-EQUIVALENT (exit 1)    4 s
+98       mutant  ``vtx_sequencer``            1      1,589   EQUIVALENT (exit 0)        85 s
+98       bad     ``vtx_sequencer``            1      \-      NOT-EQUIVALENT (exit 1)    4 s
+=======  ======  ===========================  =====  ======  =========================  =====
 
-Each job ran on two threads, and the time is the checker's own. The sequencer's first
-job, with the ROM synthesized into both designs, ended without an answer after 788 s.
-To show that the jobs can fail, each was run once more on a copy
-with a change that does reach an output, and each ended NOT-EQUIVALENT (exit 1):
-``first_beat`` read from bit 1 of copy 1, ``stage_low_greater_equal`` loading 1 on a pop,
-and ``issue_end`` also killed in context 1.
+The reset is given in cycles and the time is the checker's own. With synthesis, the
+whole targets took 6 s, 10 s and 91 s. An earlier job of the sequencer, with the ROM
+synthesized into both designs, ended without an answer after 788 s.
 
 Open
 ====
@@ -159,10 +176,9 @@ The sign-off of the changed top (``signoff/coulee_vtx_eco.toml``) draws its muta
 from the patched copy, so the draw differs from release 1.0's. Its run caught 28 of 30
 over all modules and 14 of 20 in control logic (85% and 70% needed), with eleven bench
 runs, ``stall_counter`` among them. Seven survivors are those of the table above under
-their old numbers, the same lines of the same modules. The proof of 93 was made on release
-1.0's ``vtx_track_input``. The patch adds two flops to that module, which the mutated
-line doesn't reach, and the proof was not repeated on the patched module. One survivor
-is new:
+their old numbers, the same lines of the same modules. The proofs of 28, 93 and 98
+above take their numbers in this draw, and the proof of 93 runs on the patched
+``vtx_track_input``. One survivor is new:
 
 ================  =========================================  ==============================================
 mutant            change                                     status
@@ -264,20 +280,30 @@ cycles clear ``fetched_pc`` and ``issue_pc``, so the job was run again with
 ``reset_cycles: 4``. It ended INCONCLUSIVE (exit 2) after 891 s, with no relation between
 the registers found.
 
-The mutant was then proved with SymbiYosys and the PDR engine of ABC. A copy of
-``vtx_sequencer`` instantiates the mutated ROM as a second ROM on ``pc_ring[0]``. The
-check assumes the reset for the first four cycles, leaves every other input and every
-register without a reset free, and asserts in each later cycle that the two ROM words
-are equal. Where they are equal in every reachable state, the mutated sequencer takes
-the same steps as the original, so no output differs.
+The mutant was then proved with SymbiYosys and the PDR engine of ABC
+(``make prove-vtx_tile_22``). The target applies ``formal/mutants/vtx_tile_22.patch``
+to a copy of the ROM in ``$(BUILD)/formal/``, renames the copy's module
+``vtx_ucode_rom_mutated`` and runs the tasks of ``formal/mutants/vtx_tile_22.sby``. The
+check of ``formal/mutants/vtx_tile_22_check.sv`` is bound into the unchanged
+``vtx_sequencer`` and reads the mutated ROM at ``pc_ring[0]``, the address of the
+sequencer's own ROM. It assumes the reset for the first four cycles, leaves every other
+input and every register without a reset free, and asserts in each later cycle that the
+two ROM words are equal. Where they are equal in every reachable state, the mutated
+sequencer takes the same steps as the original, so no output differs.
 
-==============================================  ======================  ======
-check                                           verdict                 time
-==============================================  ======================  ======
-mutated ROM, reset held 4 cycles                PASS, property proved   95 s
-bit 17 also inverted in the word of pc 7        FAIL at step 28         19 s
-mutated ROM, reset held 1 cycle                 FAIL at step 2          3 s
-==============================================  ======================  ======
+Two tasks must fail. ``bad_rom`` reads a ROM that also has bit 17 inverted in the word
+of pc 7 (``vtx_tile_22_bad.patch``), and ``bad_reset`` holds the reset for one cycle.
+Each task names its expected verdict, and the target fails on any other verdict, on a
+time-out (900 s a task) and on an unknown result. Held to two cores, the target took
+112 s:
+
+=============  ==============================================  ======================  ======
+task           check                                           verdict                 time
+=============  ==============================================  ======================  ======
+``prove``      mutated ROM, reset held 4 cycles                PASS, property proved   87 s
+``bad_rom``    bit 17 also inverted in the word of pc 7        FAIL at step 29         22 s
+``bad_reset``  mutated ROM, reset held 1 cycle                 FAIL at step 2          3 s
+=============  ==============================================  ======================  ======
 
 The two failing checks show that the assertion can fail, and that the proof needs the
 reset to act for more than one cycle. Mutant 22 stays a survivor in the sign-off's list,
