@@ -51,6 +51,7 @@ include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
 include formal/mutants.mk
+include formal/counter.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:
