@@ -109,14 +109,17 @@ proc remove_unloaded_drivers {block} {
 
 # Buffer the inputs that reach logic
 # An input that drives more than the D and SI pins of flops gets a buffer of its own, held
-# by dont_touch so that setup repair keeps it.
+# by dont_touch so that setup repair keeps it. An input named in place_buffered_inputs gets
+# one whatever it drives, and its port net is held too, because setup repair otherwise moves
+# a flop onto the port to meet a tight bound and leaves the port with no buffer.
 proc buffer_logic_inputs {block unbuffered buffer_cell} {
+  set always [expr {[info exists ::place_buffered_inputs] ? $::place_buffered_inputs : {}}]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getIoType] ne "INPUT" || $name in $unbuffered} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set logic 0
+    set logic [expr {$name in $always}]
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {![string match SDFH* [$master getName]] || [[$iterm getMTerm] getName] ni {D SI}} { set logic 1 }
@@ -126,6 +129,9 @@ proc buffer_logic_inputs {block unbuffered buffer_cell} {
     set buffer [insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -buffer_name ${port_name}_buffer \
       -net_name ${port_name}_buffered]
     set_dont_touch $buffer
+    if {$name in $always} {
+      set_dont_touch [get_nets $name]
+    }
     puts "place: input $name buffered"
   }
 }
