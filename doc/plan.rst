@@ -1073,6 +1073,12 @@ insertion and skew across both levels, flat timing, the idle ratio and clock
 slew. The tools that run each step of the flow are listed in
 ``tools/README.rst``.
 
+``make signoff`` signs off the 900 MHz engine of release 1.1 as described here, and
+then the 1.1 GHz grade (see "The 1.1 GHz grade") with its own checks, gate-level runs
+and views in ``build/grade-1100/``. ``SIGNOFF_GRADES=900`` or ``SIGNOFF_GRADES=1100``
+runs one of them. At 900 MHz the rebuilt views must also equal those of release 1.1's
+release run (``runs/release-1.1.sha256``, ``make check-release-views``).
+
 From release 1.1, ``make signoff`` builds both released levels to GDS, applies
 the ECO of the changed top (see "ECO of release 1.1"), runs the ``signoff``
 command on the tile and on the changed top, then ``make checks``, the feed point
@@ -1084,8 +1090,9 @@ with 31 under the release bars, with every project check. In the release run of 
 (``runs/release-1.0.rst``), whose figures equal those recorded in
 ``runs/signoff.csv``, the tile passed 28 checks and the top 30 under the
 release bars, and every project check passed. The four-state run reads the synthesized netlists and the
-other checks the final layouts. The clock-slew check measures nothing, because
-no constraint limits the slew of clock paths. The sign-off figures of that run
+other checks the final layouts. At 900 MHz the constraints set no limit on the
+clock-path slew, so the clock-slew check holds every clock-tree pin to the 1.1 GHz
+grade's 80 ps (see "The 1.1 GHz grade"). The sign-off figures of that run
 are the following, with each tile counted in the top's power at the 10.16 mW
 of its own run. Paths through the SRAMs, the top's power and its IR drop rest
 on the SRAMs' typical-only views and are estimates. The DRC deck ran on 36 of
@@ -1159,3 +1166,338 @@ and the benches and mutants against the patched copy. The run that took the chan
 to sign-off is recorded in ``runs/eco-1.1.rst``: 595 cells added, none moved or
 removed, setup +35.3 ps at SS and hold +11.2 ps at FF.
 
+The 1.1 GHz grade
+=================
+
+The 1.1 GHz grade is release 1.1's function with ``clk`` at 909 ps in ``func``. It
+is built from the frozen RTL with ``eco/rtl.patch`` applied, and both levels are laid
+out in full. Outlines, pins, pin order and pin layers are those of the released
+levels, which lets the grade drop in place of the 900 MHz engine. ``csr_clk`` stays
+at 450 MHz and scan shift at 100 MHz, and the rest of this specification applies as
+written. The levels are ``vtx_tile_1100`` and ``coulee_vtx_1100``, with their limits
+in ``signoff/vtx_tile_1100.limits.toml`` and ``signoff/coulee_vtx_1100.limits.toml``.
+``make GRADE=1100`` builds them into ``build/grade-1100/`` with the same flow scripts
+and constraints, which take the grade's period from ``SPEED_GRADE=1100``.
+
+The cycle counts do not change. The top bench measures 50.0 cycles a pair on each
+covered mix and the tile bench 399.9 (``runs/signoff.csv``). The engine therefore
+fits 22.0 million pairs a second against 18.0 million at 900 MHz, and a tile 2.75
+million against 2.25 million.
+
+The budget below was derived from the 900 MHz layouts and the kit's Liberty tables
+before the grade's first run. "First runs" at the end of this section gives what the
+grade's layouts showed (``runs/grade-1100-first.rst``).
+
+Engine port budgets
+-------------------
+
+The top's external delays keep their absolute values, and the time inside the engine
+falls by the 202 ps of the period.
+
+================= ============= ============= =============== ================
+ports             outside       uncertainty   inside, 900 MHz inside, grade
+================= ============= ============= =============== ================
+``trk_*``         445 ps        33 ps         633 ps          431 ps
+``vtx_*``         500 ps        33 ps         578 ps          376 ps
+``csr_*``         1,100 ps      67 ps         1,055 ps        1,055 ps
+test, ``func``    445 ps        33 ps         633 ps          431 ps
+all, ``shift``    3,000 ps      33 or 67 ps   about 6,900 ps  about 6,900 ps
+================= ============= ============= =============== ================
+
+The handshake paths between the clocks are bounded to one core period, which becomes
+909 ps. They read +690 ps or more against 1,111 ps in the changed top's sign-off and
+keep about +490 ps. The bound on ``rst_n`` into the ``csr_clk`` synchronizer stays at the
+released 1,111 ps. It counts from the clock edge, while the input delay of 445 ps counts
+from the mean clock arrival of 400 to 440 ps at SS, so one core period of 909 ps would
+leave the pin, its buffer and the synchronizer's setup about 60 ps or less. The bound
+limits how far apart the two synchronizers see the reset, and the reset counts in
+`Cycle counts across the two clocks`_ keep 3 cycles of margin with either bound.
+
+Speed needed
+------------
+
+At 900 MHz the routed layouts before threshold voltage recovery ("closed" in
+``runs/vt-recovery.rst``) had the setup slack below, as the layout tool timed them
+at SS. The grade takes 202 ps from the period, and each level needs the difference.
+The longest path is the period less the uncertainty and the closed slack, and it
+must fit into 909 - 33 = 876 ps.
+
+============== ============== ============== ============== ==============
+level          closed slack   longest path   speed needed   shorter by
+============== ============== ============== ============== ==============
+``vtx_tile``   +69.8 ps       1,008 ps       132 ps         13%
+``coulee_vtx`` +135.1 ps      943 ps         67 ps          7%
+============== ============== ============== ============== ==============
+
+The levers are taken in this order.
+
+1. **Vt budget.** SLVT may be at most 32% and RVT must be at least 30% of each
+   level's cells, which lets up to 70% leave RVT. The closed 900 MHz layouts had
+   6.9% of the tile's cells and 13.8% of the top's off RVT. The kit's SS tables
+   give the delays below (mean of rise and fall over the cell's arcs at 40 ps input
+   transition and 2.88 fF, setup at 40 ps on both pins). LVT shortens a cell by 22
+   to 27% and SLVT by 35 to 41%. Where cells carry the delay, a tile path needs
+   about half of it on LVT or a third on SLVT, and a top path a third on LVT. Swaps
+   keep the footprint, which matters because the tile's outline is fixed (see
+   `Unchanged targets`_).
+2. **Placement and the clock tree.** Repeaters on long wires (the feed spine) and
+   cells on congested paths gain from placement and from LVT buffers.
+3. **Useful skew** within the skew limit. The flat skew was 49.5 ps at SS
+   (``runs/release-1.1.rst``, an estimate), which leaves about 50 ps below 100 ps.
+   Skew only moves time between neighboring stages, and it serves a path whose
+   neighbors have slack.
+
+=============================== ============ ========== ==========
+cell, SS                        RVT          LVT/RVT    SLVT/RVT
+=============================== ============ ========== ==========
+``NAND2x1``                     35.4 ps      0.78       0.64
+``INVx2``                       24.4 ps      0.76       0.60
+``XOR2x1``                      42.8 ps      0.75       0.60
+``FAx1``                        84.0 ps      0.76       0.61
+``HAxp5``                       62.9 ps      0.77       0.63
+``MAJx2``                       52.9 ps      0.76       0.61
+``AO21x1``                      48.4 ps      0.76       0.62
+``AO22x1``                      56.5 ps      0.76       0.62
+``OA21x2``                      44.9 ps      0.76       0.61
+``OA211x2``                     61.6 ps      0.76       0.62
+``BUFx4``                       49.4 ps      0.78       0.65
+``DFFHQNx1``, clock to output   102.6 ps     0.74       0.59
+``SDFHx1``, clock to output     105.6 ps     0.73       0.59
+``DFFHQNx1``, setup             17.1 ps      0.67       0.50
+``SDFHx1``, setup of D          33.2 ps      0.75       0.60
+=============================== ============ ========== ==========
+
+Paths that may set the period
+-----------------------------
+
+The paths below came closest at 900 MHz. Slacks marked "recovered" sat at the
+recovery floor and say little about their closed length. The top's figures come from
+the changed top's sign-off (``build/signoff/coulee_vtx_eco/timing/func/SS/``).
+
+=========================================== =============================================
+path                                        at 900 MHz
+=========================================== =============================================
+FMA multiply, ``u_fma.stage2_*`` to         +64.0 ps after the clock tree
+``stage3_magnitude``                        (``build/vtx_tile/reports/cts.paths.rpt``)
+FMA alignment and normalization,            +25.1 ps, recovered
+``stage3_magnitude`` to ``stage4_exponent`` (``build/vtx_tile/reports/final.paths.rpt``)
+register-file and pair-word read,           +65.7 ps after global routing, the tile's
+``u_operand_select``                        worst there (``groute.paths.rpt``)
+microcode fetch, ``u_sequencer.pc_ring`` to +25.3 ps, recovered (``final.paths.rpt``)
+``fetched_word``
+feed spine, ``u_feeder`` to a west-column   +189.8 ps, through 12 RVT repeaters
+tile's ``feed_tag``
+collector and result stages                 +40.6 ps, recovered (``u_collector.in_data``)
+stream valid and ready into the skid        +35.3 ps (``trk_tvalid``) and +49.3 ps
+buffers' clock gates                        (``vtx_tready``), recovered
+event store write data                      +78.8 ps into the SRAM's ``wd_in``
+                                            (estimate)
+=========================================== =============================================
+
+The feed spine's path would miss 909 ps by about 12 ps on the 900 MHz layout. The
+enables of the stream ports are checked at the clock gates' clock pins, which the
+tree reaches about 86 ps before the port registers, and the gate's setup is 52 ps
+(layout tool on the changed top).
+
+The 3x3 solve chain is not a timing path. The frozen RTL fixes its schedule, and it
+keeps its 1,200 cycles of fit latency, within the event table's bound of 2,300.
+
+The first placed run of each level at 909 ps decides among them. Its placed timing
+by mode gives the worst slack of each group above and the share of that group's
+cells off RVT. A group that closes with the Vt budget is left to repair and
+recovery. A group that stays negative with its worst paths on SLVT goes to placement
+and the clock tree, then to useful skew, and a group that none of these closes sets
+the grade's limit. The run will be recorded in ``runs/``.
+
+Synthesis
+---------
+
+Synthesis of the grade runs against the grade's period of 909 ps and maps logic to
+all three Vt flavors. Flops and clock gates stay on RVT as before. The changed top
+synthesized to 24,163 cells at 1,111 ps (``runs/signoff.csv``), 0.7% over the
+``cells`` setting of 24,000. At 909 ps the grade's first run gave 26,860 tile cells and
+24,056 top cells, so the grade's top is 56 cells (0.2%) over its setting. The sign-off's
+size check fails only above 36,000 cells, counted without buffers and ties.
+
+Clock tree and clock transition
+-------------------------------
+
+The core insertion delay must be at most 600 ps and the skew at most 100 ps, as
+before, measured by ``make check-clock-insertion`` across both levels. The changed
+top read 424.4 ps and 49.5 ps at SS (``runs/release-1.1.rst``, an estimate).
+
+The sign-off holds register clock pins to 60 ps at TT. The tree builder works at SS,
+and the grade's constraints therefore add ``set_max_transition -clock_path 80`` (ps)
+on each clock. The ratio of the SS to the TT output transition of the kit's clocked
+cells, over the table points whose TT transition is 30 to 90 ps, is the following.
+
+=================================== ============ ============ ============
+cells                               RVT          LVT          SLVT
+=================================== ============ ============ ============
+``DFFHQNx1`` to ``x3``              1.51 to 1.65 1.42 to 1.56 1.38 to 1.50
+``SDFHx1`` to ``x4``                1.49 to 1.65 1.42 to 1.55 1.37 to 1.50
+``ICG``, all sizes                  1.40 to 1.62 1.37 to 1.57 1.33 to 1.50
+``BUFx4`` to ``BUFx16f``            not used     1.29 to 1.52 not used
+=================================== ============ ============ ============
+
+At the lowest ratio of the flops and gates, 80 ps at SS is 60.3 ps at TT. Clock
+gates drive 86% of the tile's register clock pins and 85% of the top's, nearly all
+of them LVT (final netlists of release 1.1), and for the LVT gates 80 ps at SS is at
+most 58.4 ps at TT. The ratio holds at a driver's output. Wire adds the same
+transition at both corners, and a pin far from its driver, or behind a large LVT
+buffer (down to 1.29, 62.2 ps), comes closer to its SS figure. The sign-off's 60 ps
+at TT therefore stays the judge, and 80 ps is the tree's target. The project's
+clock-slew check measures each clock-tree pin in both modes and at each corner
+against the value in the constraints.
+
+The 900 MHz trees are not rebuilt. Timed by the layout tool against the same 80 ps
+on the final databases of release 1.1, their worst clock-tree pins are the
+following. The top's pin is the clock pin of an inferred clock gate, with 2.3 ps to
+spare.
+
+============== =========== =========== ==============================
+level          SS          TT          register pins at TT, sign-off
+============== =========== =========== ==============================
+``vtx_tile``   64.2 ps     50.2 ps     25.6 ps
+``coulee_vtx`` 77.7 ps     68.0 ps     48.9 ps
+============== =========== =========== ==============================
+
+Supply and power
+----------------
+
+The static drop limit of 3% is shared as 0.6% in the tile and 2.4% at the top, and
+each SRAM is taken at 3.7 mW, which is 3 mW scaled by 1,111 / 909. The drop follows
+the current. The 900 MHz figures are therefore scaled by 1.22 in the tile and by
+1.23 at the top, where the SRAMs draw 54.5 mW instead of 44.4 mW.
+
+============== ======= ======================== =========================
+level          share   900 MHz, VDD and VSS     grade, VDD and VSS
+============== ======= ======================== =========================
+``vtx_tile``   0.6%    0.35%, 0.34%             0.43%, 0.42% (estimate)
+``coulee_vtx`` 2.4%    1.59%, 1.76% (estimate)  1.95%, 2.16% (estimate)
+============== ======= ======================== =========================
+
+The 900 MHz figures are those of the whole sign-off run in ``runs/signoff.csv``. At
+TT the engine draws about 161 mW (230 mA at 0.7 V): 12.4 mW for each tile, 7.3 mW
+for the top's cells and 54.5 mW for the SRAMs, all estimates. The top's drop sits in
+the mesh between the bumps and the event store's SRAM columns
+(``runs/top-power-grid.rst``), and its estimate leaves 0.24% of the share. If the
+first routed run reads more than 2.4%, the M8 straps are widened first, from 1.6 um
+toward the 2.0 um that the technology allows, and then the M9 straps. Widening keeps
+the strap centers, and with them the supply pins and bump points of the integration
+notes. A change of pitch would move them.
+
+LVT cells leak about 10 times and SLVT cells about 100 times as much as RVT at TT
+(``NAND2x1``, ``INVx2``, ``BUFx4`` and ``FAx1``). At the Vt limits the engine's
+standard cells would leak about 2.1 mW, against 90.1 uW at 900 MHz. The idle ratio
+would then rise from 7.3% to about 9% (estimate), within 15%.
+
+Threshold voltage recovery floors
+---------------------------------
+
+The grade's floors are derived as at 900 MHz. Each covers the amount by which the
+sign-off reads the level's first routed run worse than the layout tool, plus a
+margin for the flat timing of both levels. The 900 MHz floors were 25 ps of setup in
+the tile, 40 ps at the top and 12 ps of hold, after the sign-off read the top's first
+routed run 15 ps worse than the layout tool and the tile's 6 ps better
+(``runs/vt-recovery.rst``). These values stand until the grade's first routed runs
+give their own differences. Hold does not depend on the period, and the hold floor
+is expected to stay at 12 ps.
+
+Tile port budgets
+-----------------
+
+The tile's constraints keep 600 ps outside the signal ports, which leaves
+876 - 600 = 276 ps inside, against 478 ps at 900 MHz. The sign-off of the 900 MHz
+tile (``build/signoff/vtx_tile/timing/func/SS/``) gives the port paths below, and the
+last column is what they would read at 909 ps on that layout.
+
+============================================ =========== ============ ===========
+ports                                        900 MHz     inside used  at 909 ps
+============================================ =========== ============ ===========
+feed bus, ``rst_n`` (pin registers)          +259.8 ps   218 ps       +57.8 ps
+``scan_in``                                  +242.7 ps   235 ps       +40.7 ps
+``feed_credit``, result port, ``res_busy``   +246.0 ps   232 ps       +44.0 ps
+``scan_out``                                 +163.1 ps   315 ps       -38.9 ps
+``res_ready``                                +95.4 ps    383 ps       -106.6 ps
+============================================ =========== ============ ===========
+
+The 276 ps are enough for the ports that are registered next to their pins. About
+157 ps of each feed input's time are hold buffers, because the minimum input delay
+is 0. ``res_ready`` is not registered at its pin: it passes four gates into the
+result port's count and read pointer. The last flop of a scan chain also feeds logic.
+Both paths must be shortened by synthesis and repair at 909 ps rather than by a wider
+budget, because the top's result spine already spends its own 600 ps (below).
+
+The feed spine does not fit its 600 ps today. From the fork register it took about
+720 ps to a west-column tile's pin in the changed top (layout tool). The flat path
+allowed this because the tile's feed inputs used only 218 ps. At 909 ps the spine
+must reach the pin within 876 - 218 = 658 ps, and LVT repeaters alone would take
+about 140 ps off its twelve. The project's flat timing of both routed levels judges
+these paths as they are, across the boundary.
+
+Cycle counts across the two clocks
+----------------------------------
+
+``csr_clk`` keeps 2,222 ps while ``clk`` runs at 909 ps, which makes a ``csr_clk``
+cycle 2.44 ``clk`` cycles instead of 2. The counts in `Clocks, resets and modes`_
+become the following.
+
+========================================== ============ ============
+count                                      900 MHz      grade
+========================================== ============ ============
+last AXI4-Lite transfer done, from the     26 cycles    30.0 cycles
+fall of ``rst_n``
+core reset at the registers, earliest      33 cycles    33 cycles
+margin                                     7 cycles     3 cycles
+shortest safe ``rst_n``                    42 cycles    43.3 cycles
+AXI4-Lite side reopened after ``rst_n``    54 cycles    55.3 cycles
+========================================== ============ ============
+
+The minimum ``rst_n`` of 64 ``clk`` cycles keeps 20 cycles of margin. The top bench
+allows 54 ``clk`` cycles and two ``csr_clk`` cycles for the reopening, 53.5 ns at the
+grade, against 50.3 ns at the worst phase.
+
+Unchanged targets
+-----------------
+
+The other targets keep their 900 MHz values. The last column gives the released
+figure, from ``runs/signoff.csv`` and ``runs/release-1.1.rst``.
+
+=================================== ============================== ===================
+target                              value                          release 1.1
+=================================== ============================== ===================
+synthesized cells, tile and top     52,000 and 24,000              26,785 and 24,163
+cycles a pair, tile and engine      600 and 75                     399.9 and 50.0
+die, tile and top                   as released                    10,550.2 and
+                                                                   142,572 um2
+tile utilization                    58%, within one point          58.26%
+pin sides, channels                 as released, at most 12 um     11.88 um spines
+hold, SS and FF, both modes         met                            +11.2 ps at FF
+                                                                   (top)
+flat timing across the levels       met                            +25.1 ps, +11.7 ps
+idle power                          at most 15% of sustained       7.33%
+SLVT and RVT shares, each level     at most 32%, at least 30%      0.2%, 95.9% (tile)
+                                                                   0.1%, 96.3% (top)
+clock insertion and skew            at most 600 ps and 100 ps      424.4 ps, 49.5 ps
+=================================== ============================== ===================
+
+The tile's outline is fixed. Its routed cell area may grow by about 75 um2 (1.3%)
+before utilization leaves 59%. Vt swaps keep their footprint and cost no area,
+whereas upsizing and added buffers do.
+
+First runs
+----------
+
+The grade closed at its first routed runs (``runs/grade-1100-first.rst``). Synthesis
+against 909 ps gave most of the speed that the budget asked for, and the Vt budget was
+hardly drawn on: before recovery the tile had 2.2% and the top 7.4% of their cells on
+SLVT, and recovery moved most of them back to RVT. The paths that set the period were
+the ones named above. In the tile the FMA's multiply and the operand read met with
+about 11 ps at placement, and at the top the spines and the collector's inputs missed
+by up to 105 ps before repair and met after it. One constraint had to change: the
+bound of ``rst_n`` into the ``csr_clk`` synchronizer, which cannot be met at one core
+period of 909 ps (see `Engine port budgets`_), keeps the released 1,111 ps, and the
+port keeps a held buffer. The floors of the recovery stage stay at their 900 MHz
+values, because the sign-off read the grade's tile 3 ps better and its first top 6 ps
+worse than the layout tool, within the 25 ps and 40 ps that the floors keep.

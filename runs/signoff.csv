@@ -20,6 +20,27 @@ coulee_vtx,setup_slack_ns,0.04059
 coulee_vtx,synth_cells,23709
 coulee_vtx,timed_endpoints,45658
 coulee_vtx,wire_length_um,442626
+coulee_vtx_1100,bench_busy_end_ns,17912.3
+coulee_vtx_1100,bench_busy_start_ns,2649.34
+coulee_vtx_1100,bench_cycles_per_pair,50.27
+coulee_vtx_1100,bench_cycles_per_pair_alternate,50.01
+coulee_vtx_1100,bench_cycles_per_pair_pairs1,50.01
+coulee_vtx_1100,bench_cycles_per_pair_pairs3,50.5
+coulee_vtx_1100,bench_idle_end_ns,26346.9
+coulee_vtx_1100,bench_idle_start_ns,20892.9
+coulee_vtx_1100,cell_area_um2,6778.48
+coulee_vtx_1100,core_area_um2,140931
+coulee_vtx_1100,die_area_um2,142572
+coulee_vtx_1100,excepted_endpoints,314
+coulee_vtx_1100,exceptions,14
+coulee_vtx_1100,hold_slack_ns,0.014408
+coulee_vtx_1100,max_delays_ns,2.02
+coulee_vtx_1100,period_ns,0.909
+coulee_vtx_1100,power_mw,159.426
+coulee_vtx_1100,setup_slack_ns,0.027906
+coulee_vtx_1100,synth_cells,24056
+coulee_vtx_1100,timed_endpoints,46100
+coulee_vtx_1100,wire_length_um,446660
 coulee_vtx_eco,bench_busy_end_ns,21876.3
 coulee_vtx_eco,bench_busy_start_ns,3211.51
 coulee_vtx_eco,bench_cycles_per_pair,50
@@ -54,3 +75,16 @@ vtx_tile,setup_slack_ns,0.030651
 vtx_tile,synth_cells,26785
 vtx_tile,timed_endpoints,35908
 vtx_tile,wire_length_um,219986
+vtx_tile_1100,bench_cycles_per_pair,399.9
+vtx_tile_1100,cell_area_um2,5865.4
+vtx_tile_1100,core_area_um2,10084.3
+vtx_tile_1100,die_area_um2,10550.2
+vtx_tile_1100,excepted_endpoints,0
+vtx_tile_1100,exceptions,4
+vtx_tile_1100,hold_slack_ns,0.014024
+vtx_tile_1100,period_ns,0.909
+vtx_tile_1100,power_mw,12.2414
+vtx_tile_1100,setup_slack_ns,0.025472
+vtx_tile_1100,synth_cells,26860
+vtx_tile_1100,timed_endpoints,35908
+vtx_tile_1100,wire_length_um,237120

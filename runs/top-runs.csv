@@ -19,3 +19,7 @@ eco-1.1-signoff-first,coulee_vtx_eco,sign-off (failed parasitics and slew),24163
 eco-1.1-nearest-leaf,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.9,0.0,11.7,747.9,0,0,6731,41.2,11.7,eco-1.1.rst
 eco-1.1,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,eco-1.1.rst
 release-1.1,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,release-1.1.rst
+grade-1100-placed,coulee_vtx_1100,placement (ideal clocks),24056,430.7 x 331.0,-104.5,-1242.2,-6.3,556.9,,not run,,,,grade-1100-first.rst
+grade-1100-run1,coulee_vtx_1100,sign-off (failed electrical),24056,430.7 x 331.0,11.1,0.0,12.8,570.3,0,0,6817,37.2,12.8,grade-1100-first.rst
+grade-1100-run2,coulee_vtx_1100,global route (stopped at the floor),24056,430.7 x 331.0,-39.1,,,,,not run,,,,grade-1100-first.rst
+grade-1100-run3,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,grade-1100-first.rst
