@@ -9,9 +9,10 @@ give what you need to place, supply, clock, close and test it. The ports and
 registers are specified in ``doc/interface.rst``, and the structure, floorplan
 and budgets in ``doc/plan.rst``.
 
-These notes describe release 1.1, commit ``bc642aa``, which adds counter 8 to the engine
-by an ECO on release 1.0's routed top (`Changes in release 1.1`_). The tile is
-release 1.0's. A fresh clone of it passed ``make signoff SIGNOFF_RELEASE=1``
+These notes describe the 900 MHz engine of release 1.1, commit ``bc642aa``, which adds
+counter 8 to the engine by an ECO on release 1.0's routed top (`Changes in release
+1.1`_), and its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_). At 900 MHz the
+tile is release 1.0's. A fresh clone of it passed ``make signoff SIGNOFF_RELEASE=1``
 at both levels with every project check (``runs/release-1.1.rst``,
 ``doc/releases.rst``). Each figure below names the run or check that gave
 it, and the top's figures are those of the changed top. Figures that rest on the
@@ -35,6 +36,48 @@ gives the counter's rules around reads, clears and resets.
 The views of the engine below are those of the changed top. The chain that
 holds the new flops is 105 flops longer (`Scan`_), and the clock tree's
 insertion and skew changed by a few picoseconds (`Clocks and resets`_).
+
+The 1.1 GHz grade
+=================
+
+The grade is the same engine with ``clk`` at 909 ps, laid out again inside the same
+outlines. Every port, pin position, pin layer and pin order, the outline, the supply
+straps and bump points of `Supply`_, the register map and the scan ports are those of
+the 900 MHz engine, so the grade takes its place in your floorplan unchanged. What
+differs is its clock, its timing views and what lies inside.
+
+* Clock ``clk`` at 909 ps in ``func``, with the uncertainties of `Clocks and resets`_.
+  ``csr_clk`` stays at 450 MHz, scan shift at 100 MHz, and the port delays of
+  `Timing at the ports`_ keep their values.
+* Views from ``make GRADE=1100 views`` in ``build/grade-1100/views/``, with their own
+  manifest. Use them, not the 900 MHz views, for the grade.
+* The grade's constraints limit the clock-path transition to 80 ps. The worst
+  clock-tree pin reads 66.1 ps at SS (``make GRADE=1100 check-clock-slew``).
+* The bound of ``rst_n`` into the ``csr_clk`` synchronizer stays at 1,111 ps, as at
+  900 MHz.
+* The chains keep their ports and clocks, but their order and lengths differ
+  (8,662 flops on chains 0 to 7, 8,669 on chain 8 and 97 on chain 9, 95,478 bits in
+  all, from ``make GRADE=1100 check-scan-shift``).
+
+The grade's figures, from its whole sign-off runs and ``make GRADE=1100 checks``, are
+the following. Figures that rest on the SRAMs' typical-only views are estimates.
+
+=============================== ============================ =======================
+figure                          grade                        900 MHz
+=============================== ============================ =======================
+clock insertion, skew at SS     403.3 ps, 48.6 ps            424.4 ps, 49.5 ps
+clock insertion, skew at FF     257.4 ps, 42.6 ps            269.6 ps, 37.6 ps
+setup at SS, sign-off, flat     +27.9 ps, +25.0 ps           +35.3 ps, +25.1 ps
+hold at FF, sign-off, flat      +14.4 ps, +14.0 ps           +11.2 ps, +11.7 ps
+power at TT, ``workload`` run   159.4 mW (estimate)          131.6 mW (estimate)
+static drop, top and tile       1.94% and 0.34%              1.76% and 0.35%
+drop limits, top and tile       2.4% and 0.6%                2% and 1%
+idle over sustained power       7.09%                        7.33%
+=============================== ============================ =======================
+
+The grade's power and current rise with its clock, and each SRAM is taken at 3.7 mW
+in its drop analysis. Both grades leave part of the 3% drop unused, so the same bumps
+serve either.
 
 Views
 =====

@@ -2,6 +2,91 @@
 Releases
 ========
 
+1.2
+===
+
+Release 1.2 adds a 1.1 GHz grade of release 1.1's engine, for more pairs a second
+from the same footprint. The grade is release 1.1's function, the frozen RTL with
+``eco/rtl.patch``, laid out again with ``clk`` at 909 ps inside the released outlines
+and with the released pins, so that it drops into the co-processor floorplan in place
+of the 900 MHz engine. The 900 MHz engine of release 1.1 stays as it was. ``make
+signoff`` rebuilds its databases byte for byte, signs it off, and then builds and signs
+off the grade (``doc/plan.rst``, "The 1.1 GHz grade", and
+``runs/grade-1100-first.rst``).
+
+What is equal at the ports
+--------------------------
+
+Everything that you connect to is equal at both grades: every port with its
+position, layer and order on the edge, the outlines of the tile and the engine, the
+supply straps and bump points, the register map and the function, and the ten scan
+chains' ports. The grade's sign-off configurations hold ports, pins, pin order and
+outline to the released levels by their ``[frozen]`` tables. ``csr_clk`` stays at
+450 MHz and scan shift at 100 MHz, and the port budgets keep their absolute delays.
+
+What differs
+------------
+
+* ``clk`` runs at 909 ps (1.1 GHz) in ``func``. The engine retires a pair every 50.27
+  cycles in the ``workload`` run, 21.9 million pairs a second against 18.0 million.
+* The timing views differ: the Liberty views, the SPEF and the resolved SDC of each
+  mode and corner. The grade's constraints add a clock-path transition limit of 80 ps,
+  and keep the released bound of 1,111 ps on ``rst_n`` into the ``csr_clk``
+  synchronizer.
+* Inside both levels the cells, their placement, the clock trees and the routes
+  differ, and so do the scan chains' order and lengths. Use the grade's netlist and
+  chain lengths for test.
+* The grade draws more current, and its static drop is shared as 0.6% in the tile and
+  2.4% at the top.
+
+Figures
+-------
+
+The grade's figures come from the whole sign-off runs and the project's checks at
+commit ``304d97a``, recorded in ``runs/signoff.csv``. Those that involve the SRAMs
+rest on their typical-only views and are estimates.
+
+================================== ================== ======================
+figure                             ``vtx_tile_1100``  ``coulee_vtx_1100``
+================================== ================== ======================
+sign-off verdict                   PASS, with         PASS, with
+                                   ``[frozen]``       ``[frozen]``
+setup slack, ``func``, SS          +25.5 ps           +27.9 ps
+hold slack, ``func``, FF and SS    +14.0, +43.3 ps    +14.4, +36.4 ps
+static IR drop                     0.34%              VDD 1.94%, VSS 1.90%
+SLVT and RVT shares, closed        2.2%, 88.8%        5.3%, 85.2%
+SLVT and RVT shares, recovered     0.43%, 94.55%      0.25%, 96.57%
+TT leakage, closed                 22.75 uW           41.36 uW
+TT leakage, recovered              10.19 uW           11.51 uW
+power at TT, workload              12.24 mW           159.4 mW (estimate)
+cycles a pair, three contexts      399.9              50.27
+================================== ================== ======================
+
+The top's leakage counts its own standard cells, without the tiles and SRAMs. Across
+both levels the clock insertion delay is 403.3 ps with 48.6 ps of skew at SS, flat
+timing gives +25.0 ps of setup and +14.0 ps of hold, the worst clock-tree pin reaches
+66.1 ps at SS against the 80 ps limit, and the idle interval draws 7.09% of the
+sustained run's standard-cell power.
+
+Release run
+-----------
+
+The grade was signed off in the working tree by ``make signoff SIGNOFF_GRADES=1100
+SIGNOFF_RECORD=1 THREADS=8`` at commit ``304d97a``: SIGNOFF PASS for both levels, every
+project check, the gate-level runs on the grade's netlists, and the views' timing within
+0.0 ps of the sign-off. The 900 MHz engine was rebuilt at the same commit and matched
+release 1.0's digests, and its views matched release 1.1's
+(``runs/release-1.1.sha256``). The release run of both grades from a clean clone has
+not been run yet.
+
+Open items
+----------
+
+``signoff/pending`` is empty at both grades. Release 1.1's open items stand, with two
+changes: counter 8's high-word latch is proved by a property check
+(``make prove-counter``), and the survivor proofs rerun from a checkout
+(``make prove-mutants``).
+
 1.1
 ===
 

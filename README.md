@@ -8,11 +8,18 @@ on an FP32 fused multiply-add pipe under a fixed microcode schedule, three fit c
 to a tile. Passing vertices leave on a 128-bit AXI4-Stream through a collector queue,
 and cuts and counters sit behind AXI4-Lite. The block is built for ASAP7 at 900 MHz in
 two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
-`coulee_vtx`.
+`coulee_vtx`. A 1.1 GHz grade of the same engine, with the same outlines and pins, is
+built beside it (`make GRADE=1100`).
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: release 1.1, counter 8 added by ECO.** Release 1.1 adds counter 8, the track
+**Status: release 1.2 under way, a 1.1 GHz grade beside release 1.1.** The grade gave
+SIGNOFF PASS at both levels, with `[frozen]` outlines and pins equal to the released
+levels, and every project check, the gate-level runs and the views' timing passed on
+it (`make signoff SIGNOFF_GRADES=1100 SIGNOFF_RECORD=1 THREADS=8` at commit `304d97a`).
+Its release run from a clean clone is recorded in `doc/releases.rst`.
+
+**Release 1.1, counter 8 added by ECO.** Release 1.1 adds counter 8, the track
 stream stall counter at 0x60 and 0x64, as an ECO on release 1.0's routed top: no port,
 pin or placed cell of 1.0 moved, and the tile is unchanged. The changed top gave SIGNOFF
 PASS with its `[frozen]` table and goals (`signoff/coulee_vtx_eco.toml`, `runs/eco-1.1.rst`),
@@ -28,31 +35,37 @@ release bars, and the checks, gate-level runs and hand-off views passed
 The tile's figures are release 1.0's, whose whole runs equal those recorded in
 `runs/signoff.csv`. The top's are those of the changed top of release 1.1, from its whole
 sign-off run and the project's checks at the release commit `bc642aa`, which the release
-run found again. Figures that involve the
-SRAMs rest on their typical-only views and are estimates.
+run found again. The 1.1 GHz grade's figures come from its whole sign-off runs and the
+project's checks at commit `304d97a` (`make signoff SIGNOFF_GRADES=1100
+SIGNOFF_RECORD=1 THREADS=8`), recorded in `runs/signoff.csv` as `vtx_tile_1100` and
+`coulee_vtx_1100`. Figures that involve the SRAMs rest on their typical-only views and
+are estimates.
 
-| Target | Limit | Tile | Top, 1.1 | Run |
-|---|---|---|---|---|
-| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
-| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | `make sim-contexts2` |
-| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | whole runs |
-| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | whole runs |
-| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | whole run, `[frozen]` |
-| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | whole runs |
-| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | whole runs |
-| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | whole runs |
-| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | `make check-clock-insertion` |
-| Static IR drop | tile 1%, top 2% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | whole runs |
-| Routed utilization of the tile | 58% within one point | 58.3% | | `make check-utilization` |
-| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | recovery stage's report of the routed database |
-| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | `make check-vt` |
-| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | `make check-leakage-closed` |
-| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | `make check-leakage` |
-| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | `make check-idle-ratio` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | whole runs |
-| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | whole runs |
-| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | `make check-flat-timing` |
-| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | `make check-views` |
+| Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Run |
+|---|---|---|---|---|---|
+| Core clock in `func` | 1.111 ns, grade 0.909 ns | 900 MHz | 900 MHz | 1.1 GHz | constraints |
+| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | 399.9; 50.27, 50.01 to 50.5 by mix | benches, `+test=workload`, `+test=throughput` |
+| Pairs a second, engine, `workload` run | reported | | 18.0 million | 21.9 million | cycles a pair and clock |
+| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | not run at 909 ps | `make sim-contexts2` |
+| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | the same, with the same pins (`[frozen]`) | whole runs |
+| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | 26,860; 24,056, 0.2% above the planned 24,000 | whole runs |
+| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | | whole run, `[frozen]` |
+| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | +25.5 ps; +27.9 ps | whole runs |
+| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | whole runs |
+| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | 196.3, 24.0 ps (tile alone); 403.3, 48.6 ps at SS | `make check-clock-insertion` |
+| Clock-path slew at every clock-tree pin, each corner and mode | 80 ps (grade's constraints; the plan's value at 900 MHz) | 64.2 ps at SS | 77.7 ps at SS | 59.8 ps; 66.1 ps at SS | `make check-clock-slew` |
+| Static IR drop | tile 1%, top 2%; grade 0.6% and 2.4% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | 0.34%; VDD 1.94%, VSS 1.90% | whole runs |
+| Routed utilization of the tile | 58% within one point | 58.3% | | 58.5% | `make check-utilization` |
+| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | 2.2%, 88.8%; 5.3%, 85.2% | recovery stage's report of the routed database |
+| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | 0.43%, 94.55%; 0.25%, 96.57% | `make check-vt` |
+| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | 22.75 uW; 41.36 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
+| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | 10.19 uW; 11.51 uW (tiles and SRAMs apart) | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | 7.09% | `make check-idle-ratio` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; clean | whole runs |
+| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | 12.24 mW; 159.4 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | `make check-flat-timing` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | `make check-views` |
 
 Closed figures are those of the routed databases, recovered ones those of the final
 layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
@@ -71,8 +84,8 @@ the setting. `doc/plan.rst` ("Planned size") gives the counts by unit.
 
 ## Closed and open
 
-Every limit of both levels is met, and `signoff/pending` is empty. These items are open,
-and `doc/plan.rst` gives each with its reason:
+Every limit of both levels is met at both grades, and `signoff/pending` is empty. These
+items are open, and `doc/plan.rst` gives each with its reason:
 
 - Three drawn mutants of the changed top survive the sign-off for want of a reachable
   test: carries and a clear of the counters that need 2,097,152 events or 65,534 pairs,
@@ -84,8 +97,19 @@ and `doc/plan.rst` gives each with its reason:
 - The tile's internal invariants run as a bound checker in `make sim-tile`, `make sim-top`
   and `make sim-gates`. The sign-off's own benches cannot carry it, because its bench
   rules forbid reaching inside the design (`runs/tile-checker.rst`).
-- Counter 8's high word can't become nonzero in simulation (2^32 stall cycles), so the
-  bench checks its latch only with a high word of 0.
+- Counter 8's high word can't become nonzero in simulation, so its high-word latch is
+  proved by property check instead: `make prove-counter` proves by k-induction, from any
+  counter value, that a read of 0x60 latches the high word of the value it returns and
+  that 0x64 returns that word across clears and resets (`runs/counter-latch-proof.rst`).
+  The check starts at the register block's count input, so the copy of the stream pins
+  ahead of it is covered only by the benches.
+- The proofs of the surviving mutants rerun from a checkout with `make prove-mutants`,
+  outside CI. Mutant 93, proved again on the patched track input of 1.1, needs the reset
+  held for 2 cycles, because the ECO's new flop has no reset.
+- At the 1.1 GHz grade, the bound of `rst_n` into the `csr_clk` synchronizer stays at
+  the released 1,111 ps, because one core period of 909 ps, counted from the clock edge
+  with the input delay counted from the mean clock arrival, leaves the path no room
+  (`runs/grade-1100-first.rst`).
 - The SRAMs have typical-only views, so every figure through them is an estimate, and the
   DRC deck checks a sample of windows (`doc/integration.rst`, "Known limits").
 
@@ -99,6 +123,19 @@ replaces (`flow/eco/extract_patch.py`), proves the patched netlist equal to the
 resynthesized one, lays the patch out on the released database with every released
 cell locked (`flow/eco/patch.tcl`), and signs off the tile and the changed top
 (`doc/plan.rst`, "ECO of release 1.1").
+
+## The 1.1 GHz grade
+
+The grade runs `clk` at 909 ps with release 1.1's function, outlines and pins, so that it
+drops into the co-processor floorplan in place of the 900 MHz engine. `make GRADE=1100`
+runs the released flow scripts into `build/grade-1100/` on the patched copy of the
+sources, with the constraints' period chosen by `SPEED_GRADE` and the grade's settings
+files (`flow/settings/*_1100.tcl`), which change only the tile's outline (held to the
+released one), the tree's sink slew, and one held port buffer at the top. Its
+configurations hold ports, pins, pin order and outline to the released levels by
+`[frozen]`. Synthesis against 909 ps gave most of the speed, and recovery still put
+about 95% of the cells of each level on RVT (`doc/plan.rst`, "The 1.1 GHz grade",
+`runs/grade-1100-first.rst`).
 
 ## Outlines and RTL freeze
 
@@ -116,12 +153,14 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
 at both levels, the changed top's lock, design and bench checks on the patched copy
 (`make ci-eco`), the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
-floorplan check, and the early sign-off of both levels' constraints.
+floorplan check, and the early sign-off of both levels' constraints at both grades
+(the 1.1 GHz grade's on its placed tile and synthesized top).
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both released levels to GDS, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, then writes and times the hand-off views of the tile and the changed top |
-| `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the two whole runs |
+| `make signoff` | builds both released levels to GDS, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100` |
+| `make signoff SIGNOFF_GRADES=900` (or `1100`) | the same for one grade |
+| `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the whole runs |
 | `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
 | `make views` | writes the GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode of the tile and the changed top to `build/views`, with a manifest (`TOP_RESULT_DIR=build/coulee_vtx` takes release 1.0's top) |
 | `make check-views` | times each level from the views folder alone against its sign-off run |
@@ -130,14 +169,17 @@ floorplan check, and the early sign-off of both levels' constraints.
 | `make sim-gates` | runs the top bench on the engine's final netlist with the tiles as RTL and the tile checker |
 | `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
 | `make power-sources` | regenerates the sign-off's supply feed points from the grid settings |
-| `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier) |
+| `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier); with `GRADE=1100`, a level of the 1.1 GHz grade, and likewise for the checks, `sim-gates` and views |
 | `make eco-final` | applies the ECO of 1.1 to the released top and builds the changed top's GDS (`eco-synth`, `eco-patch`, `eco-proof`, `eco-route` stop earlier) |
 | `make sim-eco-top` | runs the top bench, with the stall counter's run, on the patched copy |
 | `make checks` | runs the project's own checks of `scripts/checks/` |
+| `make prove-mutants`, `make prove-counter` | proofs of the surviving mutants and of counter 8's high-word latch, outside CI |
+| `make check-release-views` | compares the 900 MHz views with release 1.1's digests (`runs/release-1.1.sha256`) |
 
 The project needs the sign-off command `signoff`, which judges the levels from
-`signoff/vtx_tile.toml`, `signoff/coulee_vtx.toml` (release 1.0's top) and
-`signoff/coulee_vtx_eco.toml` (the changed top of 1.1), and the tools listed in
+`signoff/vtx_tile.toml`, `signoff/coulee_vtx.toml` (release 1.0's top),
+`signoff/coulee_vtx_eco.toml` (the changed top of 1.1) and `signoff/vtx_tile_1100.toml`
+and `signoff/coulee_vtx_1100.toml` (the 1.1 GHz grade), and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. `build/` holds every
 generated result and starts empty. Open items stand in `signoff/pending`.
 
@@ -155,5 +197,6 @@ generated result and starts empty. Open items stand in `signoff/pending`.
 | `scripts/` | the floorplan check, the project's own checks and the design description generator |
 | `signoff/` | sign-off configurations, the specification's limits and `pending` |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes and release notes |
+| `formal/` | mutation patches and property checks that rerun the proofs of `make prove-mutants` and `make prove-counter` |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
