@@ -71,13 +71,16 @@ sustained run's standard-cell power.
 Release run
 -----------
 
-The grade was signed off in the working tree by ``make signoff SIGNOFF_GRADES=1100
-SIGNOFF_RECORD=1 THREADS=8`` at commit ``304d97a``: SIGNOFF PASS for both levels, every
-project check, the gate-level runs on the grade's netlists, and the views' timing within
-0.0 ps of the sign-off. The 900 MHz engine was rebuilt at the same commit and matched
-release 1.0's digests, and its views matched release 1.1's
-(``runs/release-1.1.sha256``). The release run of both grades from a clean clone has
-not been run yet.
+Release 1.2 is commit ``90e1ebf``. A fresh clone of it, placed beside the working
+checkout, ran ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` with an empty ``build/`` and
+an empty home folder in 2:35:55 (``runs/release-1.2.rst``). At 900 MHz it rebuilt both
+levels of 1.0, found them equal to release 1.0's digests, applied the ECO, signed off
+the tile and the changed top under the release bars with every project check, and
+wrote views equal to release 1.1's (``runs/release-1.1.sha256``). It then built the
+1.1 GHz grade and signed off both of its levels under the release bars, with every
+project check, the gate-level runs on the grade's netlists, and views timed within
+0.0 ps of the sign-off. The grade's GDS and netlists equal those of the working tree's
+recorded runs at ``304d97a``.
 
 Open items
 ----------

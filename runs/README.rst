@@ -23,6 +23,7 @@ Run                               Level       Stage        WNS func   TNS func  
 ``release-1.0`` (tile)            vtx_tile    sign-off     +30.7 ps   0          +14.6 ps  0          0          5,841 um2   +48.9 ps       +14.6 ps
 ``grade-1100-first`` (tile)       vtx_tile    placement    +10.9 ps   0          -6.7 ps   not run    not run    5,701 um2
 ``grade-1100-first`` (tile)       vtx_tile    sign-off     +25.5 ps   0          +14.0 ps  0          0          5,865 um2   +43.3 ps       +14.0 ps
+``release-1.2`` (tile, 1.1 GHz)   vtx_tile    sign-off     +25.5 ps   0          +14.0 ps  0          0          5,865 um2   +43.3 ps       +14.0 ps
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
 The shift-mode hold columns are filled where a run kept both corners' figures

@@ -13,11 +13,13 @@ built beside it (`make GRADE=1100`).
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: release 1.2 under way, a 1.1 GHz grade beside release 1.1.** The grade gave
-SIGNOFF PASS at both levels, with `[frozen]` outlines and pins equal to the released
-levels, and every project check, the gate-level runs and the views' timing passed on
-it (`make signoff SIGNOFF_GRADES=1100 SIGNOFF_RECORD=1 THREADS=8` at commit `304d97a`).
-Its release run from a clean clone is recorded in `doc/releases.rst`.
+**Status: release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
+PASS at both levels, with `[frozen]` outlines and pins equal to the released levels,
+and every project check, the gate-level runs and the views' timing passed on it. A
+fresh clone of the release commit `90e1ebf`, with an empty `build/` and an empty home
+folder, ran `make signoff SIGNOFF_RELEASE=1 THREADS=8` for both grades in 2:35:55: the
+900 MHz engine rebuilt byte for byte with views equal to release 1.1's, and all four
+levels gave SIGNOFF PASS under the release bars with every check (`runs/release-1.2.rst`).
 
 **Release 1.1, counter 8 added by ECO.** Release 1.1 adds counter 8, the track
 stream stall counter at 0x60 and 0x64, as an ECO on release 1.0's routed top: no port,
