@@ -384,3 +384,55 @@ what is still missing.
      - The changed top's sign-off (port budgets and port register skew) and
        its equivalence with the resynthesized RTL.
      - run
+
+Compact derivative
+==================
+
+Rows DR-15 to DR-17 come from the review of the compact derivative's plan ("The compact
+derivative" in ``doc/plan.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 24 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-15
+     - The tile's cap of 9,000 um2 and the top's of 125,000 um2 hold together only
+       for part of the tile's window. With the released builder and collector regions
+       of 30 um, the 2:1 tile of 247 rows (8,895 um2) gives a top of 124,905 um2, and
+       the largest 2:1 tile under its cap (248 rows, 8,967 um2) a top of 125,610 um2.
+     - moderate
+     - The plan derives both outlines together. The tile has 246 rows (8,823 um2,
+       70.4% with the released cells), and the top around it is 124,201 um2 with the
+       30 um regions. A tile of 247 or 248 rows would need the builder and collector
+       regions to give 2 um each, which brings the 248-row tile's top to 124,545 um2.
+     - The floorplan figures of both derivative levels, and the top's die area in its
+       whole sign-off run.
+     - open: the derivative has not been laid out
+   * - DR-16
+     - Spare flops with every input tied fail the scan checks as scan flops on no
+       chain, and the clock checks as unclocked registers.
+     - serious
+     - Spare flops are scan flops on their level's ``clk`` and scan chains, with only D
+       tied. The spare check wants a tie on every spare input except a flop's CLK, SE
+       and SI.
+     - The spare check (``make check-spares``) and the scan-shift simulation
+       (``make check-scan-shift``) on the derivative's final netlists of both
+       levels.
+     - open: the derivative has not been laid out
+   * - DR-17
+     - The constant outputs of the spare gates fail the sign-off's structure check,
+       and a ``tool:`` row in the pending list would leave the derivative open.
+     - serious
+     - The spare gates' outputs are open, so the structure check finds no constant
+       output to allow, and an allow entry that names them matches no finding and
+       fails. The configurations list none and say why. A ``tool:`` row is used only
+       for a fault of the sign-off command, and the derivative is then not signed off.
+     - An early run of the sign-off's ``structure``, ``rtl`` and ``equiv`` checks
+       (``--only``) on a placed netlist with spares, the tile before the top.
+     - open: the derivative has not been laid out

@@ -1501,3 +1501,222 @@ period of 909 ps (see `Engine port budgets`_), keeps the released 1,111 ps, and 
 port keeps a held buffer. The floors of the recovery stage stay at their 900 MHz
 values, because the sign-off read the grade's tile 3 ps better and its first top 6 ps
 worse than the layout tool, within the 25 ps and 40 ps that the floors keep.
+
+The compact derivative
+======================
+
+The compact derivative is the 900 MHz engine with release 1.1's function on a smaller
+die, with spare cells for later changes in metal only. It is built from the frozen RTL
+with ``eco/rtl.patch`` applied, which changes only the top, and both levels are laid out
+in full. The levels are ``vtx_tile_compact`` and ``coulee_vtx_compact``. Their limits
+(``signoff/vtx_tile_compact.limits.toml`` and ``signoff/coulee_vtx_compact.limits.toml``)
+are those of the 900 MHz engine with a die area of at most 9,000 um2 for the tile and
+125,000 um2 for the top. ``make GRADE=compact`` builds them into ``build/compact/`` with
+the 900 MHz flow scripts and constraints and the settings in
+``flow/settings/<level>_compact.tcl``. Clocks, modes, port budgets, pin sides and layers,
+SRAMs, the metal stack and the shares of the static drop are those of the 900 MHz
+engine, and the rest of this specification applies as written.
+
+Compact tile outline
+--------------------
+
+The compact tile is a 2:1 rectangle at 70% routed utilization, spare cells counted, with
+the released 1.08 um core margin. Its logic is the released tile's, so the outline is
+sized from the released routed cell area, which grew by 1.063 from the scan netlist.
+
+=============================================== ===================== =====================
+figure                                          value                 source
+=============================================== ===================== =====================
+cell area after the scan swap                   5,492.9 um\ :sup:`2`  ``scan.cells.rpt``
+routed cells, 30,190 without taps               5,841.2 um\ :sup:`2`  ``final.cells.rpt``
+taps and end caps, 1,179                        34.4 um\ :sup:`2`     ``final.cells.rpt``
+spare cells, 24 groups                          40.6 um\ :sup:`2`     `Spare cells`_
+total                                           5,916.2 um\ :sup:`2`
+core area at 70%                                8,451.7 um\ :sup:`2`
+die height at 2:1                               66.55 um (246.5 rows)
+die, 246 rows                                   132.84 x 66.42 um     8,823.2 um\ :sup:`2`
+core                                            130.68 x 64.26 um     8,397.5 um\ :sup:`2`
+released cells, 1,076 taps and spares on it     70.4%
+=============================================== ===================== =====================
+
+The reports are the released tile's (``build/vtx_tile/reports/``), where the same cells
+and taps fill 58.3% of a 10,084.3 um2 core. The height falls between two whole rows. The
+first run of the derivative took the larger, 247 rows (133.38 x 66.69 um), and routed at
+69.5% with 1,080 taps and 30,249 cells of 5,851.5 um2, half a point low, so the tile has
+246 rows. Its own first run routed at 70.2% (``runs/compact-first.rst``). The die is
+83.6% of the released 10,550.2 um2 and 98.0% of its cap. The floorplan stage takes the
+outline as a fixed setting, and the 213 pins keep their order and layer on a south edge
+9% shorter.
+
+Compact top outline
+-------------------
+
+The top keeps the released arrangement around the compact tiles. Its floorplan stage
+(``flow/coulee_vtx/floorplan.tcl``) takes the tile's size from its abstract, adds the parts
+below, and snaps each column edge to the 0.432 um track step and each tile row to the
+0.27 um row. The released column equals the die in ``build/coulee_vtx/logs/floorplan.log``.
+The parts other than the tiles add 140.18 um across the released top, 139.97 um across
+the compact one, and 40.50 um up both. The hold-buffer channel is sized at 9.94 um and
+the snapping widens it.
+
+================================ ============ ============
+width, west to east (um)         released     compact
+================================ ============ ============
+core margin                      1.08         1.08
+edge gap                         2.81         2.81
+event store, west column         16.72        16.72
+hold-buffer channel              10.06        10.06
+event store, east column         16.72        16.72
+pair builder region              29.94        29.94
+tile, west column                145.26       132.84
+column channel                   11.99        11.88
+tile, east column                145.26       132.84
+collector region                 30.13        30.02
+queue SRAMs                      16.72        16.72
+edge gap                         2.94         2.94
+core margin                      1.08         1.08
+die width                        430.70       405.65
+================================ ============ ============
+
+================================ ============ ============
+height, south to north (um)      released     compact
+================================ ============ ============
+core margin                      1.08         1.08
+stack margin                     4.32         4.32
+tile row 4                       72.63        66.42
+south spine                      11.88        11.88
+tile row 3                       72.63        66.42
+middle channel                   5.94         5.94
+tile row 2                       72.63        66.42
+north spine                      11.88        11.88
+tile row 1                       72.63        66.42
+stack margin                     4.32         4.32
+core margin                      1.08         1.08
+die height                       331.02       306.18
+================================ ============ ============
+
+With the released builder and collector regions of 30 um, the compact tile gives a top of
+405.65 x 306.18 um (1.32:1), 124,201 um2, 12.9% below the released 142,572 um2 and
+799 um2 under the cap. A larger tile, below 70%, closes less well. The 247-row tile of the
+first run gives 124,905 um2, 95 um2 under the cap, and the largest 2:1 tile under its own
+cap (248 rows, 8,967 um2) gives 125,610 um2, over it. Such a tile needs the builder and
+collector regions to give 2 um each, to 28 um, which brings the 248-row tile to
+124,545 um2 (DR-15 in the design review). At 246 rows the regions keep their 30 um. The top's standard
+cells, 6,730 um2 in the changed top of release 1.1 (``runs/signoff.csv``), take about 19%
+of the core left free by the macros and their halos, against 16% in the released top. The
+spines stay 11.88 um wide and carry the wires of `Spine tracks`_ over a shorter length.
+
+Routability at 70%
+------------------
+
+Two risks come with the denser tile:
+
+* Pin access on M1 and M2. Cell pins are on M1 and are reached from M2, the lowest signal
+  layer. At 70% more cells stand side by side in a row, and fewer M2 tracks over a pin are
+  free to reach it.
+* Congestion in the FMA (``vtx_fma``, with the Booth encoding of ``vtx_fma_booth`` and the
+  carry-save tree of ``vtx_fma_tree`` and ``vtx_fma_csa``), in the register file
+  (``vtx_register_file``, 3,072 flops with three read ports) and in the operand select
+  (``vtx_operand_select``, the read multiplexers over the registers and pair words).
+
+The compact tile places at a density of 0.76. The released tile placed at 0.64 with a
+placed share of 56.6% (``build/vtx_tile/reports/place.cells.rpt``), 7.4 points below the
+density. Its placed cells (5,670.0 um2) with the taps and spares fill about 68.3% of the
+compact core, and 0.76 leaves 7.7 points above that. The first run placed at 68.2%.
+
+The compact tile is judged on its placed database and its global route, before any
+detailed route. The global route must show no overflow on any layer, and its congestion
+map by layer, with a picture of the placed tile, shows how full M2 and M3 are over the
+three units. Pin access shows only in the detailed route, whose report is read after that.
+
+Power grid
+----------
+
+The tile keeps its M5 and M6 straps at a pitch of 5.4 um, and the top keeps its grid.
+This was judged by scaling the released drop. The compact tile draws the released tile's
+power, since its logic is the same and the spares do not switch, on 8,823.2 instead of
+10,550.2 um2, so its power density rises by 1.20. At a fixed strap pitch the static drop
+follows the current per unit area, because each strap segment carries the current of the
+cells beneath it. The released tile dropped 0.35% on VDD and 0.33% on VSS
+(``runs/release-1.1.rst``), which scales to 0.42% and 0.39% (estimate) against the tile's
+1%. The scaling is cautious, since the tile of the 1.1 GHz grade drew 12.24 mW against
+10.16 mW on the same grid and dropped 0.34% on VDD (``runs/release-1.2.rst``). The
+top's drop rests on the SRAMs' typical-only views and is read again in the first routed
+run of the derivative.
+
+Spare cells
+-----------
+
+The cells of a spare group stand side by side in one row. They are RVT
+(``*_ASAP7_75t_R``), and each is named ``spare_gNN_<kind>``, where NN is the group's
+number from 00. The tie's output net is ``spare_gNN_low``.
+
+=============== ====== ============ ============================
+cell            count  width (um)   kinds
+=============== ====== ============ ============================
+``INVx1``       2      0.162        ``inv0``, ``inv1``
+``NAND2x1``     2      0.324        ``nand0``, ``nand1``
+``NOR2x1``      2      0.324        ``nor0``, ``nor1``
+``AOI21x1``     1      0.432        ``aoi``
+``OAI21x1``     1      0.432        ``oai``
+``XOR2x1``      1      0.648        ``xor``
+``BUFx2``       1      0.270        ``buf``
+``SDFHx1``      2      1.350        ``flop0``, ``flop1``
+``TIELOx1``     1      0.162        ``tie``
+group           13     6.264        1.69 um\ :sup:`2`
+=============== ====== ============ ============================
+
+The groups make up about 1% of each level's placed cells, as the released levels count
+them (`Planned size`_). Each group stands on the free stretch of row nearest to a point of
+a grid over the core. The reach of the spares is the distance from the farthest
+placement site to the nearest group's outline, and the plan bounds it at 16 um in the
+tile and 45 um at the top, where the macros keep the groups apart.
+
+====================== ========= ======== ============= ==================== ============
+level                  released  groups   spare cells   grid                 farthest
+                       cells                                                 site
+====================== ========= ======== ============= ==================== ============
+``vtx_tile_compact``   30,190    24       312 (1.03%)   6 x 4, 21.78 x       11.1 um
+                                                        16.07 um
+``coulee_vtx_compact`` 41,846    35       455 (1.09%)   7 x 5, 57.64 x       41.6 um
+                                                        60.80 um
+====================== ========= ======== ============= ==================== ============
+
+In the top, a grid point on a macro or its halo moves to the nearest free stretch, and a
+point whose group would stand within half a step of another is left out. On the 7 by 5
+grid every point gave a group, and an 8 by 6 grid gave 44 groups (1.4%) with four points
+left out. The farthest sites are those of the first routed runs (``make check-spares``). Within one
+group's reach a change can use up to 10 gates and 2 flops. The tile holds 240 gates and
+48 flops in all, and the top 350 gates and 70 flops.
+
+Every gate input is tied to the group's TIELO output, and gate outputs are left open.
+Spare flops are scan flops on their level's ``clk`` tree and scan chains, with only D
+tied. CLK is on ``clk``, SE on ``scan_en``, and the placement stage stitches SI and QN
+into the chains. Tied clock and scan pins would fail the scan checks, which fail any scan
+flop on no chain, and would leave an unclocked register (DR-16).
+
+The spare stage (``flow/spares.tcl``) runs between the scan swap and placement. It places
+every group FIXED and writes ``spares.odb``, ``spares.def`` and a manifest
+(``reports/spares.rpt``) that gives each spare cell's group, name, master, lower-left corner
+in microns and orientation. Gates and ties carry dont_touch from the spare stage on, and
+flops from after the clock tree, because the tree builder does not take a dont_touch sink.
+No later stage moves, resizes or removes a spare, and ``make check-spares`` checks the
+final layout and netlist of each level against the manifest.
+
+The spare gates' outputs are left open, so no net carries their constant. The sign-off's
+structure check reports none of them, and an allow entry that names them matches no
+finding, which fails the check, as the first logic run of the compact tile showed. The
+configurations therefore list none, and say why (DR-17). A ``tool:`` row in the pending
+list is used only for a fault of the sign-off command, and it leaves the derivative open,
+not signed off.
+
+Clock-path transition
+---------------------
+
+The derivative's constraints carry ``set_max_transition -clock_path 80`` (ps) on every
+clock, the value derived for the 1.1 GHz grade in `Clock tree and clock transition`_. The
+trees of both levels, the spare flops among their sinks, are built to a sink slew of
+65 ps instead of 75 ps, because routing adds to the slew that the tree builder estimates,
+and the released top's worst clock-tree pin read 77.7 ps at SS. The grade's trees, built
+to the same 65 ps, read at most 59.8 ps in the tile and 66.1 ps at the top
+(``runs/release-1.2.rst``).
