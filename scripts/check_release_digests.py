@@ -12,7 +12,24 @@ def digest(path):
     if path.suffix == ".spef":
         lines = data.splitlines(keepends=True)
         data = b"".join(line for line in lines if not line.startswith(b"*DATE "))
+    elif path.suffix == ".sdc":
+        data = b"".join(sorted_derates(data.splitlines(keepends=True)))
     return hashlib.sha256(data).hexdigest()
+
+
+# Sort each run of derates on library cells
+# The timer writes them in no fixed order, so two runs on one database can differ there.
+def sorted_derates(lines):
+    result = []
+    run = []
+    for line in lines + [b""]:
+        if line.startswith(b"set_timing_derate ") and b"[get_lib_cells " in line:
+            run.append(line)
+            continue
+        result.extend(sorted(run))
+        run = []
+        result.append(line)
+    return result
 
 
 def main():
