@@ -3,29 +3,42 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
-# Speed grade
-# GRADE=1100 builds the 1.1 GHz grade of release 1.1 in a folder of its own under the build
-# folder, from the patched copy of the sources that the 900 MHz build keeps. The constraints
-# read the grade from SPEED_GRADE.
+# Speed grade and derivative
+# GRADE=1100 builds the 1.1 GHz grade of release 1.1, and GRADE=compact its compact
+# derivative, each in a folder of its own under the build folder, from the patched copy of
+# the sources that the 900 MHz build keeps. The constraints read the grade from SPEED_GRADE
+# and the derivative from DERIVATIVE. The derivative's levels carry spare cells.
 GRADE ?= 900
 ROOT_BUILD := $(BUILD)
 ifeq ($(GRADE),1100)
 override BUILD := $(ROOT_BUILD)/grade-1100
 export SPEED_GRADE := 1100
+unexport DERIVATIVE
 CORE_PERIOD_NS := 0.909
 GRADE_SUFFIX := _1100
 FLOW_RTL_DIR := $(ROOT_BUILD)/eco/src/rtl
 FLOW_RTL_READY := $(ROOT_BUILD)/eco/src/applied
 else ifeq ($(GRADE),900)
-unexport SPEED_GRADE
+unexport SPEED_GRADE DERIVATIVE
 CORE_PERIOD_NS := 1.111
 GRADE_SUFFIX :=
 FLOW_RTL_DIR := rtl
 FLOW_RTL_READY :=
+else ifeq ($(GRADE),compact)
+override BUILD := $(ROOT_BUILD)/compact
+unexport SPEED_GRADE
+export DERIVATIVE := compact
+CORE_PERIOD_NS := 1.111
+GRADE_SUFFIX := _compact
+FLOW_RTL_DIR := $(ROOT_BUILD)/eco/src/rtl
+FLOW_RTL_READY := $(ROOT_BUILD)/eco/src/applied
+SPARE_LEVELS := vtx_tile coulee_vtx
+SPARE_CHECK_LEVELS := $(SPARE_LEVELS)
+TILE_UTILIZATION_PCT := 70
 else
-$(error GRADE must be 900 or 1100)
+$(error GRADE must be 900, 1100 or compact)
 endif
 
 .PHONY: all cases sim ci ci-function ci-early signoff views clean design-json
@@ -76,16 +89,27 @@ ci-early-grade: eco-sources
 	signoff run signoff/coulee_vtx_1100.toml --early $(ROOT_BUILD)/grade-1100/coulee_vtx/synth/synth.v \
 	  --out $(ROOT_BUILD)/ci/coulee_vtx_1100.early
 
+# Constraints of the compact derivative under the early sign-off: the placed tile with its
+# spares and the synthesized top
+ci-early-compact: eco-sources
+	@$(GRADE_MAKE) GRADE=compact tile-place top-synth
+	@$(GRADE_MAKE) GRADE=compact tile-check
+	signoff run signoff/vtx_tile_compact.toml --early $(ROOT_BUILD)/compact/vtx_tile/place.def \
+	  --out $(ROOT_BUILD)/ci/vtx_tile_compact.early
+	signoff run signoff/coulee_vtx_compact.toml --early $(ROOT_BUILD)/compact/coulee_vtx/synth/synth.v \
+	  --out $(ROOT_BUILD)/ci/coulee_vtx_compact.early
+
 # Test command of the continuous integration
 # The benches also run at two fit contexts, the value at which the throughput limits are stated,
 # the patched copy of release 1.1 runs its own lock, design and bench checks, and the 1.1 GHz
-# grade's constraints pass the early sign-off.
-ci: model-test ci-function ci-eco sim-contexts2 ci-flow ci-early ci-early-grade
+# grade's and the compact derivative's constraints pass the early sign-off.
+ci: model-test ci-function ci-eco sim-contexts2 ci-flow ci-early ci-early-grade ci-early-compact
 
-# Sign-off of every grade
-# The 900 MHz engine of release 1.1 comes first, because the 1.1 GHz grade starts from its
-# patched sources and is held to its outlines and pins. SIGNOFF_GRADES=900 or 1100 runs one.
-SIGNOFF_GRADES ?= 900 1100
+# Sign-off of every grade and of the derivative
+# The 900 MHz engine of release 1.1 comes first, because the 1.1 GHz grade and the compact
+# derivative start from its patched sources and are held to its ports. SIGNOFF_GRADES=900,
+# 1100 or compact runs one.
+SIGNOFF_GRADES ?= 900 1100 compact
 signoff:
 	@failed=""; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -101,15 +125,16 @@ signoff:
 # release 1.1's. The 1.1 GHz grade first makes sure that the released databases it is held
 # to are built.
 GATES_TESTS_RELEASE := workload core_reset stall_counter
-ifeq ($(GRADE),1100)
-GRADE_TOP_SIGNOFF := top-signoff
-GRADE_TOP_NAME := coulee_vtx
-GRADE_VIEWS_CHECK :=
-else
+ifeq ($(GRADE),900)
 GRADE_TOP_SIGNOFF := eco-signoff
 GRADE_TOP_NAME := coulee_vtx_eco
-GRADE_VIEWS_CHECK := check-release-views
+RELEASE_DIGESTS := runs/release-1.0.sha256 runs/release-1.1.sha256
+else
+GRADE_TOP_SIGNOFF := top-signoff
+GRADE_TOP_NAME := coulee_vtx
+RELEASE_DIGESTS := $(if $(filter 1100,$(GRADE)),runs/release-1.2.sha256)
 endif
+GRADE_VIEWS_CHECK := $(if $(RELEASE_DIGESTS),check-release-views)
 signoff-grade:
 	@$(if $(GRADE_SUFFIX),$(GRADE_MAKE) GRADE=900 tile-final eco-final || exit 1;) \
 	failed=""; \
@@ -123,12 +148,18 @@ signoff-grade:
 	$(MAKE) views || { echo "signoff: grade $(GRADE): views failed"; exit 1; }; \
 	$(MAKE) check-views $(GRADE_VIEWS_CHECK) || { echo "signoff: grade $(GRADE): checks of the views failed"; exit 1; }
 
-# Release 1.1's views against the digests of its release run
-RELEASE_VIEW_DIGESTS := runs/release-1.1.sha256
+# Released databases and views against the digests of their release runs
+# At 900 MHz the rebuilt GDS and netlists must equal release 1.0's and the views release
+# 1.1's, and the 1.1 GHz grade's views release 1.2's.
 check-release-views:
-	$(PYTHON) scripts/check_release_digests.py $(RELEASE_VIEW_DIGESTS) --build $(BUILD)
+	@failed=""; \
+	for digests in $(RELEASE_DIGESTS); do \
+	  $(PYTHON) scripts/check_release_digests.py $$digests --build $(BUILD) || failed="$$failed $$digests"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-release-views: failed:$$failed"; exit 1; fi
 
 # The same comparison with one digest changed must fail
+RELEASE_VIEW_DIGESTS := $(lastword $(RELEASE_DIGESTS))
 check-release-views-bad:
 	@mkdir -p $(BUILD)/views-check
 	@awk '!done && /^[0-9a-f]{64}  /{ $$1 = "0" substr($$1, 2); done = 1 } { print }' $(RELEASE_VIEW_DIGESTS) \
@@ -139,7 +170,7 @@ check-release-views-bad:
 	  || { echo "check-release-views-bad: not exactly the changed digest failed"; exit 1; }
 	@echo "check-release-views-bad: the changed digest failed, as it must"
 
-.PHONY: ci-early-grade signoff-grade check-release-views check-release-views-bad
+.PHONY: ci-early-grade ci-early-compact signoff-grade check-release-views check-release-views-bad
 
 # Hand-off views of each level: GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC
 # of each mode, and a manifest that ties them to the commit and to each level's sign-off run

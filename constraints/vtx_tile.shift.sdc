@@ -18,10 +18,12 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Clock-path transition of the 1.1 GHz grade
+# Clock-path transition of the 1.1 GHz grade and of the compact derivative
 # 80 ps at SS keeps every flop and clock gate at or near the 60 ps that the clock pins are
-# held to at TT, by the kit's SS to TT ratio of transition (doc/plan.rst).
-if {$speed_grade == 1100} {
+# held to at TT, by the kit's SS to TT ratio of transition (doc/plan.rst). DERIVATIVE in the
+# environment names the derivative (compact), which has the 900 MHz clocks.
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+if {$speed_grade == 1100 || $derivative eq "compact"} {
   set_max_transition -clock_path 80 [all_clocks]
 }
 

@@ -16,6 +16,12 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 level_step cts_after_tree
 set_propagated_clock [all_clocks]
 
+# Hold the spare flops
+# The tree builder refuses a sink under dont_touch, so the spare flops are held only now.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Read the constraints again
 # The port budgets count from the tree's mean arrival once the tree is built.
 estimate_parasitics -placement

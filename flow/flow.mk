@@ -14,7 +14,7 @@ FLOW_LIB_RTL = $(call flow_rtl,rtl/lib/*.sv)
 FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(call flow_rtl,rtl/tile/*.sv)
 FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(call flow_rtl,rtl/top/*.sv)
 
-.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-timing tile-equiv tile-check \
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-timing tile-equiv tile-check \
   tile-cts tile-route tile-recover tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
 FORCE:
 
@@ -81,10 +81,20 @@ $(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.hash $(TILE_DIR)/pdn.odb
 	$(call layout,TILE,flow/scan.tcl,scan)
 tile-scan: $(TILE_DIR)/scan.odb
 
-$(TILE_DIR)/place.hash: FORCE $(TILE_DIR)/scan.hash
-	$(call stamp,$(TILE_DIR)/scan.hash flow/place.tcl flow/stitch.tcl,)
-$(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/scan.odb
-	$(call layout,TILE,flow/place.tcl,place)
+# Spare cells, in a build that carries them, between the scan swap and placement
+SPARE_LEVELS ?=
+place_input = $(if $(filter $(1),$(SPARE_LEVELS)),spares,scan)
+TILE_PLACE_INPUT := $(call place_input,$(TILE))
+$(TILE_DIR)/spares.hash: FORCE $(TILE_DIR)/scan.hash
+	$(call stamp,$(TILE_DIR)/scan.hash flow/spares.tcl,)
+$(TILE_DIR)/spares.odb: $(TILE_DIR)/spares.hash $(TILE_DIR)/scan.odb
+	$(call layout,TILE,flow/spares.tcl,spares)
+tile-spares: $(TILE_DIR)/spares.odb
+
+$(TILE_DIR)/place.hash: FORCE $(TILE_DIR)/$(TILE_PLACE_INPUT).hash
+	$(call stamp,$(TILE_DIR)/$(TILE_PLACE_INPUT).hash flow/place.tcl flow/stitch.tcl,)
+$(TILE_DIR)/place.odb: $(TILE_DIR)/place.hash $(TILE_DIR)/$(TILE_PLACE_INPUT).odb
+	$(call layout,TILE,flow/place.tcl,place,PLACE_INPUT=$(TILE_DIR)/$(TILE_PLACE_INPUT).odb)
 tile-place: $(TILE_DIR)/place.odb
 
 # Tile clock tree, routing, recovery and final database

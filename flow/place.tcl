@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/stitch.tcl
-read_db $::env(STAGE_DIR)/scan.odb
+read_db $::env(PLACE_INPUT)
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $place_dont_use

@@ -86,6 +86,7 @@ proc stitch_chain {block k clock ordered buffer_cell report} {
 }
 
 # Remove buffers and ties left without loads
+# Cells under dont_touch, such as spare cells, stay.
 proc remove_unloaded_drivers {block} {
   set removed 1
   while {$removed} {
@@ -93,6 +94,7 @@ proc remove_unloaded_drivers {block} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match TIE* $master] && ![string match BUF* $master]} continue
+      if {[$inst isDoNotTouch]} continue
       set loads 0
       foreach term [$inst getITerms] {
         if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue

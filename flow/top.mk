@@ -33,10 +33,19 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.hash $(TOP_DIR)/pdn.odb
 	$(call layout,TOP,flow/scan.tcl,scan)
 top-scan: $(TOP_DIR)/scan.odb
 
-$(TOP_DIR)/place.hash: FORCE $(TOP_DIR)/scan.hash
-	$(call stamp,$(TOP_DIR)/scan.hash $(TOP_FLOW)/place.tcl flow/stitch.tcl $(TILE_DIR)/reports/scan_chains.rpt,)
-$(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash $(TOP_DIR)/scan.odb
-	$(call layout,TOP,$(TOP_FLOW)/place.tcl,place,TILE_SCAN_REPORT=$(TILE_DIR)/reports/scan_chains.rpt)
+TOP_PLACE_INPUT := $(call place_input,$(TOP))
+$(TOP_DIR)/spares.hash: FORCE $(TOP_DIR)/scan.hash
+	$(call stamp,$(TOP_DIR)/scan.hash flow/spares.tcl,)
+$(TOP_DIR)/spares.odb: $(TOP_DIR)/spares.hash $(TOP_DIR)/scan.odb
+	$(call layout,TOP,flow/spares.tcl,spares)
+top-spares: $(TOP_DIR)/spares.odb
+
+$(TOP_DIR)/place.hash: FORCE $(TOP_DIR)/$(TOP_PLACE_INPUT).hash
+	$(call stamp,$(TOP_DIR)/$(TOP_PLACE_INPUT).hash $(TOP_FLOW)/place.tcl flow/stitch.tcl \
+	  $(TILE_DIR)/reports/scan_chains.rpt,)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash $(TOP_DIR)/$(TOP_PLACE_INPUT).odb
+	$(call layout,TOP,$(TOP_FLOW)/place.tcl,place,PLACE_INPUT=$(TOP_DIR)/$(TOP_PLACE_INPUT).odb \
+	  TILE_SCAN_REPORT=$(TILE_DIR)/reports/scan_chains.rpt)
 top-place: $(TOP_DIR)/place.odb
 
 # Top timing by mode, at the slow corner with ideal clocks

@@ -31,6 +31,12 @@ set targets {
 }
 if {![dict exists $targets $design]} { error "check: no targets for $design" }
 set target [dict get $targets $design]
+
+# Take the compact derivative's tile to 70%
+# DERIVATIVE in the environment names the derivative, as in the constraints.
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "compact" && $design eq "vtx_tile"} {
+  dict set target utilization 0.70
+}
 set failures 0
 proc verdict {name ok text} {
   global failures

@@ -122,6 +122,17 @@ def grade(design, build="build"):
     return design
 
 
+def derivative(design, build="build"):
+    """A level of the compact derivative: the patched copy at 900 MHz, with its own flow settings."""
+    source = build + "/eco/src/"
+    design = json.loads(json.dumps(design))
+    if not design["files"][0].startswith(source):
+        design["files"] = [source + path for path in design["files"]]
+        design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
+    design["flow"]["config"] = design["flow"]["config"].replace(".tcl", "_compact.tcl")
+    return design
+
+
 def write(path, content):
     text = json.dumps(content, indent=2) + "\n"
     with open(path, "w") as handle:
@@ -135,4 +146,6 @@ if __name__ == "__main__":
     write("eco/design.json", eco())
     write("designs/vtx_tile_1100.json", grade(tile()))
     write("designs/coulee_vtx_1100.json", grade(eco()))
+    write("designs/vtx_tile_compact.json", derivative(tile()))
+    write("designs/coulee_vtx_compact.json", derivative(eco()))
     sys.exit(0)

@@ -135,6 +135,13 @@ def substitute(path, line, kind, word, variables):
 def read_settings(path):
     variables = {}
     for line, words in tcl_commands(path):
+        # A derivative's settings source the level's own file beside them first
+        if words[0] == ("bare", "source"):
+            base = re.fullmatch(r"([A-Za-z0-9_]+\.tcl)\]", words[-1][1])
+            if " ".join(word for _, word in words[1:-1]) != "[file join [file dirname [info script]]" or not base:
+                raise SourceError(f"{path}:{line}: only a settings file beside this one may be sourced")
+            variables.update(read_settings(path.parent / base.group(1)))
+            continue
         values = [substitute(path, line, kind, word, variables) for kind, word in words]
         if values[0] != "set" or len(values) != 3:
             raise SourceError(f"{path}:{line}: a settings file holds only set commands")
@@ -391,47 +398,57 @@ def split_config(path):
     return head, BEGIN + "\n" + body + END + "\n", tail
 
 
+def feed_blocks(suffix):
+    # Read the settings and grids of both levels
+    settings = {level: read_settings(ROOT / "flow/settings" / f"{level}{suffix}.tcl") for level in (TILE, TOP)}
+    settings[TOP].update(read_settings(ROOT / "flow/settings" / f"{TOP}_bumps.tcl"))
+    grids = {level: read_grids(ROOT / "flow" / level / "pdn_grid.tcl", settings[level]) for level in (TILE, TOP)}
+    configs = {level: ROOT / "signoff" / f"{level}{suffix}.toml" for level in (TILE, TOP)}
+
+    # Read the outlines and the tile placements
+    tile_die, _ = read_def(layout_def(configs[TILE]))
+    top_die, placements = read_def(layout_def(configs[TOP]), settings[TOP]["floorplan_tile_master"])
+    say(f"{TILE}{suffix} die {number(tile_die[2] - tile_die[0])} x {number(tile_die[3] - tile_die[1])} um, "
+        f"{TOP}{suffix} die {number(top_die[2] - top_die[0])} x {number(top_die[3] - top_die[1])} um, "
+        f"{len(placements)} tiles placed")
+
+    # Derive the feed points
+    return {
+        TILE: block(*tile_points(settings[TILE], settings[TOP], grids[TILE], grids[TOP], tile_die, placements)),
+        TOP: block(*top_points(settings[TOP], grids[TOP], top_die)),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare the committed lists, write nothing")
+    parser.add_argument("--released", action="store_true", help="leave out the compact derivative's configurations")
     arguments = parser.parse_args()
 
     try:
-        # Read the settings and grids of both levels
-        settings = {level: read_settings(ROOT / "flow/settings" / f"{level}.tcl") for level in (TILE, TOP)}
-        settings[TOP].update(read_settings(ROOT / "flow/settings" / f"{TOP}_bumps.tcl"))
-        grids = {level: read_grids(ROOT / "flow" / level / "pdn_grid.tcl", settings[level]) for level in (TILE, TOP)}
-        configs = {level: ROOT / "signoff" / f"{level}.toml" for level in (TILE, TOP)}
-
-        # Read the outlines and the tile placements
-        tile_die, _ = read_def(layout_def(configs[TILE]))
-        top_die, placements = read_def(layout_def(configs[TOP]), settings[TOP]["floorplan_tile_master"])
-        say(f"{TILE} die {number(tile_die[2] - tile_die[0])} x {number(tile_die[3] - tile_die[1])} um, "
-            f"{TOP} die {number(top_die[2] - top_die[0])} x {number(top_die[3] - top_die[1])} um, "
-            f"{len(placements)} tiles placed")
-
-        # Derive the feed points
-        blocks = {
-            TILE: block(*tile_points(settings[TILE], settings[TOP], grids[TILE], grids[TOP], tile_die, placements)),
-            TOP: block(*top_points(settings[TOP], grids[TOP], top_die)),
-        }
-
-        # Compare or rewrite the configurations
+        # Derive the feed points of the released outlines and of the compact derivative's
         # The changed top of release 1.1 and both levels of the 1.1 GHz grade keep the released
         # outlines and grids, so they take the released points.
+        blocks = feed_blocks("")
+        targets = [(level, ROOT / "signoff" / f"{level}.toml", blocks[level]) for level in (TILE, TOP)]
+        targets.append((TOP, ROOT / "signoff" / f"{TOP}_eco.toml", blocks[TOP]))
+        targets += [(level, ROOT / "signoff" / f"{level}_1100.toml", blocks[level]) for level in (TILE, TOP)]
+        if not arguments.released:
+            blocks = feed_blocks("_compact")
+            targets += [(level, ROOT / "signoff" / f"{level}_compact.toml", blocks[level]) for level in (TILE, TOP)]
+
+        # Compare or rewrite the configurations
         stale = []
-        targets = list(configs.items()) + [(TOP, ROOT / "signoff" / f"{TOP}_eco.toml")]
-        targets += [(level, ROOT / "signoff" / f"{level}_1100.toml") for level in (TILE, TOP)]
-        for level, path in targets:
+        for level, path, derived in targets:
             head, committed, tail = split_config(path)
-            if committed == blocks[level]:
+            if committed == derived:
                 say(f"{path.relative_to(ROOT)}: up to date")
                 continue
             if arguments.check:
                 stale.append(str(path.relative_to(ROOT)))
                 say(f"{path.relative_to(ROOT)}: the committed feed points differ from the settings")
             else:
-                path.write_text(head + blocks[level] + tail)
+                path.write_text(head + derived + tail)
                 say(f"{path.relative_to(ROOT)}: rewritten")
     except KeyError as error:
         say(f"FAIL: setting or option {error} is missing")
