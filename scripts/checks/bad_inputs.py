@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--tile-sdc", required=True)
     parser.add_argument("--top-sdc", required=True)
     parser.add_argument("--windows", required=True, help="dump windows of the idle-ratio check")
+    parser.add_argument("--spare-manifest", help="spare stage manifest of a level with spare cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -74,6 +75,18 @@ def main():
         write(args.out, "windows_swapped", f"busy {lines['idle']}\nidle {lines['busy']}\n", "busy and idle swapped")
     else:
         print(f"checks-selftest: no {args.windows}, so no swapped windows")
+
+    # move the first spare cell of the manifest one site to the right
+    if args.spare_manifest:
+        if not os.path.isfile(args.spare_manifest):
+            sys.exit(f"checks-selftest: no {args.spare_manifest}")
+        lines = read(args.spare_manifest).splitlines()
+        words = lines[1].split() if len(lines) > 1 else []
+        if len(words) != 6:
+            sys.exit(f"checks-selftest: no spare cell in {args.spare_manifest}")
+        words[3] = f"{float(words[3]) + 0.054:.3f}"
+        lines[1] = " ".join(words)
+        write(args.out, "spares_moved.rpt", "\n".join(lines) + "\n", f"{words[1]} moved by one site in the manifest")
 
 
 if __name__ == "__main__":

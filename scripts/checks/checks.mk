@@ -27,7 +27,7 @@ CHECK_FAIL = $(PYTHON) $(CHECKS)/check_result.py --level $(LEVEL)
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks checks-selftest check-vt check-leakage check-leakage-closed check-utilization check-four-state check-scan-shift \
-  check-clock-insertion check-flat-timing check-idle-ratio check-clock-slew CHECK_FORCE
+  check-clock-insertion check-flat-timing check-idle-ratio check-clock-slew check-spares CHECK_FORCE
 CHECK_FORCE:
 
 # Layout sessions and simulations of the checks run on few threads
@@ -102,9 +102,11 @@ check-leakage:
 check-leakage-closed:
 	@$(CHECK_MAKE) check-leakage LEVEL=$(LEVEL) DB=$(BUILD)/$(LEVEL)/route.odb LEAKAGE_STATE=.closed
 
-# Standard-cell utilization, 58% within one point on the tile
+# Standard-cell utilization within one point of the tile's target: 58%, and 70% in the
+# compact derivative, whose Makefile setting names it
 UTILIZATION_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call placed_db,$(LEVEL))))
-UTILIZATION_TARGET_$(CHECK_TILE) := --target 58 --tolerance 1
+TILE_UTILIZATION_PCT ?= 58
+UTILIZATION_TARGET_$(CHECK_TILE) := --target $(TILE_UTILIZATION_PCT) --tolerance 1
 UTILIZATION_DIR = $(CHECK_DIR)/utilization
 check-utilization:
 	@mkdir -p $(UTILIZATION_DIR) && rm -f $(UTILIZATION_DIR)/$(LEVEL).rpt
@@ -286,10 +288,32 @@ check-clock-slew:
 	  --reports $(SLEW_REPORTS) --plan-limit $(CLOCK_SLEW_LIMIT_PS) --source "$(SLEW_SOURCE)" \
 	  --over $(SLEW_DIR)/$(LEVEL).over --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
 
+# Spare cells of a routed level against the spare stage's manifest, and the farthest placement
+# site from a group. SPARE_CHECK_LEVELS names the levels that the build gives spare cells, and
+# must be set before this file is read, as the check list is fixed here.
+SPARE_CHECK_LEVELS ?=
+SPARE_REACH_UM_$(CHECK_TILE) := 16
+SPARE_REACH_UM_$(CHECK_TOP) := 45
+SPARE_DB = $(or $(DB),$(call routed_def,$(LEVEL)))
+SPARE_MANIFEST = $(call level_dir,$(LEVEL))/reports/spares.rpt
+SPARE_DIR = $(CHECK_DIR)/spares
+check-spares:
+	@mkdir -p $(SPARE_DIR) && rm -f $(SPARE_DIR)/$(LEVEL).rpt $(CHECK_DIR)/spares.$(LEVEL).txt
+	@$(if $(SPARE_REACH_UM_$(LEVEL)),true,$(CHECK_FAIL) --check spares --fail "no SPARE_REACH_UM_$(LEVEL)" \
+	  --out $(CHECK_DIR)/spares.$(LEVEL).txt)
+	@echo "spares: $(LEVEL) from $(SPARE_DB) and $(SPARE_MANIFEST)"
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(SPARE_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' CHECK_LIBS='' \
+	  CHECK_REPORT=$(SPARE_DIR)/$(LEVEL).rpt \
+	  $(RUN_STEP) --check spares --log $(SPARE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/spares.$(LEVEL).txt \
+	  -- $(PNR_RUN) $(CHECKS)/spares.tcl
+	@$(PYTHON) $(CHECKS)/spares.py --level $(LEVEL) --report $(SPARE_DIR)/$(LEVEL).rpt --manifest $(SPARE_MANIFEST) \
+	  --reach-um $(SPARE_REACH_UM_$(LEVEL)) --source $(SPARE_DB) --out $(CHECK_DIR)/spares.$(LEVEL).txt
+
 # Every check at every level, going on past a failure
 CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-leakage-closed/$(level) \
   check-utilization/$(level) check-four-state/$(level) check-scan-shift/$(level) check-clock-insertion/$(level) \
-  check-clock-slew/$(level)) check-flat-timing/$(CHECK_TOP) check-idle-ratio/$(CHECK_TOP)
+  check-clock-slew/$(level)) check-flat-timing/$(CHECK_TOP) check-idle-ratio/$(CHECK_TOP) \
+  $(foreach level,$(SPARE_CHECK_LEVELS),check-spares/$(level))
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
@@ -302,6 +326,8 @@ checks:
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 SELFTEST_INPUTS = $(SELFTEST_DIR)/inputs
 SELFTEST = $(CHECK_MAKE) CHECK_DIR=$(SELFTEST_DIR)
+SPARE_SELFTEST_LEVEL = $(firstword $(SPARE_CHECK_LEVELS))
+SPARE_SELFTEST_MANIFEST = $(call level_dir,$(SPARE_SELFTEST_LEVEL))/reports/spares.rpt
 checks-selftest: LEVEL = $(CHECK_TILE)
 checks-selftest:
 	@mkdir -p $(SELFTEST_INPUTS)
@@ -310,7 +336,7 @@ checks-selftest:
 	  $(RUN_STEP) --check checks-selftest --log $(SELFTEST_INPUTS)/stitched.log -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl
 	@$(PYTHON) $(CHECKS)/bad_inputs.py --netlist $(call synth_netlist,$(CHECK_TILE)) --scan-netlist $(SELFTEST_INPUTS)/stitched.v \
 	  --tile-sdc constraints/$(CHECK_TILE).func.sdc --top-sdc constraints/$(CHECK_TOP).func.sdc --windows $(IDLE_DIR)/windows \
-	  --out $(SELFTEST_INPUTS)
+	  $(if $(SPARE_SELFTEST_LEVEL),--spare-manifest $(SPARE_SELFTEST_MANIFEST)) --out $(SELFTEST_INPUTS)
 	@failed=""; \
 	expect_fail() { \
 	  name=$$1; shift; echo "checks-selftest: $$name on a bad input"; \
@@ -330,5 +356,7 @@ checks-selftest:
 	expect_fail idle-ratio $(SELFTEST) check-idle-ratio IDLE_VCD=$(IDLE_VCD) IDLE_WINDOWS=$(SELFTEST_INPUTS)/windows_swapped; \
 	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) SDC_func=$(SELFTEST_INPUTS)/slew_limit.sdc; \
 	expect_fail clock-slew $(SELFTEST) check-clock-slew LEVEL=$(CHECK_TILE) DB=$(call placed_db,$(CHECK_TILE)); \
+	$(if $(SPARE_SELFTEST_LEVEL),expect_fail spares $(SELFTEST) check-spares LEVEL=$(SPARE_SELFTEST_LEVEL) \
+	  SPARE_MANIFEST=$(SELFTEST_INPUTS)/spares_moved.rpt;) \
 	if [ -n "$$failed" ]; then echo "checks-selftest: failed:$$failed"; exit 1; fi; \
 	echo "checks-selftest: every check failed its bad input"
