@@ -65,6 +65,7 @@ include eco/eco.mk
 include flow/eco.mk
 include formal/mutants.mk
 include formal/counter.mk
+include formal/busy.mk
 
 # Regenerate the design descriptions from the RTL tree
 design-json:

@@ -399,10 +399,12 @@ before you start the read or the clear until its response has arrived, and
 the count is exact. Otherwise the outcome follows the table in `Where requests
 meet`_.
 
-Counter 8 is 0 after every core reset. Stall cycles while the core reset is in
-effect are not counted, and stall cycles in the first four core cycles after
-the core reset ends may or may not be counted. The core reset ends before the
-AXI4-Lite side reopens, so every stall cycle from the 59th core cycle after
+Counter 8 is 0 after every core reset. The first stall cycle counted is the
+last core cycle of the core reset, because the copy of the pins reaches the
+register block one cycle later, when the block is out of reset. That is the
+33rd to 35th core cycle after ``rst_n`` rises, depending on the phase of its
+synchronizer, and no earlier stall cycle is counted. The core reset ends before
+the AXI4-Lite side reopens, so every stall cycle from the 59th core cycle after
 ``rst_n`` rises is counted.
 
 Back-pressure

@@ -131,12 +131,15 @@ Limits
 
 * The check stops at the block's count input. The copy of ``trk_tvalid`` and
   ``trk_tready`` in ``vtx_track_input`` is taken as one cycle, as the plan describes it,
-  and is covered only by the benches. Counters 0 to 7 are not checked.
+  and is covered only by the benches. Counters 0 to 7 are checked by ``make
+  prove-counters`` (``runs/counter-properties.rst``).
 * The block counts a stall pulse that arrives in the first cycle after its core reset
   falls, which stands for a stall at the pins in the last cycle of that reset. The check
   places that pulse among the four cycles after the reset that may or may not be counted.
   A scratch variant of the check that must leave it out fails at ``low_read_value`` on the
-  patched block. The interface gives no way to see that cycle at the pins.
+  patched block. ``doc/interface.rst`` now names that cycle as the first one counted, and
+  a bounded check of the track input and register block together holds it
+  (``runs/counter-properties.rst``).
 * A read is taken to reach the block in the cycle of ``access_valid``. Taking the cycle of
   its address decode, one earlier, would widen the bounds by one pulse.
 * A scratch copy with a carry fault between the 16-bit segments of counter 8 passed the

@@ -3,26 +3,26 @@ Surviving mutants of the top
 ============================
 
 The top's mutant run (``signoff run signoff/coulee_vtx.toml --only mutants``) left seven
-survivors of the 50 drawn mutants. Each was answered with a new check, with a proof
-that the mutant changes no output of its module, or with the reason why no run within
-the benches' time can see it. No mutated RTL is committed. The mutants with a proof
-(22, 28, 93 and 98) are kept as patches in ``formal/mutants/``, which their make targets
-apply to a copy in the build folder, and the others were applied by hand to a copy of
-their module.
+survivors of the 50 drawn mutants. Each was answered with a new check, or with a proof
+that the mutant changes no output of its module. No mutated RTL is committed. The mutants
+with a proof or a property check (22, 24, 28, 93, 94, 98 and 103) are kept as patches in
+``formal/mutants/``, which their make targets apply to a copy in the build folder, and the
+others were applied by hand to a copy of their module.
 
 ================  =========================================  ==============================================
 mutant            change                                     status
 ================  =========================================  ==============================================
-24 (all)          bit 5 of the +1 of counter 0, segment 1,   open, needs 2,097,152 events
-                  stuck at 0
+24 (all)          bit 5 of the +1 of counter 0, segment 1,   caught by the counters check of
+                  stuck at 0                                 ``make prove-counters``, open in the
+                                                             sign-off
 28 (all)          ``first_beat`` read from beat select copy  proved equal to the original ``vtx_feeder``
                   1 instead of copy 0
 93 (control)      ``stage_low_greater_equal`` loads 1 in     proved equal to the original
                   cycles without a pop                       ``vtx_track_input``
 98 (control)      ``kill_decode`` stuck at 0 in              proved equal to the original ``vtx_sequencer``
                   ``issue_end`` of tile 0                    at ``FIT_CONTEXTS`` = 3
-103 (control)     ``feed_active`` left out of ``res_busy``   open, only the tile's ``res_busy`` pin differs
-                  of tile 4
+103 (control)     ``feed_active`` left out of ``res_busy``   caught by the ``res_busy`` check of
+                  of tile 4                                  ``make prove-busy``, open in the sign-off
 105 (control)     root gate of tile 0 held open              caught by the root gate checks of
                                                              ``make sim-top``, open in the sign-off
 107 (control)     stretch of tile 3's root gate stuck at 10  caught by the root gate checks of
@@ -133,32 +133,78 @@ The reset is given in cycles and the time is the checker's own. With synthesis, 
 whole targets took 6 s, 10 s and 91 s. An earlier job of the sequencer, with the ROM
 synthesized into both designs, ended without an answer after 788 s.
 
-Open
-====
+Property checks
+===============
 
-Mutant 24 sits in bit 21 of the events counter, which a run reaches only after
-2,097,152 events. An event takes at least one beat of the track stream, so the run needs
-at least 2,097,152 cycles (2.33 ms). The top's RTL runs at about 130 us a second while
-the tiles are idle (``idle_gap`` in the sign-off's bench), so the run would take 18 s at
-one cycle an event and more at the engine's real event rate, against 5 s for all ten
-runs together now and a limit of 40 s. The gate-level runs read 2.4 to 4.6 us a second,
-so each of their eight repeats would take 500 to 1,000 s.
+Mutants 24 and 94 change a counter only past a carry that no bench run reaches, and mutant
+103 changes only the ``res_busy`` pin of one tile. Each is caught by a property check that
+starts where the mutant shows, and each check's make target passes only if the check
+passes on the original RTL and fails on the mutant. The patches
+(``formal/mutants/coulee_vtx_eco_24.patch``, ``_94.patch`` and ``_103.patch``) were written
+from the mutated netlist of the sign-off's run of the changed top. The targets take
+minutes at most and stay out of ``make ci``.
 
-Mutant 103 changes only the ``res_busy`` pin of tile 4. Without ``feed_active``, the pin
-falls while the tile holds its last feed beat or a full landing slot before a context
-claims it. At the top, the wake stretch still holds the root gate open while an empty
-tile claims its landing slot and its sequencer raises ``res_busy``, so the gate's enable
-and every port of the engine stay as they are. A check of ``res_busy`` at the tile's pin
-sees the mutant, but the mutant runs flatten the tile, and the bench may not reach
-inside the design.
+Counters
+--------
 
-A proof of this at the top would need the whole engine. A smaller job was tried on one
-west tile with its root gate, fed by ``vtx_feeder`` with free inputs and with the
-microcode ROM as a box. It ended NOT-EQUIVALENT (exit 1) after 1,016 s, with an
-incomplete witness of 381 frames in which even the feeder's ``pair_take`` differs
-between the two designs. The witness therefore does not replay, and a ROM box lets any
-instruction appear at any time, so the job decides nothing about the engine. Mutant 103
-stays listed as a survivor with the reason above.
+Mutant 24 sits in bit 21 of the events counter, which a run reaches only after 2,097,152
+events (at least 2.33 ms of the engine, or 18 s of the top's RTL at one event a cycle,
+against 40 s for all runs). ``make prove-counters`` proves counters 0 to 7 of the patched
+register block from any start value, so every carry lies a few cycles from the start. The
+check, its rules and its runs are in ``runs/counter-properties.rst``.
+
+Tile ``res_busy``
+-----------------
+
+Without ``feed_active``, ``res_busy`` falls while the tile holds its last feed beat or a
+full landing slot before a context claims it. At the top, the wake stretch still holds the
+root gate open until the sequencer raises ``res_busy``, so no port of the engine changes,
+and the mutant runs flatten the tile, where the bench may not look.
+
+``make prove-busy`` checks the rule of "Tile ports" in ``doc/interface.rst`` on the tile
+alone (``formal/busy/busy_check.sv`` with ``formal/busy/busy.sby``). The solver drives the
+feed port as the interface allows: ``rst_n`` low in the first cycle, beats from the second
+cycle after it rises, pairs of six consecutive beats with ``feed_last`` on beat 5,
+configuration beats only between pairs, and a pair only while the sender holds its credit,
+which starts at 1 and returns with each ``feed_credit`` pulse. ``res_ready`` and the beat
+data are free. A pair is in flight from the cycle after its beat 0 up to the cycle of the
+credit pulse that shows the tile has taken it, and three assertions must hold:
+
+=====================  ===============================================================
+assertion              rule
+=====================  ===============================================================
+``busy_in_flight``     ``res_busy`` is 1 while a pair is in flight.
+``credit_for_pair``    ``feed_credit`` pulses only while a pair is in flight.
+``idle_quiet``         While ``res_busy`` is 0, ``res_valid`` and ``feed_credit`` are 0.
+=====================  ===============================================================
+
+The operand words of the tile are left free (a cut point on ``u_tile.operand``), which only
+adds behaviours, so that the FMA and the register file drop out and the proof keeps the
+feed port, the sequencer, the microcode ROM and the result port. The proof uses the PDR
+engine of ABC, because an induction would need invariants over the sequencer. Mutant 103
+is a patch of ``rtl/tile/vtx_tile.sv``, which release 1.1 left as it was.
+
+================  ===================  ======================================================  =====
+task              engine               result                                                  time
+================  ===================  ======================================================  =====
+``prove``         ``abc pdr``          PASS, property proved                                   3 s
+``cover``         smtbmc z3, 56 steps  PASS, first and third credit at steps 10 and 20, a      68 s
+                                       pair held 8 cycles in the full landing slot at step 45
+``mutant_103``    smtbmc z3, 30 steps  FAIL, ``busy_in_flight`` at step 9                      2 s
+================  ===================  ======================================================  =====
+
+In the trace of the mutant, the six beats of a pair arrive in steps 2 to 7 on an empty
+tile, and ``res_busy`` falls in step 9 while the pair waits for its claim::
+
+  failed assertion busy_check.busy_in_flight at busy_check.sv:132.7-132.55 step 9
+
+The whole target took 73 s from an empty build folder, held to one process. With a missing
+SBY command every run ended without a status and the target failed. The PDR run of the
+mutant also ends FAIL, but SBY could not convert its witness, so the target runs the
+mutant as a bounded check. The proof passes with the reset held for one cycle and for
+four. A stronger check, that ``res_busy`` is 1 while any pair sent to the tile still lacks
+the last beat of its result, ran out of the 900 s budget under PDR and is not part of the
+target.
 
 Sign-off run
 ============
@@ -183,15 +229,16 @@ above take their numbers in this draw, and the proof of 93 runs on the patched
 ================  =========================================  ==============================================
 mutant            change                                     status
 ================  =========================================  ==============================================
-94 (control)      the clear of ``segment_full[5][0]`` loads  open, needs 65,534 pairs issued before a
-                  the segment's full flag instead of 0       clear
+94 (control)      the clear of ``segment_full[5][0]`` loads  caught by the counters check of
+                  the segment's carry value instead of 0     ``make prove-counters``, open in the
+                                                             sign-off
 ================  =========================================  ==============================================
 
-The mutant differs only when ``control.clear_counters`` meets counter 5 (pairs issued)
-with its low segment at 0xFFFE, which takes 65,534 pairs, about 3.3 million cycles of
-the engine, against the benches' 40 s. It is of the same kind as mutant 24 and stays
-listed with that reason. In release 1.0's draw the same line was mutated on another
-counter and caught by ``core_reset``.
+The mutant differs only when a clear or a core reset meets counter 5 (pairs issued) with
+its low segment at 0xFFFE, which takes 65,534 pairs, about 3.3 million cycles of the
+engine, against the benches' 40 s. It is of the same kind as mutant 24 and is caught by
+the same property check (`Counters`_). In release 1.0's draw the same line was mutated on
+another counter and caught by ``core_reset``.
 
 Tile survivors
 ==============
