@@ -128,7 +128,7 @@ eco-views: $(ECO_VIEWS)
 
 # Whole sign-off of the changed top
 eco-signoff: $(ECO_GDS) $(ECO_SRC)/applied
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	signoff run signoff/$(TOP)_eco.toml -j $(TOP_SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)
 

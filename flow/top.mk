@@ -134,8 +134,11 @@ top-image-route: $(TOP_DIR)/$(TOP)_route.png
 # Whole sign-off of the routed top
 # SIGNOFF_OUT gives the run a folder of its own, SIGNOFF_ONLY limits it to some groups,
 # SIGNOFF_RECORD renews runs/signoff.csv and SIGNOFF_RELEASE applies the release bars.
+# A whole top run takes the flat engine of about 280,000 cells, which at 8 jobs reached the
+# machine's 47 GB and was stopped for memory, so it runs TOP_SIGNOFF_JOBS jobs at a time.
+TOP_SIGNOFF_JOBS ?= 4
 top-signoff: $(TOP_GDS)
-	signoff run $(call level_config,$(TOP)) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
+	signoff run $(call level_config,$(TOP)) -j $(TOP_SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)
 
