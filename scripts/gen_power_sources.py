@@ -401,7 +401,7 @@ def split_config(path):
 def feed_blocks(suffix):
     # Read the settings and grids of both levels
     settings = {level: read_settings(ROOT / "flow/settings" / f"{level}{suffix}.tcl") for level in (TILE, TOP)}
-    settings[TOP].update(read_settings(ROOT / "flow/settings" / f"{TOP}_bumps.tcl"))
+    settings[TOP].update(read_settings(ROOT / "flow/settings" / f"{TOP}{suffix}_bumps.tcl"))
     grids = {level: read_grids(ROOT / "flow" / level / "pdn_grid.tcl", settings[level]) for level in (TILE, TOP)}
     configs = {level: ROOT / "signoff" / f"{level}{suffix}.toml" for level in (TILE, TOP)}
 
