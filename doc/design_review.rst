@@ -413,7 +413,8 @@ derivative" in ``doc/plan.rst``).
        regions to give 2 um each, which brings the 248-row tile's top to 124,545 um2.
      - The floorplan figures of both derivative levels, and the top's die area in its
        whole sign-off run.
-     - open: the derivative has not been laid out
+     - closed: tile 8,823 um2, top 124,201 um2 in the whole runs
+       (``runs/compact-first.rst``)
    * - DR-16
      - Spare flops with every input tied fail the scan checks as scan flops on no
        chain, and the clock checks as unclocked registers.
@@ -424,7 +425,8 @@ derivative" in ``doc/plan.rst``).
      - The spare check (``make check-spares``) and the scan-shift simulation
        (``make check-scan-shift``) on the derivative's final netlists of both
        levels.
-     - open: the derivative has not been laid out
+     - closed: ``make check-spares`` and ``make check-scan-shift`` pass on both
+       levels, the spare flops on the chains
    * - DR-17
      - The constant outputs of the spare gates fail the sign-off's structure check,
        and a ``tool:`` row in the pending list would leave the derivative open.
@@ -433,6 +435,7 @@ derivative" in ``doc/plan.rst``).
        output to allow, and an allow entry that names them matches no finding and
        fails. The configurations list none and say why. A ``tool:`` row is used only
        for a fault of the sign-off command, and the derivative is then not signed off.
-     - An early run of the sign-off's ``structure``, ``rtl`` and ``equiv`` checks
-       (``--only``) on a placed netlist with spares, the tile before the top.
-     - open: the derivative has not been laid out
+     - A run of the sign-off's ``structure``, ``rtl`` and ``equiv`` checks
+       (``--only``) on each level's netlist with spares, the tile before the top.
+     - closed: ``structure``, ``rtl`` and ``equiv`` passed on both routed netlists with
+       spares once the unmatched allow entry was removed (``runs/compact-first.rst``)

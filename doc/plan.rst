@@ -1641,8 +1641,16 @@ cells beneath it. The released tile dropped 0.35% on VDD and 0.33% on VSS
 (``runs/release-1.1.rst``), which scales to 0.42% and 0.39% (estimate) against the tile's
 1%. The scaling is cautious, since the tile of the 1.1 GHz grade drew 12.24 mW against
 10.16 mW on the same grid and dropped 0.34% on VDD (``runs/release-1.2.rst``). The
-top's drop rests on the SRAMs' typical-only views and is read again in the first routed
-run of the derivative.
+top's drop rests on the SRAMs' typical-only views (estimate).
+
+The top keeps its grid, but its bump array moves. The package's bumps stand 50 um apart,
+so eight columns of each rail fit on the narrower die where nine fitted on the released
+one. Counted from the west edge as before, the VDD columns would end 46 um short of the
+east edge, far from the collector's SRAMs. The VDD columns therefore start two M9 straps
+further east (``flow/settings/coulee_vtx_compact_bumps.tcl``), so that both rails' columns
+stand centered on the die, VDD from 34.3 to 384.3 um and VSS from 28.1 to 378.1 um. The
+first routed run read 2.39% on VDD with the released array and 1.48% with the centered
+one (``runs/compact-first.rst``).
 
 Spare cells
 -----------

@@ -41,6 +41,27 @@ coulee_vtx_1100,setup_slack_ns,0.027906
 coulee_vtx_1100,synth_cells,24056
 coulee_vtx_1100,timed_endpoints,46100
 coulee_vtx_1100,wire_length_um,446660
+coulee_vtx_compact,bench_busy_end_ns,21876.3
+coulee_vtx_compact,bench_busy_start_ns,3211.51
+coulee_vtx_compact,bench_cycles_per_pair,50
+coulee_vtx_compact,bench_cycles_per_pair_alternate,50
+coulee_vtx_compact,bench_cycles_per_pair_pairs1,50
+coulee_vtx_compact,bench_cycles_per_pair_pairs3,50
+coulee_vtx_compact,bench_idle_end_ns,32064
+coulee_vtx_compact,bench_idle_start_ns,25398
+coulee_vtx_compact,cell_area_um2,6691.16
+coulee_vtx_compact,core_area_um2,122668
+coulee_vtx_compact,die_area_um2,124201
+coulee_vtx_compact,excepted_endpoints,314
+coulee_vtx_compact,exceptions,14
+coulee_vtx_compact,hold_slack_ns,0.012669
+coulee_vtx_compact,max_delays_ns,1.111
+coulee_vtx_compact,period_ns,1.111
+coulee_vtx_compact,power_mw,130.454
+coulee_vtx_compact,setup_slack_ns,0.048547
+coulee_vtx_compact,synth_cells,24163
+coulee_vtx_compact,timed_endpoints,46240
+coulee_vtx_compact,wire_length_um,436553
 coulee_vtx_eco,bench_busy_end_ns,21876.3
 coulee_vtx_eco,bench_busy_start_ns,3211.51
 coulee_vtx_eco,bench_cycles_per_pair,50
@@ -88,3 +109,16 @@ vtx_tile_1100,setup_slack_ns,0.025472
 vtx_tile_1100,synth_cells,26860
 vtx_tile_1100,timed_endpoints,35908
 vtx_tile_1100,wire_length_um,237120
+vtx_tile_compact,bench_cycles_per_pair,399.9
+vtx_tile_compact,cell_area_um2,5861.85
+vtx_tile_compact,core_area_um2,8397.5
+vtx_tile_compact,die_area_um2,8823.23
+vtx_tile_compact,excepted_endpoints,0
+vtx_tile_compact,exceptions,4
+vtx_tile_compact,hold_slack_ns,0.013984
+vtx_tile_compact,period_ns,1.111
+vtx_tile_compact,power_mw,10.0072
+vtx_tile_compact,setup_slack_ns,0.031481
+vtx_tile_compact,synth_cells,26785
+vtx_tile_compact,timed_endpoints,36004
+vtx_tile_compact,wire_length_um,198151

@@ -9,11 +9,21 @@ to a tile. Passing vertices leave on a 128-bit AXI4-Stream through a collector q
 and cuts and counters sit behind AXI4-Lite. The block is built for ASAP7 at 900 MHz in
 two levels: the hardened fit tile `vtx_tile`, placed eight times, and the top
 `coulee_vtx`. A 1.1 GHz grade of the same engine, with the same outlines and pins, is
-built beside it (`make GRADE=1100`).
+built beside it (`make GRADE=1100`), and so is a compact derivative at 900 MHz on smaller
+outlines, with spare cells for later changes in metal only (`make GRADE=compact`).
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
+**Status: release 1.3 under way, a compact derivative.** Its tile is 132.84 x 66.42 um
+(8,823 um2, 16.4% smaller) at 70.2% routed utilization, and its top 405.65 x 306.18 um
+(124,201 um2, 12.9% smaller), with 24 groups of spare cells in each tile and 35 at the top.
+Both levels gave SIGNOFF PASS in whole runs of the working tree at `b8058ea`, and every
+project check, the spare check among them, the gate-level runs and the views' timing
+passed on them (`runs/compact-first.rst`). The release run from a clean clone, which
+`make signoff` now makes for all three builds, has not been made yet, so release 1.3 is
+not released.
+
+**Release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
 PASS at both levels, with `[frozen]` outlines and pins equal to the released levels,
 and every project check, the gate-level runs and the views' timing passed on it. A
 fresh clone of the release commit `90e1ebf`, with an empty `build/` and an empty home
@@ -40,34 +50,36 @@ sign-off run and the project's checks at the release commit `bc642aa`, which the
 run found again. The 1.1 GHz grade's figures come from its whole sign-off runs and the
 project's checks at commit `304d97a` (`make signoff SIGNOFF_GRADES=1100
 SIGNOFF_RECORD=1 THREADS=8`), recorded in `runs/signoff.csv` as `vtx_tile_1100` and
-`coulee_vtx_1100`. Figures that involve the SRAMs rest on their typical-only views and
-are estimates.
+`coulee_vtx_1100`. The compact derivative's figures come from its whole sign-off runs and
+the project's checks at commit `b8058ea` (`make GRADE=compact`, `THREADS=8`), recorded as
+`vtx_tile_compact` and `coulee_vtx_compact`. Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
-| Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Run |
-|---|---|---|---|---|---|
-| Core clock in `func` | 1.111 ns, grade 0.909 ns | 900 MHz | 900 MHz | 1.1 GHz | constraints |
-| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | 399.9; 50.27, 50.01 to 50.5 by mix | benches, `+test=workload`, `+test=throughput` |
-| Pairs a second, engine, `workload` run | reported | | 18.0 million | 21.9 million | cycles a pair and clock |
-| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | not run at 909 ps | `make sim-contexts2` |
-| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | the same, with the same pins (`[frozen]`) | whole runs |
-| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | 26,860; 24,056, 0.2% above the planned 24,000 | whole runs |
-| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | | whole run, `[frozen]` |
-| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | +25.5 ps; +27.9 ps | whole runs |
-| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | whole runs |
-| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | whole runs |
-| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | 196.3, 24.0 ps (tile alone); 403.3, 48.6 ps at SS | `make check-clock-insertion` |
-| Clock-path slew at every clock-tree pin, each corner and mode | 80 ps (grade's constraints; the plan's value at 900 MHz) | 64.2 ps at SS | 77.7 ps at SS | 59.8 ps; 66.1 ps at SS | `make check-clock-slew` |
-| Static IR drop | tile 1%, top 2%; grade 0.6% and 2.4% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | 0.34%; VDD 1.94%, VSS 1.90% | whole runs |
-| Routed utilization of the tile | 58% within one point | 58.3% | | 58.5% | `make check-utilization` |
-| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | 2.2%, 88.8%; 5.3%, 85.2% | recovery stage's report of the routed database |
-| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | 0.43%, 94.55%; 0.25%, 96.57% | `make check-vt` |
-| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | 22.75 uW; 41.36 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
-| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | 10.19 uW; 11.51 uW (tiles and SRAMs apart) | `make check-leakage` |
-| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | 7.09% | `make check-idle-ratio` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | clean; clean | whole runs |
-| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | 12.24 mW; 159.4 mW with the tiles (estimate) | whole runs |
-| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | `make check-flat-timing` |
-| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | `make check-views` |
+| Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Compact derivative, tile; top | Run |
+|---|---|---|---|---|---|---|
+| Core clock in `func` | 1.111 ns, grade 0.909 ns | 900 MHz | 900 MHz | 1.1 GHz | 900 MHz | constraints |
+| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | 399.9; 50.27, 50.01 to 50.5 by mix | 399.9; 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
+| Pairs a second, engine, `workload` run | reported | | 18.0 million | 21.9 million | 18.0 million | cycles a pair and clock |
+| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | not run at 909 ps | not run (same RTL as 1.1) | `make sim-contexts2` |
+| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2; derivative at most 9,000 and 125,000 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | the same, with the same pins (`[frozen]`) | 132.84 x 66.42 um (8,823 um2, at most 9,000); 405.65 x 306.18 um (124,201 um2, at most 125,000) | whole runs |
+| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | 26,860; 24,056, 0.2% above the planned 24,000 | 26,785; 24,163 | whole runs |
+| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | |  | whole run, `[frozen]` |
+| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | +25.5 ps; +27.9 ps | +31.5 ps; +48.5 ps | whole runs |
+| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | whole runs |
+| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | 196.3, 24.0 ps (tile alone); 403.3, 48.6 ps at SS | 192.4, 20.8 ps (tile alone); 381.7, 42.9 ps at SS | `make check-clock-insertion` |
+| Clock-path slew at every clock-tree pin, each corner and mode | 80 ps (the grade's and the derivative's constraints; the plan's value at 900 MHz) | 64.2 ps at SS | 77.7 ps at SS | 59.8 ps; 66.1 ps at SS | 68.9 ps; 71.2 ps at SS | `make check-clock-slew` |
+| Static IR drop | tile 1%, top 2%; grade 0.6% and 2.4% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | 0.34%; VDD 1.94%, VSS 1.90% | VDD 0.28%, VSS 0.30%; VDD 1.50%, VSS 1.64% | whole runs |
+| Routed utilization of the tile | 58% within one point; derivative 70%, spares counted | 58.3% | | 58.5% | 70.2% (target 70%) | `make check-utilization` |
+| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | 2.2%, 88.8%; 5.3%, 85.2% | 0.9%, 94.4%; 3.7%, 90.2% | recovery stage's report of the routed database |
+| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | 0.43%, 94.55%; 0.25%, 96.57% | 0.19%, 96.07%; 0.01%, 97.24% | `make check-vt` |
+| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | 22.75 uW; 41.36 uW (tiles and SRAMs apart) | 15.56 uW; 29.79 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
+| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | 10.19 uW; 11.51 uW (tiles and SRAMs apart) | 9.12 uW; 9.52 uW (tiles and SRAMs apart) | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | 7.09% | 7.39% | `make check-idle-ratio` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; clean | clean; clean | whole runs |
+| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | 12.24 mW; 159.4 mW with the tiles (estimate) | 10.01 mW; 130.5 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | +25.7 ps setup at SS, +13.6 ps hold at FF | `make check-flat-timing` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | `make check-views` |
 
 Closed figures are those of the routed databases, recovered ones those of the final
 layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
@@ -86,16 +98,25 @@ the setting. `doc/plan.rst` ("Planned size") gives the counts by unit.
 
 ## Closed and open
 
-Every limit of both levels is met at both grades, and `signoff/pending` is empty. These
-items are open, and `doc/plan.rst` gives each with its reason:
+Every limit of both levels is met at both grades and in the compact derivative, and
+`signoff/pending` is empty. These items are open, and `doc/plan.rst` gives each with its
+reason:
 
-- Three drawn mutants of the changed top survive the sign-off for want of a reachable
-  test: carries and a clear of the counters that need 2,097,152 events or 65,534 pairs,
-  and one that changes only a tile's `res_busy` pin. Two more, which hold a root clock
-  gate open, are caught only by the project's own bench checks, and three were proved to
-  change no output of their module (`runs/mutant-survivors.rst`). The tile's four
-  survivors are answered: the bench run `rounding` catches three, and a property check
-  proves that the fourth changes nothing.
+- Release 1.3's release run, one `make signoff SIGNOFF_RELEASE=1 THREADS=8` from a clean
+  clone for the 900 MHz engine, the grade and the derivative, has not been made. Until it
+  passes, the derivative is signed off in working-tree runs only.
+- Three drawn mutants of the changed top survive the sign-off, whose mutant runs use the
+  benches alone: carries and a clear of the counters that need 2,097,152 events or 65,534
+  pairs (24, 94), and one that changes only a tile's `res_busy` pin (103). Property checks
+  catch all three: `make prove-counters` proves counters 0 to 7 from any value and fails
+  on 24 and 94, and `make prove-busy` proves on the tile that `res_busy` is high while a
+  pair is in flight and fails on 103 (`runs/counter-properties.rst`). A stronger rule,
+  busy until the last result beat is taken, did not finish within its 900 s budget and is
+  not checked. Two more mutants, which hold a root clock gate open, are caught only by
+  the project's own bench checks, and three were proved to change no output of their
+  module (`runs/mutant-survivors.rst`). The tile's four survivors are answered: the bench
+  run `rounding` catches three, and a property check proves that the fourth changes
+  nothing.
 - The tile's internal invariants run as a bound checker in `make sim-tile`, `make sim-top`
   and `make sim-gates`. The sign-off's own benches cannot carry it, because its bench
   rules forbid reaching inside the design (`runs/tile-checker.rst`).
@@ -104,7 +125,8 @@ items are open, and `doc/plan.rst` gives each with its reason:
   counter value, that a read of 0x60 latches the high word of the value it returns and
   that 0x64 returns that word across clears and resets (`runs/counter-latch-proof.rst`).
   The check starts at the register block's count input, so the copy of the stream pins
-  ahead of it is covered only by the benches.
+  ahead of it is covered by the benches and, for the first counted cycle after a core
+  reset, by a bounded check of the track input and register block together.
 - The proofs of the surviving mutants rerun from a checkout with `make prove-mutants`,
   outside CI. Mutant 93, proved again on the patched track input of 1.1, needs the reset
   held for 2 cycles, because the ECO's new flop has no reset.
@@ -112,6 +134,12 @@ items are open, and `doc/plan.rst` gives each with its reason:
   the released 1,111 ps, because one core period of 909 ps, counted from the clock edge
   with the input delay counted from the mean clock arrival, leaves the path no room
   (`runs/grade-1100-first.rst`).
+- In the compact derivative the spare gates' outputs are open, so the sign-off's
+  structure check finds no constant output on them, and an allow entry for them would
+  match nothing and fail. The configurations list none (`runs/compact-first.rst`). The
+  compact top's `[frozen]` table holds release 1.1's ports but not the west edge's pin
+  order, because `clk` and `rst_n` stay at the middle channel's height, which falls
+  between other track stream pins on the smaller outline.
 - The SRAMs have typical-only views, so every figure through them is an estimate, and the
   DRC deck checks a sample of windows (`doc/integration.rst`, "Known limits").
 
@@ -139,6 +167,23 @@ configurations hold ports, pins, pin order and outline to the released levels by
 about 95% of the cells of each level on RVT (`doc/plan.rst`, "The 1.1 GHz grade",
 `runs/grade-1100-first.rst`).
 
+## The compact derivative
+
+The derivative is release 1.1's function at 900 MHz on smaller outlines, for a
+co-processor that carries four engines. `make GRADE=compact` runs the released flow
+scripts into `build/compact/` with the derivative's settings (`flow/settings/*_compact.tcl`):
+the tile's outline at 70% of the released routed cell area, a placement density of 0.76,
+and the trees aimed at the 80 ps clock-path limit that the constraints add for it. The
+top takes its size from the compact tile. A stage between the scan swap and placement
+(`flow/spares.tcl`) puts groups of 13 RVT spare cells FIXED on a grid, gates tied low
+with their outputs open and two scan flops on `clk` and the scan chains, and holds them
+by dont_touch. `make check-spares` checks the final layouts against the stage's
+manifest: no spare moved, was resized or removed, every input is tied but a flop's clock
+and scan pins, and no placement site is more than 16 um (tile) or 45 um (top) from a
+group (`doc/plan.rst`, "The compact derivative", and `runs/compact-first.rst`). The
+routed compact top is in `runs/coulee_vtx_compact_route.png`, beside the released one and
+the grade's (`runs/coulee_vtx_1100_route.png`).
+
 ## Outlines and RTL freeze
 
 The RTL was frozen at commit 52e9c88. The tile's outline is 145.26 x 72.63 um
@@ -155,13 +200,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
 at both levels, the changed top's lock, design and bench checks on the patched copy
 (`make ci-eco`), the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
-floorplan check, and the early sign-off of both levels' constraints at both grades
-(the 1.1 GHz grade's on its placed tile and synthesized top).
+floorplan check, and the early sign-off of both levels' constraints at both grades and
+in the compact derivative (on the placed tile, with the compact tile's floorplan check,
+and the synthesized top). `THREADS` defaults to 8, the count at which the released
+digests were made: layout runs repeat byte for byte only at a fixed thread count.
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both released levels to GDS, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100` |
-| `make signoff SIGNOFF_GRADES=900` (or `1100`) | the same for one grade |
+| `make signoff` | builds both released levels to GDS, compares them with release 1.0's digests, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100`, whose views must equal release 1.2's, and for the compact derivative in `build/compact`, with the spare check |
+| `make signoff SIGNOFF_GRADES=900` (or `1100`, `compact`) | the same for one build |
 | `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the whole runs |
 | `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
 | `make views` | writes the GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode of the tile and the changed top to `build/views`, with a manifest (`TOP_RESULT_DIR=build/coulee_vtx` takes release 1.0's top) |
@@ -171,17 +218,18 @@ floorplan check, and the early sign-off of both levels' constraints at both grad
 | `make sim-gates` | runs the top bench on the engine's final netlist with the tiles as RTL and the tile checker |
 | `make cases` | regenerates the microcode ROM, the seed table and the bench cases from `model/` |
 | `make power-sources` | regenerates the sign-off's supply feed points from the grid settings |
-| `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier); with `GRADE=1100`, a level of the 1.1 GHz grade, and likewise for the checks, `sim-gates` and views |
+| `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier); with `GRADE=1100` or `GRADE=compact`, a level of the 1.1 GHz grade or of the derivative, and likewise for the checks, `sim-gates` and views |
 | `make eco-final` | applies the ECO of 1.1 to the released top and builds the changed top's GDS (`eco-synth`, `eco-patch`, `eco-proof`, `eco-route` stop earlier) |
 | `make sim-eco-top` | runs the top bench, with the stall counter's run, on the patched copy |
-| `make checks` | runs the project's own checks of `scripts/checks/` |
-| `make prove-mutants`, `make prove-counter` | proofs of the surviving mutants and of counter 8's high-word latch, outside CI |
-| `make check-release-views` | compares the 900 MHz views with release 1.1's digests (`runs/release-1.1.sha256`) |
+| `make checks` | runs the project's own checks of `scripts/checks/`, with `make check-spares` in the compact derivative |
+| `make prove-mutants`, `make prove-counter`, `make prove-counters`, `make prove-busy` | proofs of the surviving mutants, of counter 8's high-word latch, of counters 0 to 7 and of the tile's `res_busy`, outside CI |
+| `make check-release-views` | compares the 900 MHz databases and views with release 1.0's and 1.1's digests, or with `GRADE=1100` the grade's views with release 1.2's (`runs/release-1.*.sha256`) |
 
 The project needs the sign-off command `signoff`, which judges the levels from
 `signoff/vtx_tile.toml`, `signoff/coulee_vtx.toml` (release 1.0's top),
-`signoff/coulee_vtx_eco.toml` (the changed top of 1.1) and `signoff/vtx_tile_1100.toml`
-and `signoff/coulee_vtx_1100.toml` (the 1.1 GHz grade), and the tools listed in
+`signoff/coulee_vtx_eco.toml` (the changed top of 1.1), `signoff/vtx_tile_1100.toml`
+and `signoff/coulee_vtx_1100.toml` (the 1.1 GHz grade), and `signoff/vtx_tile_compact.toml`
+and `signoff/coulee_vtx_compact.toml` (the compact derivative), and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. `build/` holds every
 generated result and starts empty. Open items stand in `signoff/pending`.
 
