@@ -141,6 +141,7 @@ signoff-grade:
 	failed=""; \
 	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile$(GRADE_SUFFIX)"; \
 	$(MAKE) $(GRADE_TOP_SIGNOFF) SIGNOFF_OUT=$(BUILD)/signoff/$(GRADE_TOP_NAME) || failed="$$failed $(GRADE_TOP_NAME)$(GRADE_SUFFIX)"; \
+	$(MAKE) tile-check top-check || failed="$$failed floorplan-checks"; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(MAKE) sim-gates GATES_TESTS='$(GATES_TESTS_RELEASE)' || failed="$$failed sim-gates"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \

@@ -11,7 +11,9 @@ and budgets in ``doc/plan.rst``.
 
 These notes describe the 900 MHz engine of release 1.1, commit ``bc642aa``, which adds
 counter 8 to the engine by an ECO on release 1.0's routed top (`Changes in release
-1.1`_), and its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_). At 900 MHz the
+1.1`_), its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_), and the compact
+derivative of release 1.3 (`The compact derivative`_), which passed its whole sign-off
+runs in the working tree and has not yet been through a release run. At 900 MHz the
 tile is release 1.0's. A fresh clone of it passed ``make signoff SIGNOFF_RELEASE=1``
 at both levels with every project check (``runs/release-1.1.rst``,
 ``doc/releases.rst``). Each figure below names the run or check that gave
@@ -78,6 +80,320 @@ idle over sustained power       7.09%                        7.33%
 The grade's power and current rise with its clock, and each SRAM is taken at 3.7 mW
 in its drop analysis. Both grades leave part of the 3% drop unused, so the same bumps
 serve either.
+
+The compact derivative
+======================
+
+The compact derivative of release 1.3 is the 900 MHz engine with release 1.1's function,
+laid out again on smaller outlines, with spare cells at both levels for later changes in
+metal only. Its levels are ``vtx_tile_compact`` and ``coulee_vtx_compact``, which
+``make GRADE=compact`` builds into ``build/compact/``. The clocks and uncertainties of
+`Clocks and resets`_, the port delays of `Timing at the ports`_, the register map, the
+scan ports, the metal stack and the supply layers are those of the 900 MHz engine, and
+the rest of these notes applies to the derivative where this section does not replace
+it. Place the compact engine in R0, as the 900 MHz engine.
+
+Outline and area
+----------------
+
+================== ====================== ====================== ==============
+level              900 MHz engine         compact derivative     area limit
+================== ====================== ====================== ==============
+``coulee_vtx``     430.704 x 331.02 um,   405.648 x 306.18 um,   125,000 um2
+                   142,572 um2            124,201 um2
+``vtx_tile``       145.26 x 72.63 um,     132.84 x 66.42 um,     9,000 um2
+                   10,550.2 um2           8,823.2 um2
+================== ====================== ====================== ==============
+
+The core lies 1.08 um inside each edge at both levels (final DEF files). The compact
+abstract obstructs every layer from M1 to M9 over its whole outline, as the released one
+does.
+
+Pins of the compact top
+-----------------------
+
+The 386 signal pins keep their edges and layers, and each edge keeps release 1.1's order
+except that ``clk`` and ``rst_n`` move on the west edge. The tables give the pin centers
+in um from the compact engine's lower-left corner, read from its final DEF
+(``build/compact/coulee_vtx/final/coulee_vtx.def``). Bits run in ascending order with the
+coordinate, and the layers alternate as in `Pins`_.
+
+West edge (x = 0), pitch about 2.0 um. The stream pins keep their released positions.
+``clk`` and ``rst_n`` stand at the height of the middle channel, as in the released top.
+In the shorter top that height falls among lower bits of ``trk_tdata``. ``clk`` is on the
+M4 track next to ``trk_tdata[74]``, with centers 0.048 um apart, and ``rst_n`` is 0.064 um
+from ``trk_tdata[75]`` on M6.
+
+======================== ========================== ========= =========
+pins                     layer                      y from    y to
+======================== ========================== ========= =========
+``trk_tdata[73:0]``      M4 even bits, M6 odd bits  6.40      150.10
+``clk``                  M4                         152.08
+``trk_tdata[75:74]``     M6, M4                     152.12    154.00
+``rst_n``                M6                         154.06
+``trk_tdata[127:76]``    M4 even bits, M6 odd bits  156.01    256.40
+``trk_tvalid``           M4                         258.35
+``trk_tlast``            M6                         260.30
+``trk_tready``           M4                         262.28
+======================== ========================== ========= =========
+
+In release 1.1 ``clk`` follows ``trk_tdata[80]`` and ``rst_n`` follows ``trk_tdata[81]``.
+The ``[frozen]`` table in ``signoff/coulee_vtx_compact.toml`` therefore holds the compact
+top's ports to release 1.1's, but not its pin order.
+
+East edge (x = 405.648), pitch about 1.6 um:
+
+======================== ========================== ========= =========
+pins                     layer                      y from    y to
+======================== ========================== ========= =========
+``vtx_tdata[127:0]``     M4 even bits, M6 odd bits  51.52     251.66
+``vtx_tvalid``           M4                         253.21
+``vtx_tlast``            M6                         254.80
+``vtx_tready``           M4                         256.38
+======================== ========================== ========= =========
+
+North edge (y = 306.18). Every pin stands at its released x, from ``csr_clk`` at 3.47 um
+to ``csr_rvalid`` at 76.94 um, as the table of `Pins`_ gives.
+
+South edge (y = 0). The test and register chain pins keep their released x, and the tile
+chain pairs close up with the narrower tile columns.
+
+=================================================================== ======== ========
+pins, west to east                                                  x from   x to
+=================================================================== ======== ========
+``scan_in[9]``, ``scan_out[9]``                                     10.00    23.76
+``scan_en``, ``test_mode``                                          36.49    48.14
+``scan_in[8]``, ``scan_out[8]``                                     59.82    71.50
+``scan_in[k]``, ``scan_out[k]`` for k = 0 to 7, pairs 38.4 um apart 86.94    375.31
+=================================================================== ======== ========
+
+Pins of the compact tile
+------------------------
+
+The tile's 213 signal pins lie on its south edge on M5, in release 1.0's order, which the
+tile's ``[frozen]`` table holds. The groups close up toward the west end of the edge
+(``build/compact/vtx_tile/final/vtx_tile.def``):
+
+========================================================== ========== ======== ========
+pins, west to east                                         pitch (um) x from   x to
+========================================================== ========== ======== ========
+``feed_data[127:0]``                                       0.42       2.22     55.40
+``feed_tag[31:0]``                                         0.42       55.84    68.84
+``feed_valid``, ``feed_cfg``, ``feed_last``,               0.43       69.23    70.52
+``feed_credit``
+``rst_n``, ``clk``, ``test_mode``, ``scan_en``             2.16       71.77    78.25
+``res_ready``, ``res_valid``, ``res_last``, ``res_pass``,  1.14       79.88    84.44
+``res_busy``
+``res_data[31:0]``                                         1.15       85.60    121.12
+``scan_in[3:0]``, ``scan_out[3:0]``                        1.15       122.27   130.28
+========================================================== ========== ======== ========
+
+Supply of the compact engine
+----------------------------
+
+The supply pins are again vertical M9 straps 1.6 um wide, 12.5 um apart with the two
+rails interleaved, and they run from y = 1.07 um to 305.11 um.
+
+====== ======== ==================================================
+rail   straps   strap centers (um)
+====== ======== ==================================================
+VDD    32       x = 9.33 + 12.5 k, k = 0 to 31
+VSS    33       x = 3.08 + 12.5 k, k = 0 to 32
+====== ======== ==================================================
+
+The bumps keep the pitch, pad and feed points of `Supply`_, a 16 um bump every 50 um
+along every fourth strap of each rail. Fewer bumps fit on the smaller die, and the VDD
+array starts on its third strap, so that both arrays stand centered across the die.
+The VSS array therefore lies 6.25 um west of the VDD array and 25 um north of it.
+
+====== ======== ================================== ==================================
+rail   bumps    columns (x, um)                    rows (y, um)
+====== ======== ================================== ==================================
+VDD    48       34.33 to 384.33, every 50          15 to 265, every 50
+VSS    48       28.08 to 378.08, every 50          40 to 290, every 50
+====== ======== ================================== ==================================
+
+The points are listed under the generated ``[power]`` block of
+``signoff/coulee_vtx_compact.toml``, which ``make power-sources`` writes from
+``flow/settings/coulee_vtx_compact_bumps.tcl`` and the compact top's grid. Counted from
+the west edge as on the released die, the VDD columns would end 46 um short of the east
+edge, and the sign-off's drop check read 2.39% on VDD with them at the collector's
+SRAMs. Inside, each tile has 12 M6 supply pins of each rail across its whole width,
+5.4 um apart (VDD centers at y = 1.98 + 5.4 k and VSS at y = 1.59 + 5.4 k, k = 0
+to 11), fed where the top's M7 straps, 10.8 um apart, cross them.
+
+The whole sign-off runs give the following static drops at 0.7 V with these bumps. The
+top's worst points on both rails lie at the collector's tag queue SRAM near the east edge.
+The top's figures rest on the SRAM loads and are estimates.
+
+======================= ============ ==================== ====================
+level                   limit        VDD                  VSS
+======================= ============ ==================== ====================
+``coulee_vtx_compact``  2%           1.50% (10.5 mV)      1.64% (11.5 mV)
+``vtx_tile_compact``    1%           0.28% (1.94 mV)      0.30% (2.10 mV)
+both levels             3%           1.78% (12.4 mV)      1.94% (13.6 mV)
+left of 3%                           1.22% (8.6 mV)       1.06% (7.4 mV)
+======================= ============ ==================== ====================
+
+Views of the compact engine
+---------------------------
+
+``make GRADE=compact views`` writes the derivative's views into
+``build/compact/views/<level>/``, with the files and the manifest of `Views`_. Use them,
+not the 900 MHz views, for the derivative. Its LEF gives the compact outline and pins,
+and its netlist holds the spare cells and the scan chains with the spare flops. Each
+view, timed alone by ``make GRADE=compact check-views``, gives the slacks of the sign-off
+within 0.0 ps.
+
+Clocks, timing and test
+-----------------------
+
+``make GRADE=compact check-clock-insertion`` measures the core clock of both routed levels
+flat, from the ``clk`` pin to 78,427 register and SRAM clock pins, 454 of them those of
+the spare flops. The figures are estimates for the reason given in `Clocks and resets`_.
+
+======= ============== ========== =====================================
+corner  insertion      skew       mean arrival at the port registers
+======= ============== ========== =====================================
+SS      381.7 ps       42.9 ps    347.2 ps
+FF      236.3 ps       29.4 ps    214.2 ps
+======= ============== ========== =====================================
+
+The mean arrivals come from the whole sign-off run of the compact top, over its 416 port
+registers on ``clk``. Every port delay counts from that mean, so balance your ``clk``
+branch to the engine against it. At the 84 AXI4-Lite port registers the sign-off reads a
+mean ``csr_clk`` arrival of 108.1 ps at SS and 62.0 ps at FF, with 5.7 ps of skew among
+them at SS. The derivative's constraints limit the clock-path transition to 80 ps, and
+the worst clock-tree pin of both levels reads 71.2 ps at SS (``make GRADE=compact
+check-clock-slew``).
+
+The port budgets are those of `Timing at the ports`_. The worst slacks are the following.
+The sign-off times the top with the tile's views, and ``make GRADE=compact
+check-flat-timing`` reads both routed levels flat. Paths through the SRAMs are estimates.
+
+====== ===================== ===================== =====================
+mode   figure                sign-off              flat check
+====== ===================== ===================== =====================
+func   setup at SS           +48.5 ps              +25.7 ps
+func   hold at FF            +12.7 ps              +13.6 ps
+shift  setup at SS           +717.5 ps             +718.4 ps
+shift  hold at SS            +47.7 ps              +44.2 ps
+shift  hold at FF            +12.7 ps              +13.6 ps
+====== ===================== ===================== =====================
+
+The ten chains keep their ports, clocks and split between ``clk`` and ``csr_clk``. The
+48 spare flops of each tile and the 70 of the top lengthen the ``clk`` chains, and each
+tile's four chains are 2,149, 2,149, 2,149 and 2,148 flops long. ``make GRADE=compact
+check-scan-shift`` shifts a pattern through every chain of the final netlist at 100 MHz
+and compares 95,944 bits. A full load takes 8,715
+shift cycles, 87.2 us.
+
+============== ==================== ===============
+chains         length (flops)       clock
+============== ==================== ===============
+0 to 7         8,713 each           ``clk``
+8              8,715                ``clk``
+9              97                   ``csr_clk``
+============== ==================== ===============
+
+Power of the compact engine
+---------------------------
+
+The shares of threshold voltages and the TT leakage follow the definitions of
+`Power and threshold voltages`_, from the recovery stage's reports and
+``make GRADE=compact check-vt``, ``check-leakage-closed`` and ``check-leakage``. The
+compact top was closed and recovered in its own layout run, so both of its columns are
+the derivative's.
+
+=========================== ============ ============ ============ ============
+level                       ``vtx_tile``              ``coulee_vtx``
+--------------------------- ------------------------- -------------------------
+figure                      closed       recovered    closed       recovered
+=========================== ============ ============ ============ ============
+RVT                         94.4%        96.1%        90.2%        97.2%
+LVT                         4.7%         3.7%         6.1%         2.7%
+SLVT                        0.9%         0.2%         3.7%         0.0%
+TT leakage, standard cells  15.6 uW      9.1 uW       29.8 uW      9.5 uW
+=========================== ============ ============ ============ ============
+
+The standard cells of the whole compact engine, eight tiles and the top, leak 82.5 uW
+after recovery and 154.2 uW before it, and the SRAMs add the estimate of
+`Power and threshold voltages`_.
+
+The current follows the method of `Current`_. The standard-cell figures of the sustained
+run and the idle interval come from ``make GRADE=compact check-idle-ratio``, and the last
+row is the sign-off's power figure of the whole run, with each tile at the 10.01 mW of its
+own sign-off run and 6.0 mW for the top's cells. All totals are estimates.
+
+======================= ============== ========= ============== ==============
+interval                standard cells SRAMs     total          current
+======================= ============== ========= ============== ==============
+sustained run           77.6 mW        44.4 mW   122.0 mW       174 mA
+idle interval           5.7 mW         44.4 mW   50.1 mW        72 mA
+whole ``workload`` run  86.1 mW        44.4 mW   130.5 mW       186 mA
+======================= ============== ========= ============== ==============
+
+The idle interval is 7.39% of the sustained run for the standard cells, against the
+limit of 15%.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later change in metal only. A group holds
+13 RVT cells side by side in one row, 6.264 um wide, each named ``spare_gNN_<kind>``,
+where NN is the group's number from 00.
+
+=================== ==================================== =================
+cell                kinds                                use
+=================== ==================================== =================
+``INVx1``           ``inv0``, ``inv1``                   gate
+``NAND2x1``         ``nand0``, ``nand1``                 gate
+``NOR2x1``          ``nor0``, ``nor1``                   gate
+``AOI21x1``         ``aoi``                              gate
+``OAI21x1``         ``oai``                              gate
+``XOR2x1``          ``xor``                              gate
+``BUFx2``           ``buf``                              gate
+``SDFHx1``          ``flop0``, ``flop1``                 scan flop
+``TIELOx1``         ``tie``                              tie, net
+                                                         ``spare_gNN_low``
+=================== ==================================== =================
+
+Each group stands on the free stretch of row nearest to a point of a grid over the core.
+Groups are numbered from the south-west corner, west to east and then row by row to the
+north. At the top a grid point on a macro or its halo moves to the nearest free stretch.
+
+====================== ======== ============ ======================= ===============
+level                  groups   spare cells  grid, step (um)         farthest site
+====================== ======== ============ ======================= ===============
+``vtx_tile_compact``   24       312          6 x 4, 21.78 x 16.07    11.1 um
+``coulee_vtx_compact`` 35       455          7 x 5, 57.64 x 60.80    41.6 um
+====================== ======== ============ ======================= ===============
+
+The farthest site is the distance from the farthest placement site to the nearest group's
+outline, as ``make GRADE=compact check-spares`` measures it in the final layouts. Each
+level's manifest, ``build/compact/<level>/reports/spares.rpt``, gives every spare cell's
+group, name, master, lower-left corner in um and orientation, and the check holds the
+final layout and netlist to it.
+
+Every gate input and each flop's D are tied to the group's TIELO output, the net
+``spare_gNN_low``, and the gate outputs are left open. A spare flop's CLK is on its
+level's ``clk`` tree, its SE on ``scan_en``, and its SI and QN are stitched into a scan
+chain, so it loads the tree and shifts with the chains in test. Every spare cell is
+placed FIXED. The gates and ties carry dont_touch from the spare stage on, and the flops
+from after the clock tree, so that no later step of the layout resizes, moves or removes
+them.
+
+To make a change in metal only:
+
+1. Take the groups nearest to the logic that you change from the manifest. Within one
+   group's reach a change can use up to 10 gates and 2 flops.
+2. Disconnect ``spare_gNN_low`` from the inputs that the change needs, and connect those
+   inputs and the cell's output to the logic in metal and vias. Inputs that you do not
+   need stay on the tie. A spare flop keeps its CLK, SE and SI, and its output is QN,
+   which also drives the scan path to the next flop of its chain.
+3. Keep every cell in its place, fill included, so that the base layers are unchanged.
+   The sign-off of such a change holds this with ``[frozen]`` and
+   ``keep = ["base_layers"]``, starting from the released final layout.
 
 Views
 =====

@@ -2,6 +2,115 @@
 Releases
 ========
 
+1.3
+===
+
+Release 1.3 adds a compact derivative of release 1.1's 900 MHz engine. The co-processor
+carries four engines, and a smaller engine frees die area for the rest of it. The
+derivative's engine is 18,371 um2 smaller than release 1.1's, which frees about
+73,500 um2 over the four. It is release 1.1's function, the frozen RTL with
+``eco/rtl.patch``, laid out again at both levels on smaller outlines, with spare cells for
+later changes in metal only. Its levels are ``vtx_tile_compact`` and
+``coulee_vtx_compact``, which ``make GRADE=compact`` builds into ``build/compact/``. The
+900 MHz engine of release 1.1 and the 1.1 GHz grade of release 1.2 stay as they were
+(``doc/plan.rst``, "The compact derivative", and ``runs/compact-first.rst``).
+
+What is equal at the ports
+--------------------------
+
+The derivative keeps release 1.1's port names and the timing budget of every port, the
+edge and layer of every pin, and the order of the pins on each edge, except for two pins
+of the top's west edge (below). Its function, clocks and modes are release 1.1's, with
+``clk`` at 900 MHz in ``func``, ``csr_clk`` at 450 MHz and scan shift at 100 MHz. The
+register map, the ten scan chains' ports, the metal stack and the supply layers (M9
+straps at the top, M6 supply pins in the tile) are equal too. The derivative's sign-off
+configurations hold the ports of both levels to release 1.1's by their ``[frozen]``
+tables, and the tile's pin order as well.
+
+What differs
+------------
+
+* The outlines. The tile is 132.84 x 66.42 um against 145.26 x 72.63 um, and the top
+  405.648 x 306.18 um against 430.704 x 331.02 um.
+* The pin positions along each edge, which ``doc/integration.rst`` gives under "The
+  compact derivative". On the top's west edge ``clk`` and ``rst_n`` stay at the height
+  of the middle channel, which in the smaller top falls between ``trk_tdata[73]`` and
+  ``trk_tdata[76]`` instead of between ``trk_tdata[80]`` and ``trk_tdata[82]``. The top's
+  ``[frozen]`` table therefore holds its ports but not its pin order.
+* The supply straps and bump points. The top has 32 VDD and 33 VSS straps on M9 at the
+  released pitch, and 48 bumps of each rail at the released bump pitch, with the VDD
+  array two straps further east than on the released die so that both arrays stand
+  centered on the narrower one.
+* The abstracts (LEF) and the timing views, that is the Liberty views, the SPEF and the
+  resolved SDC of each mode and corner. Use those that ``make GRADE=compact views``
+  writes into ``build/compact/views/``.
+* The spare cells. Each tile holds 24 groups and the top 35, each of 13 RVT cells named
+  ``spare_gNN_<kind>``: two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2,
+  a BUFx2, two scan flops and a TIELO, whose net ``spare_gNN_low`` ties every gate input
+  and each flop's D. Within one group's reach a change in metal only can use up to 10
+  gates and 2 flops. The spare flops are clocked by ``clk`` and sit on the scan chains.
+* Inside both levels the cells, their placement, the clock trees and the routes differ,
+  and so do the scan chains' order and lengths, which include the spare flops. Use the
+  derivative's netlist and chain lengths for test.
+
+Figures
+-------
+
+The figures come from the whole sign-off runs of both levels, recorded in
+``runs/signoff.csv`` as ``vtx_tile_compact`` and ``coulee_vtx_compact``, and from the
+project's checks (``make GRADE=compact checks``), on the layouts of commit ``b8058ea``.
+Those that involve the SRAMs rest on their typical-only views and are estimates. Release
+1.1's figures are given in parentheses.
+
+=================================== ====================== ==========================
+figure                              ``vtx_tile_compact``   ``coulee_vtx_compact``
+=================================== ====================== ==========================
+sign-off verdict                    PASS                   PASS, with ``[frozen]``
+die area                            8,823.2 um2            124,201 um2
+saving against release 1.1          16.4% of 10,550.2 um2  12.9% of 142,572 um2
+utilization                         70.2% (58.3%)          16.9% (15.4%)
+setup slack, ``func``, SS           +31.5 ps (+30.7 ps)    +48.5 ps (+35.3 ps)
+hold slack, ``func``, FF and SS     +14.0, +43.2 ps        +12.7, +47.7 ps
+static IR drop, VDD and VSS         0.28%, 0.30%           1.50%, 1.64%
+SLVT and RVT shares, closed         0.9%, 94.4%            3.7%, 90.2%
+SLVT and RVT shares, recovered      0.19%, 96.07%          0.01%, 97.24%
+TT leakage, closed                  15.56 uW               29.79 uW
+TT leakage, recovered               9.12 uW (9.77 uW)      9.52 uW (12.17 uW)
+power at TT, workload               10.01 mW (10.16 mW)    130.5 mW (131.8 mW),
+                                                           estimate
+spare groups and cells              24, 312                35, 455
+farthest site from a group          11.1 um                41.6 um
+cycles a pair, three contexts       399.9                  50.0
+=================================== ====================== ==========================
+
+The top's utilization is that of its standard cells in the core less the macros, and
+its leakage counts its own standard cells, without the tiles and SRAMs. Across both
+levels the clock insertion delay is 381.7 ps with 42.9 ps of skew at SS (424.4 and
+49.5 ps), and the worst clock-tree pin reaches 71.2 ps at SS against the 80 ps limit.
+Flat timing gives +25.7 ps of setup and +13.6 ps of hold (+25.1 and +11.7 ps), and the
+idle interval draws 7.39% of the sustained run's standard-cell power (7.33%). The
+gate-level runs of the compact top (``workload``, ``core_reset`` and ``stall_counter``)
+passed, and the views of both levels timed within 0.0 ps of the sign-off
+(``make GRADE=compact check-views``).
+
+Open items
+----------
+
+``signoff/pending`` is empty for both levels of the derivative. Release 1.3 is not yet
+released: its release run, one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone for
+the 900 MHz engine, the grade and the derivative, has not been made. Release 1.2's open
+items stand, and the derivative's mutant runs leave the survivors of release 1.1's (the
+ROM bit in the tile, and at the top the same eight, each with its reason in
+``runs/mutant-survivors.rst``). Property checks now catch three of them, 24, 94 and 103
+(``make prove-counters``, ``make prove-busy``). Two items are the derivative's own:
+
+* No change has yet been made on the spare cells, so the sign-off of a metal-only change,
+  with ``[frozen]`` holding the base layers, has not been run on the derivative.
+* The sign-off does not hold the top's pin order to release 1.1's, because ``clk`` and
+  ``rst_n`` moved on the west edge. The edge of every pin is held by the floorplan check
+  of each placed level (``make GRADE=compact tile-check top-check``), which passed on
+  both and which ``make signoff`` runs for every build.
+
 1.2
 ===
 

@@ -207,7 +207,7 @@ digests were made: layout runs repeat byte for byte only at a fixed thread count
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both released levels to GDS, compares them with release 1.0's digests, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100`, whose views must equal release 1.2's, and for the compact derivative in `build/compact`, with the spare check |
+| `make signoff` | builds both released levels to GDS, compares them with release 1.0's digests, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the floorplan checks of both placed levels, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100`, whose views must equal release 1.2's, and for the compact derivative in `build/compact`, with the spare check |
 | `make signoff SIGNOFF_GRADES=900` (or `1100`, `compact`) | the same for one build |
 | `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the whole runs |
 | `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
