@@ -123,8 +123,8 @@ signoff:
 # One grade: both levels, the project's checks, the gate-level runs and the views
 # Every check runs even after a failure, so that one run lists every miss. At 900 MHz the
 # top is the one changed by ECO on the released database, and the rebuilt views must equal
-# release 1.1's. The 1.1 GHz grade first makes sure that the released databases it is held
-# to are built.
+# release 1.1's. The 1.1 GHz grade and the derivative first make sure that the released
+# databases they are held to are built, with the tile's views that the released top needs.
 GATES_TESTS_RELEASE := workload core_reset stall_counter
 ifeq ($(GRADE),900)
 GRADE_TOP_SIGNOFF := eco-signoff
@@ -137,7 +137,7 @@ RELEASE_DIGESTS := $(if $(filter 1100,$(GRADE)),runs/release-1.2.sha256)
 endif
 GRADE_VIEWS_CHECK := $(if $(RELEASE_DIGESTS),check-release-views)
 signoff-grade:
-	@$(if $(GRADE_SUFFIX),$(GRADE_MAKE) GRADE=900 tile-final eco-final || exit 1;) \
+	@$(if $(GRADE_SUFFIX),$(GRADE_MAKE) GRADE=900 tile-final tile-views eco-final || exit 1;) \
 	failed=""; \
 	$(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile$(GRADE_SUFFIX)"; \
 	$(MAKE) $(GRADE_TOP_SIGNOFF) SIGNOFF_OUT=$(BUILD)/signoff/$(GRADE_TOP_NAME) || failed="$$failed $(GRADE_TOP_NAME)$(GRADE_SUFFIX)"; \
