@@ -98,7 +98,9 @@ Open items
 
 ``signoff/pending`` is empty for both levels of the derivative. Release 1.3 is not yet
 released: its release run, one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone for
-the 900 MHz engine, the grade and the derivative, has not been made. Release 1.2's open
+the 900 MHz engine, the grade and the derivative, has not been made. The derivative's
+part of it ran alone from a clean clone of ``8ac394f`` and passed under the release bars
+in 1:48:11 (``runs/compact-first.rst``). Release 1.2's open
 items stand, and the derivative's mutant runs leave the survivors of release 1.1's (the
 ROM bit in the tile, and at the top the same eight, each with its reason in
 ``runs/mutant-survivors.rst``). Property checks now catch three of them, 24, 94 and 103

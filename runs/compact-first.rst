@@ -158,3 +158,24 @@ The top's leakage counts its own standard cells, without the tiles and SRAMs. Fl
 of both levels gave +25.7 ps of setup at SS and +13.6 ps of hold at FF, and the idle
 interval drew 7.39% of the sustained run's standard-cell power. The engine retires a pair
 every 50.0 cycles, as release 1.1 does.
+
+Clean-clone run of the derivative
+=================================
+
+A fresh clone of ``8ac394f`` beside the checkout, with an empty ``build/`` and an empty
+home folder, ran ``make signoff SIGNOFF_GRADES=compact SIGNOFF_RELEASE=1 THREADS=8``. Its
+first attempt, at ``fb90f0c``, stopped after 72 s at the released top's floorplan, which
+reads the tile's LEF: only the 900 MHz grade's own tile sign-off had built the tile's
+views. ``8ac394f`` builds them in the pre-step. The second attempt exited 0 in 1:48:11:
+
+* It rebuilt the released levels, whose GDS and netlists equal release 1.0's digests,
+  and the changed top of 1.1, whose GDS and netlist equal release 1.1's.
+* ``SIGNOFF PASS vtx_tile_compact: 29 passed`` and ``SIGNOFF PASS coulee_vtx_compact:
+  31 passed``, under the release bars, with the lock, ``[frozen]`` and the record.
+* Both floorplan checks, every project check with the spare check, the six gate-level
+  runs and the feed-point check passed, and the views timed within 0.0 ps of the
+  sign-off in all 16 comparisons.
+* The derivative's GDS, netlists and top DEF equal the working tree's byte for byte.
+
+This is the derivative's part of release 1.3's run. The whole run, with the 900 MHz
+engine and the 1.1 GHz grade before it, has not been made.

@@ -19,9 +19,11 @@ outlines, with spare cells for later changes in metal only (`make GRADE=compact`
 (124,201 um2, 12.9% smaller), with 24 groups of spare cells in each tile and 35 at the top.
 Both levels gave SIGNOFF PASS in whole runs of the working tree at `b8058ea`, and every
 project check, the spare check among them, the gate-level runs and the views' timing
-passed on them (`runs/compact-first.rst`). The release run from a clean clone, which
-`make signoff` now makes for all three builds, has not been made yet, so release 1.3 is
-not released.
+passed on them (`runs/compact-first.rst`). A fresh clone of `8ac394f` ran the
+derivative's part alone, `make signoff SIGNOFF_GRADES=compact SIGNOFF_RELEASE=1
+THREADS=8`, in 1:48:11: both levels gave SIGNOFF PASS under the release bars, every check
+passed, and the layouts equal the working tree's. The release run of all three builds
+has not been made yet, so release 1.3 is not released.
 
 **Release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
 PASS at both levels, with `[frozen]` outlines and pins equal to the released levels,
