@@ -12,11 +12,11 @@ and budgets in ``doc/plan.rst``.
 These notes describe the 900 MHz engine of release 1.1, commit ``bc642aa``, which adds
 counter 8 to the engine by an ECO on release 1.0's routed top (`Changes in release
 1.1`_), its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_), and the compact
-derivative of release 1.3 (`The compact derivative`_), which passed its whole sign-off
-runs in the working tree and has not yet been through a release run. At 900 MHz the
-tile is release 1.0's. A fresh clone of it passed ``make signoff SIGNOFF_RELEASE=1``
-at both levels with every project check (``runs/release-1.1.rst``,
-``doc/releases.rst``). Each figure below names the run or check that gave
+derivative of release 1.3, commit ``ab5f6f3`` (`The compact derivative`_). At 900 MHz
+the tile is release 1.0's. A fresh clone of release 1.3 passed ``make signoff
+SIGNOFF_RELEASE=1`` at every level of the three builds with every project check, and
+rebuilt the 900 MHz engine and the grade with views equal to their releases'
+(``runs/release-1.3.rst``, ``doc/releases.rst``). Each figure below names the run or check that gave
 it, and the top's figures are those of the changed top. Figures that rest on the
 SRAMs' typical-only views are marked as estimates.
 

@@ -58,7 +58,8 @@ Figures
 
 The figures come from the whole sign-off runs of both levels, recorded in
 ``runs/signoff.csv`` as ``vtx_tile_compact`` and ``coulee_vtx_compact``, and from the
-project's checks (``make GRADE=compact checks``), on the layouts of commit ``b8058ea``.
+project's checks (``make GRADE=compact checks``), on the layouts of commit ``b8058ea``,
+and the release run found them again.
 Those that involve the SRAMs rest on their typical-only views and are estimates. Release
 1.1's figures are given in parentheses.
 
@@ -93,14 +94,26 @@ gate-level runs of the compact top (``workload``, ``core_reset`` and ``stall_cou
 passed, and the views of both levels timed within 0.0 ps of the sign-off
 (``make GRADE=compact check-views``).
 
+Release run
+-----------
+
+Release 1.3 is commit ``ab5f6f3``. A fresh clone of it, placed beside the working
+checkout, ran ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` with an empty ``build/`` and
+an empty home folder in 5:42:51 (``runs/release-1.3.rst``). At 900 MHz it rebuilt both
+levels of 1.0, found them equal to release 1.0's digests, applied the ECO, signed off
+the tile and the changed top under the release bars with every project check, and
+wrote views equal to release 1.1's. It then built the 1.1 GHz grade, signed off both of
+its levels under the release bars with every project check, and wrote views equal to
+release 1.2's (``runs/release-1.2.sha256``). Last it built the compact derivative and
+signed off both of its levels under the release bars, with every project check, the
+spare check among them, the gate-level runs on the derivative's netlists, and views
+timed within 0.0 ps of the sign-off. The derivative's GDS and netlists equal those of
+the working tree's recorded runs at ``b8058ea``.
+
 Open items
 ----------
 
-``signoff/pending`` is empty for both levels of the derivative. Release 1.3 is not yet
-released: its release run, one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone for
-the 900 MHz engine, the grade and the derivative, has not been made. The derivative's
-part of it ran alone from a clean clone of ``8ac394f`` and passed under the release bars
-in 1:48:11 (``runs/compact-first.rst``). Release 1.2's open
+``signoff/pending`` is empty for both levels of the derivative. Release 1.2's open
 items stand, and the derivative's mutant runs leave the survivors of release 1.1's (the
 ROM bit in the tile, and at the top the same eight, each with its reason in
 ``runs/mutant-survivors.rst``). Property checks now catch three of them, 24, 94 and 103

@@ -26,6 +26,7 @@ Run                               Level       Stage        WNS func   TNS func  
 ``release-1.2`` (tile, 1.1 GHz)   vtx_tile    sign-off     +25.5 ps   0          +14.0 ps  0          0          5,865 um2   +43.3 ps       +14.0 ps
 ``compact-first`` (247 rows)      vtx_tile    routed       +25.1 ps   0          +15.2 ps  0          0          5,852 um2
 ``compact-first`` (246 rows)      vtx_tile    sign-off     +31.5 ps   0          +14.0 ps  0          0          5,862 um2   +43.2 ps       +14.0 ps
+``release-1.3`` (tile, compact)   vtx_tile    sign-off     +31.5 ps   0          +14.0 ps  0          0          5,862 um2   +43.2 ps       +14.0 ps
 ================================  ==========  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
 The shift-mode hold columns are filled where a run kept both corners' figures

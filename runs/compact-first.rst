@@ -178,4 +178,5 @@ views. ``8ac394f`` builds them in the pre-step. The second attempt exited 0 in 1
 * The derivative's GDS, netlists and top DEF equal the working tree's byte for byte.
 
 This is the derivative's part of release 1.3's run. The whole run, with the 900 MHz
-engine and the 1.1 GHz grade before it, has not been made.
+engine and the 1.1 GHz grade before it, passed later at ``ab5f6f3``
+(``runs/release-1.3.rst``).

@@ -25,3 +25,4 @@ grade-1100-run2,coulee_vtx_1100,global route (stopped at the floor),24056,430.7 
 grade-1100-run3,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,grade-1100-first.rst
 release-1.2,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,release-1.2.rst
 compact-first,coulee_vtx_compact,sign-off,24163,405.6 x 306.2,48.5,0.0,12.7,717.5,0,0,6691,47.7,12.7,compact-first.rst
+release-1.3,coulee_vtx_compact,sign-off,24163,405.6 x 306.2,48.5,0.0,12.7,717.5,0,0,6691,47.7,12.7,release-1.3.rst

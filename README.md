@@ -14,16 +14,15 @@ outlines, with spare cells for later changes in metal only (`make GRADE=compact`
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: release 1.3 under way, a compact derivative.** Its tile is 132.84 x 66.42 um
-(8,823 um2, 16.4% smaller) at 70.2% routed utilization, and its top 405.65 x 306.18 um
-(124,201 um2, 12.9% smaller), with 24 groups of spare cells in each tile and 35 at the top.
-Both levels gave SIGNOFF PASS in whole runs of the working tree at `b8058ea`, and every
-project check, the spare check among them, the gate-level runs and the views' timing
-passed on them (`runs/compact-first.rst`). A fresh clone of `8ac394f` ran the
-derivative's part alone, `make signoff SIGNOFF_GRADES=compact SIGNOFF_RELEASE=1
-THREADS=8`, in 1:48:11: both levels gave SIGNOFF PASS under the release bars, every check
-passed, and the layouts equal the working tree's. The release run of all three builds
-has not been made yet, so release 1.3 is not released.
+**Status: release 1.3, a compact derivative beside releases 1.1 and 1.2.** Its tile is
+132.84 x 66.42 um (8,823 um2, 16.4% smaller) at 70.2% routed utilization, and its top
+405.65 x 306.18 um (124,201 um2, 12.9% smaller), with 24 groups of spare cells in each
+tile and 35 at the top. A fresh clone of the release commit `ab5f6f3`, with an empty
+`build/` and an empty home folder, ran `make signoff SIGNOFF_RELEASE=1 THREADS=8` for
+all three builds in 5:42:51. The 900 MHz engine and the 1.1 GHz grade rebuilt with views
+equal to release 1.1's and release 1.2's digests, and all six levels gave SIGNOFF PASS
+under the release bars, with every project check, the spare check among them, the
+gate-level runs and the views' timing (`runs/release-1.3.rst`).
 
 **Release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
 PASS at both levels, with `[frozen]` outlines and pins equal to the released levels,
@@ -54,8 +53,8 @@ project's checks at commit `304d97a` (`make signoff SIGNOFF_GRADES=1100
 SIGNOFF_RECORD=1 THREADS=8`), recorded in `runs/signoff.csv` as `vtx_tile_1100` and
 `coulee_vtx_1100`. The compact derivative's figures come from its whole sign-off runs and
 the project's checks at commit `b8058ea` (`make GRADE=compact`, `THREADS=8`), recorded as
-`vtx_tile_compact` and `coulee_vtx_compact`. Figures that involve the SRAMs rest on their
-typical-only views and are estimates.
+`vtx_tile_compact` and `coulee_vtx_compact`, which the release run of `ab5f6f3` found
+again. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Compact derivative, tile; top | Run |
 |---|---|---|---|---|---|---|
@@ -104,9 +103,6 @@ Every limit of both levels is met at both grades and in the compact derivative, 
 `signoff/pending` is empty. These items are open, and `doc/plan.rst` gives each with its
 reason:
 
-- Release 1.3's release run, one `make signoff SIGNOFF_RELEASE=1 THREADS=8` from a clean
-  clone for the 900 MHz engine, the grade and the derivative, has not been made. Until it
-  passes, the derivative is signed off in working-tree runs only.
 - Three drawn mutants of the changed top survive the sign-off, whose mutant runs use the
   benches alone: carries and a clear of the counters that need 2,097,152 events or 65,534
   pairs (24, 94), and one that changes only a tile's `res_busy` pin (103). Property checks
