@@ -15,10 +15,10 @@ The top bench is ``tb/coulee_vtx_tb.sv`` (``make sim-top``) and the tile bench
 ``tb/vtx_tile_tb.sv`` (``make sim-tile``). A test is named by its bench and its
 ``+test=`` run, for example top ``core_reset``. The model's unit tests run with
 ``make model-test``, the FMA bench with ``make sim-fma`` and the project's own
-checks with the ``make check-*`` targets. Every bench run named below passes on
-the current RTL, and so does ``make model-test``. A row is marked "passes" when
-its tests exist and pass, "run" when a run record covers it, and "open" with
-what is still missing.
+checks with the ``make check-*`` targets. Every bench run named in the first
+table passes on the current RTL, and so does ``make model-test``. A row is
+marked "passes" when its tests exist and pass, "run" when a run record covers
+it, and "open" with what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +439,68 @@ derivative" in ``doc/plan.rst``).
        (``--only``) on each level's netlist with spares, the tile before the top.
      - closed: ``structure``, ``rtl`` and ``equiv`` passed on both routed netlists with
        spares once the unmatched allow entry was removed (``runs/compact-first.rst``)
+
+Metal-only change of the compact derivative
+===========================================
+
+Rows DR-18 to DR-21 come from the review of release 1.4, which makes ``status.dropped``
+sticky and lets ``status.idle`` wait for the output stage, in metal only on the compact
+top (level ``coulee_vtx_compact_eco``). The four top bench runs named below come with the
+release's bench patch (``eco/compact/tb.patch``) and run on its patched copy of the
+sources. None of them has been run yet, so every row stays open until its run is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 24 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-18
+     - An idle term on ``vtx_tvalid`` alone misses the output stage's two-beat
+       buffer. With ``vtx_tready`` low at the end of the last event, the
+       end-of-event beat is pushed into the empty buffer in the cycle in which the
+       event table frees its entry. Idle then reads 1 for one cycle while the beat
+       moves to the port register, and a cut write is accepted.
+     - serious
+     - The term is "output stage empty" (``output_empty``), which is 1 when the
+       buffer's count is 0 and ``vtx_tvalid`` is 0. It is formed at the east edge
+       and sent to the idle register as one net.
+     - Top ``output_idle``: ``vtx_tready`` held low across the end of the last
+       event, with idle checked in every cycle.
+     - open: not yet run
+   * - DR-19
+     - A core reset pushes the reset record whatever ``control.enable`` holds. With
+       ``vtx_tready`` low the record waits in the output stage, so the stronger
+       idle stays 0, ``status`` reads 0x00000004 at the first access, and a cut
+       write answers SLVERR where release 1.3 answers OKAY.
+     - serious
+     - The reset record stays under idle. The specification states that
+       ``status`` reads its reset value once the reset record is taken, and that
+       cut writes after a core reset need ``vtx_tready``.
+     - Top ``reset_first_access``, with ``vtx_tready`` low and with it high.
+     - open: not yet run
+   * - DR-20
+     - A sticky bit set from the unregistered count pulse runs one cycle ahead of
+       counter 2. With a clear write in the cycle of the pulse, the bit stays 0
+       while counter 2 reads 1.
+     - serious
+     - The bit takes the same registered increment and the same registered clear
+       as counter 2, and the clear wins.
+     - Top ``status_dropped`` and top ``dropped_clear_race``.
+     - open: not yet run
+   * - DR-21
+     - The spare check wants every spare input tied, so it fails on the changed
+       top, whose used spares are connected.
+     - minor
+     - The ECO stage writes the list of used spares
+       (``build/compact/coulee_vtx_metal_eco/reports/spares_used.rpt``). The
+       check holds unused spares to the manifest with their ties, and used ones
+       to their master, place and orientation.
+     - The spare check on the changed top, and its failing case on a used spare
+       that moved (``make check-spares-bad``).
+     - open: not yet run

@@ -310,7 +310,9 @@ Counters run for k = 0 to 8, so the last mapped address is 0x64. The
 addresses 0x18, 0x1C and 0x68 to 0xFC are not mapped. Counter 8 exists from
 release 1.1, and release 1.0 answers SLVERR at 0x60 and 0x64. Bits that the
 tables below do not name read as 0 and ignore writes. The ``status`` reset
-value is the value after a core reset with nothing in flight.
+value is the value after a core reset with nothing in flight. In the 1.4
+derivative the reset record must also have been taken, as `Enable and idle`_
+describes.
 
 ``control``:
 
@@ -329,11 +331,21 @@ bit   name            function
 ====== =============== =====================================================
 bits   name            function
 ====== =============== =====================================================
-0      idle            see below
+0      idle            see `Enable and idle`_
 1      accepting       the effective enable at the input
 2      resync          the same as ``control.resync``
+3      dropped         1 while counter 2 is not 0, see `Dropped flag`_.
+                       Reset value 0. In the 1.4 derivative only, and 0 in
+                       every other build.
 14:8   events          events in the event table, 0 to 64
 ====== =============== =====================================================
+
+Bit 3 and the idle rule depend on the build. Release 1.4 of the compact
+derivative, the level ``coulee_vtx_compact_eco`` and called the 1.4 derivative
+here, has ``status.dropped`` and an idle that also waits for the output stage.
+The 900 MHz engine of releases 1.0 and 1.1, the 1.1 GHz grade of release 1.2
+and the compact derivative of release 1.3 read bit 3 as 0 and keep the older
+idle rule.
 
 Enable and idle
 ---------------
@@ -350,11 +362,33 @@ write sends carries the values that the tiles already hold.
 
 ``status.idle`` is 1 when the effective enable is 0, no event is partly
 received, and the banks, the event table, the tiles and the output queue are
-all empty. Because the cuts can be written only then, a cut never changes
+all empty. In the 1.4 derivative the output stage must be empty as well, which
+means that its two-beat buffer holds no beat and ``vtx_tvalid`` is 0. Because
+the cuts can be written only while ``status.idle`` is 1, a cut never changes
 inside an event, and the tiles always hold the values of the cut registers.
-Note that ``status.idle`` does not wait for the output register. The last
-beats of the stream (at most three) can still wait there for ``vtx_tready``
-while ``status.idle`` is 1.
+
+In the other builds ``status.idle`` does not wait for the output stage. The
+last beats of the stream (at most three) can still wait there for
+``vtx_tready`` while ``status.idle`` is 1.
+
+In the 1.4 derivative any beat in the output stage holds ``status.idle`` at 0,
+and the reset record counts as a beat. The bit is registered, so it reads 1
+from the second core cycle after the last beat has been taken (``vtx_tvalid``
+and ``vtx_tready`` both 1 at a ``clk`` edge), provided that the other terms
+hold. A register transfer takes longer than that to reach the core, so a
+transfer that the AXI4-Lite side accepts after the last beat has been taken
+sees the new value. The following rules result.
+
+* After a core reset and before any register write, a ``status`` read that is
+  answered before the reset record has been taken returns 0x00000004 (resync
+  alone), and one accepted after it has been taken returns 0x00000005.
+* A cut write answers SLVERR while a beat waits. A cut write during which
+  ``vtx_tvalid`` stays 1 from its acceptance until its response is refused. A
+  cut write accepted after the last beat has been taken answers OKAY when the
+  other terms hold.
+* After a core reset you must therefore let the reset record leave before you
+  write the cuts. With ``vtx_tready`` held low from the reset on, the reset
+  record waits and ``status.idle`` stays 0 for as long as ``vtx_tready`` is low.
 
 Counters
 --------
@@ -406,6 +440,31 @@ register block one cycle later, when the block is out of reset. That is the
 synchronizer, and no earlier stall cycle is counted. The core reset ends before
 the AXI4-Lite side reopens, so every stall cycle from the 59th core cycle after
 ``rst_n`` rises is counted.
+
+Dropped flag
+------------
+
+In the 1.4 derivative ``status.dropped`` shows without a counter read that
+complete tracks have been dropped beyond 256 since the counters were last
+cleared. It is set by the same registered count pulse that increments counter 2,
+and cleared by the same registered clear as counter 2, which a core reset or a
+write of 1 to ``control.clear_counters`` gives. When both come in one cycle the
+clear wins, as it does for the counter. Flag and counter therefore change at
+the same ``clk`` edge, and the flag reads 1 exactly when counter 2 is not 0. The
+only exception is a wrap of the 64-bit counter to 0, after which the flag stays
+1.
+
+The input counts a dropped track in the core cycle in which it takes the
+track's last beat from its two-beat buffer, at the earliest in the cycle after
+that beat is taken at the pins. The pulse is registered once, so counter 2 and
+the flag take the drop at the end of the next cycle, and a read carried out from
+the second core cycle after the count sees it. A clear write is registered in
+the same way, and both are 0 from the second core cycle after the write is
+carried out. A dropped track that meets a clear follows the table in `Where
+requests meet`_. Because you can't see when a transfer reaches the register
+block, a clear that you write while a single dropped track comes in leaves
+counter 2 at 0 or 1, and ``status.dropped`` equal to counter 2 != 0 in both
+cases.
 
 Back-pressure
 =============
@@ -605,6 +664,18 @@ resource, with the outcome.
        so a cut write after enabling fails.
    * - A counter increment and ``control.clear_counters``, in one cycle.
      - The clear wins and the counter is 0 afterwards.
+   * - In the 1.4 derivative, a dropped track and a write of 1 to
+       ``control.clear_counters`` that is carried out in the cycle of the
+       track's count pulse, or in the next cycle, which is that of the
+       registered increment.
+     - In the first case the registered clear and the registered increment
+       meet and the clear wins, so the drop is never counted. In the second the
+       drop is counted and the registered clear removes it one cycle later.
+       Either way counter 2 and ``status.dropped`` are 0 afterwards, until the
+       next drop.
+       A drop whose count pulse comes after the cycle of the write is counted
+       after the clear and sets the flag again. The flag equals counter 2 != 0
+       in every case.
    * - A counter increment and a read of its low word, in one cycle.
      - The read returns the value before the increment and latches the high
        word of that same value.

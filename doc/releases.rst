@@ -2,6 +2,41 @@
 Releases
 ========
 
+1.4 (under way)
+===============
+
+Release 1.4 changes the top of the compact derivative in metal only, on the base layers
+of release 1.3, as the level ``coulee_vtx_compact_eco``. It makes two changes to the
+``status`` register, which ``doc/interface.rst`` gives in full. The release is not yet
+signed off, and its figures will be added from its runs.
+
+What changes
+------------
+
+* ``status`` bit 3, ``dropped``, is sticky. It is set by the same registered count pulse
+  as counter 2 and cleared by the same registered clear, which is a core reset or a
+  write of 1 to ``control.clear_counters``. When both come in one cycle the clear wins,
+  so the bit reads 1 exactly when counter 2 is not 0, short of a 64-bit wrap.
+* ``status.idle`` also needs the output stage to be empty, with no beat in its two-beat
+  buffer and ``vtx_tvalid`` at 0. The reset record counts as a beat. After a core reset
+  ``status`` reads 0x00000005 once the reset record is taken, and until then a cut write
+  needs ``vtx_tready`` and answers SLVERR while the beat waits. While ``vtx_tready`` is
+  held low, idle stays 0. Release 1.3 answers OKAY to such a write, so a driver that
+  writes the cuts right after a core reset must first let the reset record be taken.
+* The change is made from the derivative's spare cells, so only the masks of M1 to M7
+  and the vias between them differ from release 1.3.
+
+What is equal
+-------------
+
+Every cell of release 1.3's compact top keeps its master, place and orientation, and no
+cell is added or removed. The base layers, the outline, the ports and pins with their
+order, the clock tree, the clocks and modes, and the timing budget of every port are
+release 1.3's, and so is the tile ``vtx_tile_compact``. The level is judged against the
+compact top's limits. The 900 MHz engine, the 1.1 GHz grade and release 1.3's
+derivative are not changed by this release, and their builds must stay byte for byte
+equal to their releases.
+
 1.3
 ===
 
@@ -53,13 +88,33 @@ What differs
   and so do the scan chains' order and lengths, which include the spare flops. Use the
   derivative's netlist and chain lengths for test.
 
+How the derivative is built
+---------------------------
+
+``make GRADE=compact`` runs the released flow scripts into ``build/compact/`` with the
+derivative's settings (``flow/settings/*_compact.tcl``): the tile's outline at 70% of
+the released routed cell area, a placement density of 0.76, and the trees aimed at the
+80 ps clock-path limit that the constraints add for it. The top takes its size from the
+compact tile. A stage between the scan swap and placement (``flow/spares.tcl``) puts
+groups of 13 RVT spare cells FIXED on a grid, gates tied low with their outputs open and
+two scan flops on ``clk`` and the scan chains, and holds them by dont_touch. The levels
+are judged from ``signoff/vtx_tile_compact.toml`` and ``signoff/coulee_vtx_compact.toml``.
+
+``make check-spares`` checks the final layouts against the stage's manifest. No spare
+may have moved, been resized or been removed, every input must be tied except a flop's
+clock and scan pins, and no placement site may lie more than 16 um (tile) or 45 um (top)
+from a group (``doc/plan.rst``, "The compact derivative", and
+``runs/compact-first.rst``). The routed compact top is pictured in
+``runs/coulee_vtx_compact_route.png``, beside the released one
+(``runs/coulee_vtx_route.png``) and the grade's (``runs/coulee_vtx_1100_route.png``).
+
 Figures
 -------
 
-The figures come from the whole sign-off runs of both levels, recorded in
-``runs/signoff.csv`` as ``vtx_tile_compact`` and ``coulee_vtx_compact``, and from the
-project's checks (``make GRADE=compact checks``), on the layouts of commit ``b8058ea``,
-and the release run found them again.
+The figures come from the whole sign-off runs of both levels (``make GRADE=compact``,
+``THREADS=8``), recorded in ``runs/signoff.csv`` as ``vtx_tile_compact`` and
+``coulee_vtx_compact``, and from the project's checks (``make GRADE=compact checks``),
+on the layouts of commit ``b8058ea``, and the release run found them again.
 Those that involve the SRAMs rest on their typical-only views and are estimates. Release
 1.1's figures are given in parentheses.
 
@@ -117,10 +172,29 @@ Open items
 items stand, and the derivative's mutant runs leave the survivors of release 1.1's (the
 ROM bit in the tile, and at the top the same eight, each with its reason in
 ``runs/mutant-survivors.rst``). Property checks now catch three of them, 24, 94 and 103
-(``make prove-counters``, ``make prove-busy``). Two items are the derivative's own:
+(``make prove-counters``, ``make prove-busy``).
+
+Mutants 24 and 94 change carries and a clear of the counters that need 2,097,152
+events or 65,534 pairs, and 103 changes only a tile's ``res_busy`` pin. ``make
+prove-counters`` proves counters 0 to 7 from any value and fails on 24 and 94, and
+``make prove-busy`` proves on the tile that ``res_busy`` is high while a pair is in
+flight and fails on 103 (``runs/counter-properties.rst``). A stronger rule, busy until
+the last result beat is taken, did not finish within its 900 s budget and is not
+checked. Of the other five survivors at the top, two hold a root clock gate open and are
+caught only by the project's own bench checks, and three were proved to change no
+output of their module. The proof of counter 8's latch starts at the register block's
+count input, so the copy of the stream pins ahead of it is covered by the benches and,
+for the first counted cycle after a core reset, by a bounded check of the track input
+and register block together (``runs/counter-latch-proof.rst``).
+
+Three items are the derivative's own:
 
 * No change has yet been made on the spare cells, so the sign-off of a metal-only change,
-  with ``[frozen]`` holding the base layers, has not been run on the derivative.
+  with ``[frozen]`` holding the base layers, has not been run on the derivative. Release
+  1.4 is the first such change.
+* The spare gates' outputs are open, so the sign-off's structure check finds no constant
+  output on them, and an allow entry for them would match nothing and fail. The
+  configurations therefore list none (``runs/compact-first.rst``).
 * The sign-off does not hold the top's pin order to release 1.1's, because ``clk`` and
   ``rst_n`` moved on the west edge. The edge of every pin is held by the floorplan check
   of each placed level (``make GRADE=compact tile-check top-check``), which passed on
@@ -163,12 +237,25 @@ What differs
 * The grade draws more current, and its static drop is shared as 0.6% in the tile and
   2.4% at the top.
 
+How the grade is built
+----------------------
+
+``make GRADE=1100`` runs the released flow scripts into ``build/grade-1100/`` on the
+patched copy of the sources. ``SPEED_GRADE`` chooses the constraints' period, and the
+grade's settings files (``flow/settings/*_1100.tcl``) change only the tile's outline,
+which is held to the released one, the tree's sink slew, and one held port buffer at the
+top. The levels are judged from ``signoff/vtx_tile_1100.toml`` and
+``signoff/coulee_vtx_1100.toml``. Synthesis against 909 ps gave most of the speed, and
+recovery still put about 95% of the cells of each level on RVT
+(``runs/grade-1100-first.rst``).
+
 Figures
 -------
 
 The grade's figures come from the whole sign-off runs and the project's checks at
-commit ``304d97a``, recorded in ``runs/signoff.csv``. Those that involve the SRAMs
-rest on their typical-only views and are estimates.
+commit ``304d97a`` (``make signoff SIGNOFF_GRADES=1100 SIGNOFF_RECORD=1 THREADS=8``),
+recorded in ``runs/signoff.csv`` as ``vtx_tile_1100`` and ``coulee_vtx_1100``. Those
+that involve the SRAMs rest on their typical-only views and are estimates.
 
 ================================== ================== ======================
 figure                             ``vtx_tile_1100``  ``coulee_vtx_1100``
@@ -210,9 +297,18 @@ Open items
 ----------
 
 ``signoff/pending`` is empty at both grades. Release 1.1's open items stand, with two
-changes: counter 8's high-word latch is proved by a property check
-(``make prove-counter``), and the survivor proofs rerun from a checkout
-(``make prove-mutants``).
+changes. Counter 8's high word can't become nonzero in simulation, so its high-word
+latch is proved by a property check instead. ``make prove-counter`` proves by
+k-induction, from any counter value, that a read of 0x60 latches the high word of the
+value it returns and that 0x64 returns that word across clears and resets
+(``runs/counter-latch-proof.rst``). The survivor proofs rerun from a checkout with
+``make prove-mutants``, outside CI. Mutant 93, proved again on the patched track input
+of 1.1, needs the reset held for 2 cycles, because the ECO's new flop has no reset.
+
+The grade adds one item. The bound of ``rst_n`` into the ``csr_clk`` synchronizer stays
+at the released 1,111 ps, because one core period of 909 ps, counted from the clock
+edge with the input delay counted from the mean clock arrival, leaves the path no room
+(``runs/grade-1100-first.rst``).
 
 1.1
 ===
@@ -234,6 +330,20 @@ What changed at the ports and registers
   0x64 (the latched high word), and ``control.clear_counters`` clears it with the
   other eight. Release 1.0 answers SLVERR at these two addresses.
 * The last mapped address is 0x64, and 0x68 to 0xFC stay unmapped.
+
+How the change is built
+-----------------------
+
+The RTL and the scripts that build release 1.0's databases stay as they are, so
+``make`` rebuilds the released layouts, and the change stands as patches in ``eco/``.
+``make signoff`` rebuilds both released levels, checks the rebuilt top against release
+1.0's digests, synthesizes the patched RTL, extracts the logic that the change adds or
+replaces (``flow/eco/extract_patch.py``), proves the patched netlist equal to the
+resynthesized one, lays the patch out on the released database with every released
+cell locked (``flow/eco/patch.tcl``), and signs off the tile and the changed top. No
+port, pin or placed cell of 1.0 moved. The changed top gave SIGNOFF PASS with the
+``[frozen]`` table and goals of ``signoff/coulee_vtx_eco.toml``, and every check of the
+project's own passed on it (``runs/eco-1.1.rst``).
 
 Release run
 -----------
@@ -274,6 +384,15 @@ at SS (418.7 and 43.9 ps in 1.0), flat timing gives +25.1 ps of setup and
 +11.7 ps of hold, and the idle interval draws 7.33% of the sustained run's
 standard-cell power.
 
+The sign-off's ``size`` check counts the synthesized cells without buffers and ties
+(26,779 in the tile, 24,152 in the changed top) and fails a level only above 1.5 times
+the ``cells`` setting of its locked limits. The changed top is 163 cells (0.7%) above
+its planned 24,000 because counter 8 adds function. Its patched RTL synthesizes to 454
+more cells than release 1.0's 23,709, and 444 of them are in the register block and the
+track input, which hold the counter and its pin copies. No logic was removed or added to
+bring the count back to the setting. ``doc/plan.rst`` ("Planned size") gives the counts
+by unit.
+
 Open items
 ----------
 
@@ -292,13 +411,19 @@ macro with the eight fit tiles ``vtx_tile`` inside, at the outlines fixed at RTL
 freeze (tile 145.26 x 72.63 um, engine 430.70 x 331.02 um), with three fit
 contexts a tile.
 
+The RTL was frozen at commit ``52e9c88``. The tile's outline of 145.26 x 72.63 um (2:1)
+was sized from the growth of its first routed run, and the top's die of
+430.70 x 331.02 um (1.30:1) has channels of at most 12 um. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 A fresh clone of the release commit, placed beside the working checkout so that
 the sign-off compares the locked limits, ran ``make signoff SIGNOFF_RELEASE=1
 THREADS=8`` with an empty ``build/`` and an empty home folder. It built both
 levels from the RTL to GDS, ran the whole sign-off of each under the release
 bars, every check of the project's own and the gate-level engine runs with the
 tile checker, and then wrote the hand-off views and timed them against the
-sign-off. The run is recorded in ``runs/release-1.0.rst``.
+sign-off. The run is recorded in ``runs/release-1.0.rst``. The sign-off judges
+the two levels from ``signoff/vtx_tile.toml`` and ``signoff/coulee_vtx.toml``.
 
 Contents
 --------
@@ -348,6 +473,12 @@ Across both levels the clock insertion delay is 418.7 ps with 43.9 ps of skew
 at SS, flat timing gives +25.1 ps of setup and +16.0 ps of hold, and the idle
 interval draws 7.24% of the sustained run's standard-cell power.
 
+Closed figures are those of the routed databases, and recovered ones those of the
+final layouts. A recovery stage on each routed database (``flow/recover.tcl``) moves
+logic cells to RVT, or from SLVT to LVT, and SLVT clock cells to LVT, while 25 ps
+(tile) or 40 ps (top) of setup and 12 ps of hold stay in hand. It cut the engine's
+standard-cell leakage at TT from 153.4 to 90.1 uW (``runs/vt-recovery.rst``).
+
 Open items
 ----------
 
@@ -358,7 +489,10 @@ in ``doc/plan.rst``:
   that needs 2,097,152 events, and one that changes only a tile's
   ``res_busy`` pin). Two more are caught only by the project's own bench
   checks, and the tile's run leaves four.
-* The tile checker runs in the project's own RTL and gate-level runs, not in
-  the sign-off's, whose bench rules forbid a bound checker.
-* The SRAMs have typical-only views, and the DRC deck checks a sample of
-  windows.
+* The tile checker runs as a bound checker in the project's own RTL and
+  gate-level runs (``make sim-tile``, ``make sim-top`` and ``make sim-gates``), not
+  in the sign-off's, whose bench rules forbid reaching inside the design
+  (``runs/tile-checker.rst``).
+* The SRAMs have typical-only views, so every figure through them is an
+  estimate, and the DRC deck checks a sample of windows (``doc/integration.rst``,
+  "Known limits").

@@ -12,6 +12,7 @@ cases:
 model-test:
 	$(PYTHON) model/test_fp32.py
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_registers.py
 
 # print the schedule figures and check them against the limits
 schedule-report:

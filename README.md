@@ -14,47 +14,25 @@ outlines, with spare cells for later changes in metal only (`make GRADE=compact`
 
 ![Routed top: event store west, eight tiles facing two spines, collector east](runs/coulee_vtx_route.png)
 
-**Status: release 1.3, a compact derivative beside releases 1.1 and 1.2.** Its tile is
-132.84 x 66.42 um (8,823 um2, 16.4% smaller) at 70.2% routed utilization, and its top
-405.65 x 306.18 um (124,201 um2, 12.9% smaller), with 24 groups of spare cells in each
-tile and 35 at the top. A fresh clone of the release commit `ab5f6f3`, with an empty
-`build/` and an empty home folder, ran `make signoff SIGNOFF_RELEASE=1 THREADS=8` for
-all three builds in 5:42:51. The 900 MHz engine and the 1.1 GHz grade rebuilt with views
-equal to release 1.1's and release 1.2's digests, and all six levels gave SIGNOFF PASS
+**Status: release 1.3, a compact derivative beside releases 1.1 and 1.2.** The sign-off
+of a fresh clone of the release commit `ab5f6f3` gave SIGNOFF PASS at all six levels
 under the release bars, with every project check, the spare check among them, the
-gate-level runs and the views' timing (`runs/release-1.3.rst`).
+gate-level runs and the views' timing, and the 900 MHz engine and the 1.1 GHz grade
+rebuilt with views equal to their releases' digests (`runs/release-1.3.rst`).
+`doc/releases.rst` describes releases 1.0 to 1.3 with their runs and figures.
 
-**Release 1.2, a 1.1 GHz grade beside release 1.1.** The grade gave SIGNOFF
-PASS at both levels, with `[frozen]` outlines and pins equal to the released levels,
-and every project check, the gate-level runs and the views' timing passed on it. A
-fresh clone of the release commit `90e1ebf`, with an empty `build/` and an empty home
-folder, ran `make signoff SIGNOFF_RELEASE=1 THREADS=8` for both grades in 2:35:55: the
-900 MHz engine rebuilt byte for byte with views equal to release 1.1's, and all four
-levels gave SIGNOFF PASS under the release bars with every check (`runs/release-1.2.rst`).
-
-**Release 1.1, counter 8 added by ECO.** Release 1.1 adds counter 8, the track
-stream stall counter at 0x60 and 0x64, as an ECO on release 1.0's routed top: no port,
-pin or placed cell of 1.0 moved, and the tile is unchanged. The changed top gave SIGNOFF
-PASS with its `[frozen]` table and goals (`signoff/coulee_vtx_eco.toml`, `runs/eco-1.1.rst`),
-and every check of the project's own passed on it. A fresh clone of the release commit
-`bc642aa`, with an empty `build/` and an empty home folder, ran `make signoff
-SIGNOFF_RELEASE=1 THREADS=8`: the tile and the changed top gave SIGNOFF PASS under the
-release bars, and the checks, gate-level runs and hand-off views passed
-(`runs/release-1.1.rst`). Release 1.0 is commit
-`ecc19a4` (`runs/release-1.0.rst`), and `doc/releases.rst` gives both.
+**Release 1.4 is under way and not yet signed off.** It changes the compact derivative's
+top in metal only, as the level `coulee_vtx_compact_eco`. `status` bit 3 (`dropped`)
+is set when counter 2 counts a dropped track and stays set until counter 2 is cleared,
+and `status.idle` also waits for the output stage to be empty.
 
 ## Targets and results
 
-The tile's figures are release 1.0's, whose whole runs equal those recorded in
-`runs/signoff.csv`. The top's are those of the changed top of release 1.1, from its whole
-sign-off run and the project's checks at the release commit `bc642aa`, which the release
-run found again. The 1.1 GHz grade's figures come from its whole sign-off runs and the
-project's checks at commit `304d97a` (`make signoff SIGNOFF_GRADES=1100
-SIGNOFF_RECORD=1 THREADS=8`), recorded in `runs/signoff.csv` as `vtx_tile_1100` and
-`coulee_vtx_1100`. The compact derivative's figures come from its whole sign-off runs and
-the project's checks at commit `b8058ea` (`make GRADE=compact`, `THREADS=8`), recorded as
-`vtx_tile_compact` and `coulee_vtx_compact`, which the release run of `ab5f6f3` found
-again. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+The figures come from whole sign-off runs and the project's checks, recorded in
+`runs/signoff.csv`: the tile's from release 1.0, the top's from release 1.1's changed top
+at `bc642aa`, the grade's from commit `304d97a` and the derivative's from commit `b8058ea`.
+The release run of 1.3 found every figure of `runs/signoff.csv` again at all six levels.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Compact derivative, tile; top | Run |
 |---|---|---|---|---|---|---|
@@ -82,126 +60,38 @@ again. Figures that involve the SRAMs rest on their typical-only views and are e
 | Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | +25.7 ps setup at SS, +13.6 ps hold at FF | `make check-flat-timing` |
 | Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | `make check-views` |
 
-Closed figures are those of the routed databases, recovered ones those of the final
-layouts. A recovery stage on each routed database (`flow/recover.tcl`) moves logic cells
-to RVT, or from SLVT to LVT, and SLVT clock cells to LVT, while 25 ps (tile) or 40 ps
-(top) of setup and 12 ps of hold stay in hand. It cut the engine's standard-cell leakage
-at TT from 153.4 to 90.1 uW (`runs/vt-recovery.rst`).
-
-The planned cells of a level are the `cells` setting of its locked limits. The
-sign-off's `size` check counts the synthesized cells without buffers and ties (26,779
-in the tile, 24,152 in the changed top) and fails a level only above 1.5 times that
-setting. The changed top is 163 cells (0.7%) above its planned 24,000 because counter 8
-adds function. Its patched RTL synthesizes to 454 more cells than release 1.0's
-23,709, and 444 of them are in the register block and the track input, which hold the
-counter and its pin copies. No logic was removed or added to bring the count back to
-the setting. `doc/plan.rst` ("Planned size") gives the counts by unit.
+Closed figures are those of the routed databases, and recovered ones those of the final
+layouts after the recovery stage (`flow/recover.tcl`). The `size` check counts the
+synthesized cells without buffers and ties (`doc/plan.rst`, "Planned size").
 
 ## Closed and open
 
-Every limit of both levels is met at both grades and in the compact derivative, and
-`signoff/pending` is empty. These items are open, and `doc/plan.rst` gives each with its
-reason:
+Every limit is met at both grades and in the compact derivative, and `signoff/pending` is
+empty. These items are open, each with its reason in `doc/plan.rst`:
 
-- Three drawn mutants of the changed top survive the sign-off, whose mutant runs use the
-  benches alone: carries and a clear of the counters that need 2,097,152 events or 65,534
-  pairs (24, 94), and one that changes only a tile's `res_busy` pin (103). Property checks
-  catch all three: `make prove-counters` proves counters 0 to 7 from any value and fails
-  on 24 and 94, and `make prove-busy` proves on the tile that `res_busy` is high while a
-  pair is in flight and fails on 103 (`runs/counter-properties.rst`). A stronger rule,
-  busy until the last result beat is taken, did not finish within its 900 s budget and is
-  not checked. Two more mutants, which hold a root clock gate open, are caught only by
-  the project's own bench checks, and three were proved to change no output of their
-  module (`runs/mutant-survivors.rst`). The tile's four survivors are answered: the bench
-  run `rounding` catches three, and a property check proves that the fourth changes
-  nothing.
-- The tile's internal invariants run as a bound checker in `make sim-tile`, `make sim-top`
-  and `make sim-gates`. The sign-off's own benches cannot carry it, because its bench
-  rules forbid reaching inside the design (`runs/tile-checker.rst`).
-- Counter 8's high word can't become nonzero in simulation, so its high-word latch is
-  proved by property check instead: `make prove-counter` proves by k-induction, from any
-  counter value, that a read of 0x60 latches the high word of the value it returns and
-  that 0x64 returns that word across clears and resets (`runs/counter-latch-proof.rst`).
-  The check starts at the register block's count input, so the copy of the stream pins
-  ahead of it is covered by the benches and, for the first counted cycle after a core
-  reset, by a bounded check of the track input and register block together.
-- The proofs of the surviving mutants rerun from a checkout with `make prove-mutants`,
-  outside CI. Mutant 93, proved again on the patched track input of 1.1, needs the reset
-  held for 2 cycles, because the ECO's new flop has no reset.
-- At the 1.1 GHz grade, the bound of `rst_n` into the `csr_clk` synchronizer stays at
-  the released 1,111 ps, because one core period of 909 ps, counted from the clock edge
-  with the input delay counted from the mean clock arrival, leaves the path no room
-  (`runs/grade-1100-first.rst`).
-- In the compact derivative the spare gates' outputs are open, so the sign-off's
-  structure check finds no constant output on them, and an allow entry for them would
-  match nothing and fail. The configurations list none (`runs/compact-first.rst`). The
-  compact top's `[frozen]` table holds release 1.1's ports but not the west edge's pin
-  order, because `clk` and `rst_n` stay at the middle channel's height, which falls
-  between other track stream pins on the smaller outline.
-- The SRAMs have typical-only views, so every figure through them is an estimate, and the
-  DRC deck checks a sample of windows (`doc/integration.rst`, "Known limits").
-
-## ECO of release 1.1
-
-The RTL and the scripts that build release 1.0's databases stay as they are, so `make`
-rebuilds the released layouts, and the change stands as patches in `eco/`. `make
-signoff` rebuilds both released levels, checks the rebuilt top against release 1.0's
-digests, synthesizes the patched RTL, extracts the logic that the change adds or
-replaces (`flow/eco/extract_patch.py`), proves the patched netlist equal to the
-resynthesized one, lays the patch out on the released database with every released
-cell locked (`flow/eco/patch.tcl`), and signs off the tile and the changed top
-(`doc/plan.rst`, "ECO of release 1.1").
-
-## The 1.1 GHz grade
-
-The grade runs `clk` at 909 ps with release 1.1's function, outlines and pins, so that it
-drops into the co-processor floorplan in place of the 900 MHz engine. `make GRADE=1100`
-runs the released flow scripts into `build/grade-1100/` on the patched copy of the
-sources, with the constraints' period chosen by `SPEED_GRADE` and the grade's settings
-files (`flow/settings/*_1100.tcl`), which change only the tile's outline (held to the
-released one), the tree's sink slew, and one held port buffer at the top. Its
-configurations hold ports, pins, pin order and outline to the released levels by
-`[frozen]`. Synthesis against 909 ps gave most of the speed, and recovery still put
-about 95% of the cells of each level on RVT (`doc/plan.rst`, "The 1.1 GHz grade",
-`runs/grade-1100-first.rst`).
-
-## The compact derivative
-
-The derivative is release 1.1's function at 900 MHz on smaller outlines, for a
-co-processor that carries four engines. `make GRADE=compact` runs the released flow
-scripts into `build/compact/` with the derivative's settings (`flow/settings/*_compact.tcl`):
-the tile's outline at 70% of the released routed cell area, a placement density of 0.76,
-and the trees aimed at the 80 ps clock-path limit that the constraints add for it. The
-top takes its size from the compact tile. A stage between the scan swap and placement
-(`flow/spares.tcl`) puts groups of 13 RVT spare cells FIXED on a grid, gates tied low
-with their outputs open and two scan flops on `clk` and the scan chains, and holds them
-by dont_touch. `make check-spares` checks the final layouts against the stage's
-manifest: no spare moved, was resized or removed, every input is tied but a flop's clock
-and scan pins, and no placement site is more than 16 um (tile) or 45 um (top) from a
-group (`doc/plan.rst`, "The compact derivative", and `runs/compact-first.rst`). The
-routed compact top is in `runs/coulee_vtx_compact_route.png`, beside the released one and
-the grade's (`runs/coulee_vtx_1100_route.png`).
-
-## Outlines and RTL freeze
-
-The RTL was frozen at commit 52e9c88. The tile's outline is 145.26 x 72.63 um
-(2:1), sized from the growth of its first routed run, and the top's die is
-430.70 x 331.02 um (1.30:1) with channels of at most 12 um. Later RTL changes need a
-reason from a report, a review or a failing test.
+- Three drawn mutants of the changed top (24, 94 and 103) survive the sign-off, whose
+  mutant runs use the benches alone. Property checks catch all three, but a stronger
+  rule, busy until the last result beat is taken, is not checked. Two more, which hold a
+  root clock gate open, are caught only by the project's own bench checks.
+- The tile checker runs in the project's own runs only, because the sign-off's bench
+  rules forbid reaching inside the design.
+- Counter 8's high-word latch is proved by property check, not simulated.
+- At the 1.1 GHz grade the bound of `rst_n` into the `csr_clk` synchronizer stays at the
+  released 1,111 ps.
+- In the compact derivative no allow entry covers the spare gates' open outputs, and the
+  top's `[frozen]` table holds its ports but not the west edge's pin order.
+- The SRAMs have typical-only views, and the DRC deck checks a sample of windows.
 
 ## Use
 
-The test command, which CI runs through `.ci/run`:
-
-    make ci
-
-It runs the model's unit tests, the sign-off of sources, benches, coverage and mutants
-at both levels, the changed top's lock, design and bench checks on the patched copy
-(`make ci-eco`), the benches at two fit contexts, the tile's flow through placement with its equivalence proof and
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's unit
+tests, the sign-off of sources, benches, coverage and mutants at both levels, the changed
+top's lock, design and bench checks on the patched copy (`make ci-eco`), the benches at
+two fit contexts, the tile's flow through placement with its equivalence proof and
 floorplan check, and the early sign-off of both levels' constraints at both grades and
 in the compact derivative (on the placed tile, with the compact tile's floorplan check,
 and the synthesized top). `THREADS` defaults to 8, the count at which the released
-digests were made: layout runs repeat byte for byte only at a fixed thread count.
+digests were made, because layout runs repeat byte for byte only at a fixed thread count.
 
 | Command | Does |
 |---|---|
@@ -223,28 +113,21 @@ digests were made: layout runs repeat byte for byte only at a fixed thread count
 | `make prove-mutants`, `make prove-counter`, `make prove-counters`, `make prove-busy` | proofs of the surviving mutants, of counter 8's high-word latch, of counters 0 to 7 and of the tile's `res_busy`, outside CI |
 | `make check-release-views` | compares the 900 MHz databases and views with release 1.0's and 1.1's digests, or with `GRADE=1100` the grade's views with release 1.2's (`runs/release-1.*.sha256`) |
 
-The project needs the sign-off command `signoff`, which judges the levels from
-`signoff/vtx_tile.toml`, `signoff/coulee_vtx.toml` (release 1.0's top),
-`signoff/coulee_vtx_eco.toml` (the changed top of 1.1), `signoff/vtx_tile_1100.toml`
-and `signoff/coulee_vtx_1100.toml` (the 1.1 GHz grade), and `signoff/vtx_tile_compact.toml`
-and `signoff/coulee_vtx_compact.toml` (the compact derivative), and the tools listed in
-`tools/README.rst`, which also says which tool runs each step. `build/` holds every
-generated result and starts empty. Open items stand in `signoff/pending`.
+The project needs the sign-off command `signoff`, which judges each level from its
+configuration in `signoff/`, and the tools listed in `tools/README.rst`, which also says
+which tool runs each step. `build/` holds every generated result and starts empty. Open
+items stand in `signoff/pending`.
 
 ## Layout of the repository
 
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, frozen: `vtx_pkg.sv`, `tile/`, `top/`, and the wrappers in `lib/` |
-| `eco/` | the RTL and bench patches of release 1.1, the patched copy's design description and its make rules |
-| `model/` | the Python reference model, the fit program and its scheduler, the case generator |
+| `eco/` | the RTL and bench patches of release 1.1, the patched copy's design description and its make rules, and in `eco/compact/` those of release 1.4 |
+| `model/`, `tests/cases/` | the Python reference model, the fit program and its scheduler, the case generator, and the bench inputs and expected results that `model/gen_cases.py` writes |
 | `tb/` | the tile, FMA and top benches, and the project's SRAM and clock gate models |
-| `tests/cases/` | bench inputs and expected results written by `model/gen_cases.py` |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | layout scripts by stage, with settings by level in `flow/settings/` |
-| `scripts/` | the floorplan check, the project's own checks and the design description generator |
+| `constraints/`, `flow/` | SDC by level and mode (`func`, `shift`), and layout scripts by stage with settings by level in `flow/settings/` |
+| `scripts/`, `formal/` | the floorplan check, the project's own checks and the design description generator, and the mutation patches and property checks that rerun the proofs of `make prove-mutants` and `make prove-counter` |
 | `signoff/` | sign-off configurations, the specification's limits and `pending` |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes and release notes |
-| `formal/` | mutation patches and property checks that rerun the proofs of `make prove-mutants` and `make prove-counter` |
-| `runs/` | the runs table and a record of each run that decided something |
+| `doc/`, `runs/` | specification (`plan.rst`), interface, design review, integration notes and release notes, and the runs table with a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
