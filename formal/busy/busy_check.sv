@@ -1,7 +1,8 @@
 // Tile res_busy properties
 
 module busy_check #(
-  parameter int RESET_CYCLES = 1
+  parameter int RESET_CYCLES = 1,
+  parameter bit UNTIL_TAKEN = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -135,6 +136,83 @@ module busy_check #(
     end
   end
 
+  // Count the pairs whose result is not yet taken
+  // A pair counts from the cycle after its beat 0 up to the cycle after the beat with
+  // res_last is taken. The tile holds at most eight: one in the feed port or the landing
+  // slot, three in the contexts, three in the result queue and one last beat on the port.
+  logic [3:0] pairs_held = 4'd0;
+  logic       result_taken;
+
+  assign result_taken = res_valid & res_ready & res_last;
+
+  always_ff @(posedge clk) begin
+    if (!feed_open) begin
+      pairs_held <= 4'd0;
+    end else begin
+      pairs_held <= pairs_held + 4'(pair_start) - 4'(result_taken);
+    end
+  end
+
+  // Check res_busy until the last result beat is taken
+  always_comb begin
+    if (UNTIL_TAKEN && feed_open) begin
+      busy_until_taken: assert (pairs_held == 4'd0 || res_busy);
+      result_for_pair: assert (!result_taken || pairs_held != 4'd0);
+      pairs_bounded: assert (pairs_held <= 4'd8);
+    end
+  end
+
+`ifdef INDUCTION_INVARIANTS
+  // Tie the pair count to the places where the tile holds a pair
+  // These hold in every reachable state and make the rule inductive. They read the tile's
+  // own registers, so the bounded runs of broken copies leave them out.
+  logic [2:0] tile_beat;
+  logic       tile_pair_beat;
+  logic [2:0] beat_in_tile;
+  logic       feed_holds;
+  logic [3:0] pairs_in_tile;
+
+  assign tile_beat = u_tile.u_feed_port.beat_count;
+  assign tile_pair_beat = u_tile.u_feed_port.valid_q & ~u_tile.u_feed_port.cfg_q;
+  assign beat_in_tile = !tile_pair_beat ? tile_beat
+                      : (tile_beat == 3'd5) ? 3'd0
+                      : tile_beat + 3'd1;
+  assign feed_holds = (tile_beat != 3'd0) | tile_pair_beat | u_tile.u_feed_port.landing_full;
+  assign pairs_in_tile = 4'(feed_holds)
+                       + 4'($countones(u_tile.u_sequencer.loaded))
+                       + 4'(u_tile.u_result_port.count)
+                       + 4'(u_tile.res_valid & u_tile.res_last);
+
+  always_comb begin
+    age_bound: assert (age <= 4'(RESET_CYCLES));
+    if (age != 4'd0) begin
+      reset_copy: assert (u_tile.rst_n_q == open_before);
+      if (!feed_open) begin
+        sender_reset: assert (beat == 3'd0 && credit && !in_flight);
+      end
+    end
+    if (feed_open) begin
+      tile_beat_bound: assert (tile_beat <= 3'd5);
+      beat_copy: assert (beat == beat_in_tile);
+      landing_alone: assert (!u_tile.u_feed_port.landing_full
+                             || (tile_beat == 3'd0 && !tile_pair_beat));
+      credit_alone: assert (!u_tile.feed_credit || !feed_holds);
+      credit_copy: assert (credit == !in_flight);
+      flight_copy: assert (in_flight == (feed_holds | u_tile.feed_credit));
+      fetch_bound: assert (u_tile.u_sequencer.fetch_context <= 2'd2);
+      fetched_bound: assert (u_tile.u_sequencer.fetched_context <= 2'd2);
+      issue_bound: assert (u_tile.u_sequencer.issue_context <= 2'd2);
+      fetched_loaded: assert (!u_tile.u_sequencer.fetched_valid
+                              || u_tile.u_sequencer.loaded[u_tile.u_sequencer.fetched_context]);
+      issue_loaded: assert (!u_tile.u_sequencer.issue_valid
+                            || u_tile.u_sequencer.loaded[u_tile.u_sequencer.issue_context]);
+      end_issued: assert (!u_tile.u_sequencer.issue_end || u_tile.u_sequencer.issue_valid);
+      last_valid: assert (!u_tile.res_last || u_tile.res_valid);
+      pairs_exact: assert (pairs_held == pairs_in_tile);
+    end
+  end
+`endif
+
   // Count the credits and the cycles a pair waits after its last beat
   logic [2:0] credits_seen = 3'd0;
   logic [5:0] landed_cycles = 6'd0;
@@ -154,10 +232,14 @@ module busy_check #(
 
   // Reach the cases
   always_comb begin
-    if (feed_open) begin
+    if (!UNTIL_TAKEN && feed_open) begin
       first_pair_taken: cover (feed_credit && credits_seen == 3'd0);
       third_pair_taken: cover (feed_credit && credits_seen == 3'd2);
       pair_waits_in_slot: cover (in_flight && res_busy && landed_cycles == 6'd8);
+    end
+    if (UNTIL_TAKEN && feed_open) begin
+      vertex_taken: cover (result_taken && res_pass);
+      reject_taken: cover (result_taken && !res_pass);
     end
   end
 
