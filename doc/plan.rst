@@ -1728,3 +1728,183 @@ trees of both levels, the spare flops among their sinks, are built to a sink sle
 and the released top's worst clock-tree pin read 77.7 ps at SS. The grade's trees, built
 to the same 65 ps, read at most 59.8 ps in the tile and 66.1 ps at the top
 (``runs/release-1.2.rst``).
+
+The metal-only change
+=====================
+
+Release 1.4 changes the compact top in metal only, on the spare cells that release 1.3
+placed in it (`Spare cells`_), as the level ``coulee_vtx_compact_eco`` under the limits of
+the compact top. The RTL change is ``eco/compact/rtl.patch`` on the patched copy of
+release 1.1, and ``eco/compact/patch.txt`` states the gates that carry it onto the spares.
+This section was written before layout.
+
+Function and rules
+------------------
+
+``status.dropped`` (bit 3) is a sticky flag. It is set by the registered pulse that
+increments counter 2 (``u_register_block.increment[2]``) and cleared by the registered
+clear of counter 2 (``u_register_block.counter_clear[2]``), which a core reset or a write
+of 1 to ``control.clear_counters`` gives. The clear wins, and the flag is therefore 1
+exactly when counter 2 is not 0, short of a 64-bit wrap (``doc/interface.rst``, "Dropped
+flag").
+
+``status.idle`` also needs the output stage empty, with the count of the two-beat buffer
+(``u_output.fifo_count``) at 0 and ``vtx_tvalid`` at 0. The reset record counts as a
+beat. After a core reset ``status`` reads 0x00000005 once that record has been taken, and
+cut writes need ``vtx_tready`` until then (``doc/interface.rst``, "Enable and idle").
+
+Every cell of the released top keeps its master, place and orientation, fill included, no
+cell is added or removed, and the clock tree, pins and outline stay as released. Signal
+wires and vias may change on M1 to M7, which are GDS layers 19 (M1), 21 (V1), 20 (M2), 25
+(V2), 30 (M3), 35 (V3), 40 (M4), 45 (V4), 50 (M5), 55 (V5), 60 (M6), 65 (V6) and 70 (M7)
+of the kit's layer map. V7, M8, V8 and M9 (layers 75 to 90) carry the power grid and do
+not change. Note that the ``layers`` key of the sign-off's ``[frozen]`` table names the
+layers that must stay unchanged, and it therefore lists V7, M8, V8 and M9.
+
+Logic on the spares
+-------------------
+
+The map step (``flow/eco/spares_map.py``) finds each released net that the patch taps by
+its function and takes for each gate the nearest free spare of its type. A released pin
+weighs four patch cells in that choice, which keeps the gates that join released logic
+beside it. The cells are RVT (``*_ASAP7_75t_R``) in orientation N, at these lower-left
+corners.
+
+=================== ======== ===== ================ ====================================
+spare               master   group x, y (um)        role
+=================== ======== ===== ================ ====================================
+``spare_g15_flop0`` SDFHx1   15    87.966, 152.820  holds ``u_register_block.dropped``
+``spare_g15_aoi``   AOI21x1  15    86.184, 152.820  next value of the flag
+``spare_g22_oai``   OAI21x1  22    86.616, 223.560  next value of ``access_read_data[3]``
+``spare_g27_nand1`` NAND2x1  27    373.410, 213.840 count not 0
+``spare_g27_nor1``  NOR2x1   27    374.058, 213.840 output stage empty
+``spare_g19_buf``   BUFx2    19    318.276, 152.820 repeater
+``spare_g18_buf``   BUFx2    18    260.604, 152.820 repeater
+``spare_g17_buf``   BUFx2    17    202.986, 152.820 repeater
+``spare_g16_nand0`` NAND2x1  16    142.560, 152.820 inverse of the next ``idle``
+``spare_g15_inv1``  INVx1    15    84.726, 152.820  next value of ``idle``
+=================== ======== ===== ================ ====================================
+
+The AOI21 takes the QN of ``increment[2]``, the QN of the spare flop and
+``counter_clear[2]``, and gives (``increment[2]`` or the flag) and not ``counter_clear[2]``
+to the flop's D. Spare flops have no reset, and neither has the flag in the RTL. The flag
+is cleared through D by ``counter_clear[2]``, which a core reset holds at 1. The flop holds
+the flag itself, not its inverse, which lets the proof match it to the RTL register
+directly, and its QN gives the inverse that the AOI21 and the OAI21 take.
+
+The OAI21 drives the D of ``access_read_data[3]`` in place of the released inverter, whose
+output is left without a load. It takes the inverted decode of a ``status`` read, the QN
+of the spare flop and the inverse of the released next value of bit 3. On a ``status``
+read, where the released bit is 0, it gives the flag, and otherwise the released value.
+
+The NAND2 of group 27 takes the QN outputs of the two count flops, and the NOR2 beside it
+adds ``vtx_tvalid`` to give "output stage empty" at the east edge. Three BUFx2 repeaters
+in groups 19, 18 and 17 carry it about 230 um west to group 16. Because the groups have no
+AND2, the NAND2 of group 16 joins it with the released next value of ``idle``, and the
+inverter of group 15 drives the D of the idle register in place of the released net.
+
+The change uses 10 of the 455 spares of the top: 1 of the 70 INVx1, 2 of the 70 NAND2x1,
+1 of the 70 NOR2x1, 1 of the 35 AOI21x1, 1 of the 35 OAI21x1, 3 of the 35 BUFx2 and 1 of
+the 70 SDFHx1, and none of the 35 XOR2x1 or the 35 TIELOx1. The ties of groups 15 to 19,
+22 and 27 lose the inputs that it takes.
+
+Nets that change
+----------------
+
+A length is the half-perimeter of the centers of the net's cells in the placement of
+release 1.3.
+
+======================= ================================== ================== ======= ========
+net                     carries                            change             before  expected
+                                                                              (um)    (um)
+======================= ================================== ================== ======= ========
+``_01279_``             inverse of ``increment[2]``        gains AOI21        0.9     24.5
+``spare_g15_flop0__QN`` inverse of the flag, scan path     gains AOI21, OAI21 1.4     74.3
+``_17556_``             ``counter_clear[2]``               gains AOI21        0.4     51.5
+``eco_dropped_next``    next value of the flag             new                        2.2
+``net16543``            inverted ``status`` read decode    gains OAI21        26.0    84.7
+``_18221_``             inverse of released next bit 3     gains OAI21        2.9     42.3
+``_18222_``             released next value of bit 3       loses its load     0.5     0.0
+``eco_read_next``       next value of bit 3                new                        41.2
+``_01267_``             inverse of ``fifo_count[0]``       gains NAND2        0.6     13.4
+``_01268_``             inverse of ``fifo_count[1]``       gains NAND2        0.8     11.2
+``net15771``            ``vtx_tvalid``                     gains NOR2         0.3     68.1
+``eco_count_any``       count not 0                        new                        0.6
+``eco_output_empty``    output stage empty                 new                        116.8
+``eco_output_empty_1``  the same, repeated                 new                        57.7
+``eco_output_empty_2``  the same, repeated                 new                        57.6
+``eco_output_empty_3``  the same, repeated                 new                        60.4
+``net10671``            released next value of ``idle``    moves to NAND2     37.6    44.2
+``eco_idle_next_n``     inverse of the next ``idle``       new                        57.9
+``eco_idle_next``       next value of ``idle``             new                        23.9
+``spare_gNN_low``       ties of the seven groups           lose used inputs   < 6.3   < 6.3
+======================= ================================== ================== ======= ========
+
+Timing before routing
+---------------------
+
+These figures are estimates by formula before routing. The released part of each path is
+timed with OpenSTA on the final netlist and parasitics of release 1.3, under the top's
+functional constraints with their 5% derates and the arrivals of the released clock tree,
+which the change keeps. The flops of these paths lie within about 11 ps of each other at SS
+(361 to 372 ps after the ``clk`` pin), against the top's skew of 42.9 ps
+(``runs/release-1.3.rst``), and no further skew is added. The cells of the patch take the
+Liberty delays of ``SS_LIBS`` and ``FF_LIBS`` (``tools/tools.mk``) with each changed net
+loaded by its expected length, lumped at the driver, which overstates the delay of a weak
+driver on a long wire. The Elmore delay of each wire, r L (c L / 2 + C\ :sub:`pin`)
+with r = 0.0323 kohm/um and c = 0.173 fF/um from the platform's ``setRC.tcl``, is added
+with the late derate for setup and left out for hold. A released part takes its longest
+path for setup and its shortest for hold, against the 1,111 ps period with 33 ps of setup
+and 8 ps of hold uncertainty. The table gives the delay from the clock pin of the
+launching flop to D, cells and wire together.
+
+============================================= ========== ======== ========= =========
+path                                          SS, clock  of which setup at  hold at
+                                              to D (ps)  wire     SS (ps)   FF (ps)
+============================================= ========== ======== ========= =========
+``vtx_tvalid`` to ``idle``                    936.7      103.9    +66.8     +289.8
+``fifo_count[0]`` to ``idle``                 819.5      89.8     +184.0    +245.8
+``fifo_count[1]`` to ``idle``                 815.3      89.6     +188.2    +241.2
+released next ``idle`` to ``idle``            894.4      20.3     +104.9    +133.2
+``increment[2]`` to the flag                  161.0      2.5      +879.9    +51.6
+the flag to itself                            235.7      0.1      +817.7    +79.8
+``counter_clear[2]`` to the flag              319.5      8.9      +728.1    +85.4
+``status`` decode to ``access_read_data[3]``  571.9      21.8     +430.7    +168.7
+the flag to ``access_read_data[3]``           307.9      23.3     +689.5    +100.8
+released bit 3 to ``access_read_data[3]``     778.6      11.3     +245.2    +113.7
+============================================= ========== ======== ========= =========
+
+The worst setup path runs from ``vtx_tvalid`` to ``idle``. Its NOR2x1 drives the 117 um
+first leg alone, in 169 ps at SS with an output transition of about 295 ps, which the wire
+brings to about 308 ps at the first repeater against the kit's limit of 320 ps. If the
+routed leg exceeds the limit, the unused BUFx2 of group 27 beside the NOR2 can drive it.
+The worst hold path runs from ``increment[2]`` to the flag, two flops on one clock leaf.
+
+The taps also load released drivers and slow the released paths behind them. The lowest
+of those runs from ``fifo_count[0]`` to ``u_event_table.count[3]``, which falls from
++128.1 to +86.8 ps at SS, and the ``vtx_tvalid`` port falls from +344.7 to +275.5 ps.
+
+Checks of the change
+--------------------
+
+The make targets of ``flow/spare_eco.mk`` check the change with ``GRADE=compact``, after
+``spare-eco-synth`` has resynthesized the patched RTL with the released script.
+``spare-eco-compare`` cuts the released netlist and the resynthesized patched RTL at their
+registers and must find three changed registers, ``idle``, ``access_read_data[3]`` and the
+new ``dropped``. Any other point that differs stops it. ``spare-eco-map`` requires that
+the patch drives those three registers and no other. ``spare-eco-proof`` proves the
+patched netlist, with the spare flop named as ``dropped``, equal to the resynthesized one
+with ``scan_en`` at 0. ``spare-eco-final`` compares every instance and the GDS layers with
+release 1.3 and asks 10 ps of slack on the nets of the patch after extraction.
+``spare-eco-bad`` makes the start, map, proof, cell and layer checks fail once on a bad
+input. The spare check (``make check-spares``) holds the unused spares to the manifest with
+their ties, and the spares in ``reports/spares_used.rpt`` to their master, place and
+orientation.
+
+``spare-eco-signoff`` runs the sign-off of ``signoff/coulee_vtx_compact_eco.toml``. Its
+``[frozen]`` table starts at the final DEF of release 1.3
+(``build/compact/coulee_vtx/final/coulee_vtx.def``) and keeps ports, pins, pin order,
+outline, clock tree and base layers, with the layers V7, M8, V8 and M9. Its goals hold the
+cells added, removed, moved and resized at 0. The benches run on ``build/eco-compact/src/``
+with the new top runs ``status_dropped``, ``dropped_clear_race``, ``output_idle`` and
+``reset_first_access``. The routed results will be given in a run record.
