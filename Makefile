@@ -51,7 +51,23 @@ all: cases sim
 # takes release 1.0's top.
 # The 1.1 GHz grade lays out the patched top in full, so its top is the flow's own.
 TOP_RESULT_DIR ?= $(BUILD)/coulee_vtx$(if $(GRADE_SUFFIX),,_eco)
-TOP_BENCH_FILE ?= $(ROOT_BUILD)/eco/src/tb/coulee_vtx_tb.sv
+
+# Compact top of release 1.4
+# With GRADE=compact, TOP_RESULT_DIR=$(BUILD)/coulee_vtx_metal_eco takes the top changed in
+# metal on release 1.3's layout, with the bench of the second patched copy. Its check results
+# carry the name of its sign-off level, its views and their timing go to folders of their
+# own, and its scan chains must keep the lengths of release 1.3's top.
+ECO_SPARE_DIR := $(BUILD)/coulee_vtx_metal_eco
+SPARE_ECO_NAME := coulee_vtx_compact_eco
+SPARE_ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(SPARE_ECO_NAME)
+SPARE_ECO_TOP := $(if $(filter compact,$(GRADE)),$(filter $(abspath $(ECO_SPARE_DIR)),$(abspath $(TOP_RESULT_DIR))))
+TOP_BENCH_FILE ?= $(ROOT_BUILD)/$(if $(SPARE_ECO_TOP),eco-compact,eco)/src/tb/coulee_vtx_tb.sv
+ifneq ($(SPARE_ECO_TOP),)
+CHECK_TOP_NAME := $(SPARE_ECO_NAME)
+TOP_SIGNOFF_DIR := $(SPARE_ECO_SIGNOFF_DIR)
+SCAN_START_DIR := $(BUILD)/coulee_vtx
+VIEWS_SUFFIX := -metal-eco
+endif
 
 include model/model.mk
 include tb/tb.mk
@@ -62,7 +78,9 @@ include scripts/checks/checks.mk
 include scripts/power_sources.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/compact.mk
 include flow/eco.mk
+include flow/spare_eco.mk
 include formal/mutants.mk
 include formal/counter.mk
 include formal/busy.mk
@@ -102,29 +120,36 @@ ci-early-compact: eco-sources
 
 # Test command of the continuous integration
 # The benches also run at two fit contexts, the value at which the throughput limits are stated,
-# the patched copy of release 1.1 runs its own lock, design and bench checks, and the 1.1 GHz
-# grade's and the compact derivative's constraints pass the early sign-off.
-ci: model-test ci-function ci-eco sim-contexts2 ci-flow ci-early ci-early-grade ci-early-compact
+# the patched copies of releases 1.1 and 1.4 run their own lock, design and bench checks, every
+# bench run of release 1.4 runs in the simulator, since its sign-off takes twelve of them, and
+# the 1.1 GHz grade's and the compact derivative's constraints pass the early sign-off.
+ci: model-test ci-function ci-eco ci-eco-compact sim-eco-compact-top sim-contexts2 ci-flow ci-early ci-early-grade \
+  ci-early-compact
 
 # Sign-off of every grade and of the derivative
 # The 900 MHz engine of release 1.1 comes first, because the 1.1 GHz grade and the compact
-# derivative start from its patched sources and are held to its ports. SIGNOFF_GRADES=900,
-# 1100 or compact runs one.
-SIGNOFF_GRADES ?= 900 1100 compact
+# derivative start from its patched sources and are held to its ports. The compact top of
+# release 1.4 (compact-eco) comes last, because it is changed in metal on the derivative's
+# layout. SIGNOFF_GRADES=900, 1100, compact or compact-eco runs one.
+SIGNOFF_GRADES ?= 900 1100 compact compact-eco
 signoff:
 	@failed=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "signoff: grade $$grade"; \
-	  $(GRADE_MAKE) GRADE=$$grade signoff-grade || failed="$$failed $$grade"; \
+	  case $$grade in \
+	    compact-eco) $(GRADE_MAKE) GRADE=compact signoff-spare-eco || failed="$$failed $$grade";; \
+	    *) $(GRADE_MAKE) GRADE=$$grade signoff-grade || failed="$$failed $$grade";; \
+	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed grades:$$failed"; exit 1; fi; \
 	echo "signoff: grades $(SIGNOFF_GRADES) passed"
 
 # One grade: both levels, the project's checks, the gate-level runs and the views
 # Every check runs even after a failure, so that one run lists every miss. At 900 MHz the
-# top is the one changed by ECO on the released database, and the rebuilt views must equal
-# release 1.1's. The 1.1 GHz grade and the derivative first make sure that the released
-# databases they are held to are built, with the tile's views that the released top needs.
+# top is the one changed by ECO on the released database, and the rebuilt databases and views
+# must equal release 1.0's and 1.1's. The 1.1 GHz grade and the derivative first make sure
+# that the released databases they are held to are built, with the tile's views that the
+# released top needs, and their views must equal those of releases 1.2 and 1.3.
 GATES_TESTS_RELEASE := workload core_reset stall_counter
 ifeq ($(GRADE),900)
 GRADE_TOP_SIGNOFF := eco-signoff
@@ -133,7 +158,7 @@ RELEASE_DIGESTS := runs/release-1.0.sha256 runs/release-1.1.sha256
 else
 GRADE_TOP_SIGNOFF := top-signoff
 GRADE_TOP_NAME := coulee_vtx
-RELEASE_DIGESTS := $(if $(filter 1100,$(GRADE)),runs/release-1.2.sha256)
+RELEASE_DIGESTS := runs/release-$(if $(filter 1100,$(GRADE)),1.2,1.3).sha256
 endif
 GRADE_VIEWS_CHECK := $(if $(RELEASE_DIGESTS),check-release-views)
 signoff-grade:
@@ -152,7 +177,7 @@ signoff-grade:
 
 # Released databases and views against the digests of their release runs
 # At 900 MHz the rebuilt GDS and netlists must equal release 1.0's and the views release
-# 1.1's, and the 1.1 GHz grade's views release 1.2's.
+# 1.1's, the 1.1 GHz grade's views release 1.2's and the compact derivative's release 1.3's.
 check-release-views:
 	@failed=""; \
 	for digests in $(RELEASE_DIGESTS); do \
@@ -172,14 +197,49 @@ check-release-views-bad:
 	  || { echo "check-release-views-bad: not exactly the changed digest failed"; exit 1; }
 	@echo "check-release-views-bad: the changed digest failed, as it must"
 
-.PHONY: ci-early-grade ci-early-compact signoff-grade check-release-views check-release-views-bad
+# Compact top of release 1.4: the change, its sign-off, the checks, the gate-level runs and the views
+# The step makes sure that release 1.3's compact databases are built, and the change then
+# starts from them only if they equal release 1.3's digests. The tile is signed off again only
+# when its run is missing, because the change leaves it as released and the top's sign-off
+# holds that run to the same GDS. Every check runs even after a failure, and the tile's views
+# beside the changed top must equal release 1.3's.
+SPARE_ECO_GATES_TESTS := $(GATES_TESTS_RELEASE) status_dropped output_idle reset_first_access
+SPARE_ECO_MAKE = $(MAKE) TOP_RESULT_DIR=$(ECO_SPARE_DIR)
+signoff-spare-eco:
+	@$(if $(filter compact,$(GRADE)),true,echo "signoff-spare-eco: needs GRADE=compact"; exit 1)
+	@$(MAKE) tile-final tile-views top-final || exit 1; \
+	$(SPARE_ECO_MAKE) spare-eco-final || { echo "signoff: compact-eco: the change was not made"; exit 1; }; \
+	failed=""; \
+	if [ ! -f $(BUILD)/signoff/vtx_tile/report.json ]; then \
+	  $(MAKE) tile-signoff SIGNOFF_OUT=$(BUILD)/signoff/vtx_tile || failed="$$failed vtx_tile$(GRADE_SUFFIX)"; \
+	fi; \
+	$(SPARE_ECO_MAKE) spare-eco-signoff SIGNOFF_OUT=$(SPARE_ECO_SIGNOFF_DIR) || failed="$$failed $(SPARE_ECO_NAME)"; \
+	$(SPARE_ECO_MAKE) checks || failed="$$failed checks"; \
+	$(SPARE_ECO_MAKE) sim-gates GATES_TESTS='$(SPARE_ECO_GATES_TESTS)' || failed="$$failed sim-gates"; \
+	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
+	if [ -n "$$failed" ]; then echo "signoff: compact-eco failed:$$failed"; exit 1; fi; \
+	echo "signoff: compact-eco: the changed top and the project's checks passed"; \
+	$(SPARE_ECO_MAKE) views || { echo "signoff: compact-eco: views failed"; exit 1; }; \
+	$(SPARE_ECO_MAKE) check-views check-spare-eco-tile-views \
+	  || { echo "signoff: compact-eco: checks of the views failed"; exit 1; }
+
+# Tile views beside the changed compact top against release 1.3's
+SPARE_ECO_TILE_DIGESTS = $(VIEW_CHECK_DIR)/release-1.3.$(TILE).sha256
+check-spare-eco-tile-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@grep '  build/views/$(TILE)/' runs/release-1.3.sha256 \
+	  | sed -e 's|  build/views/|  build/$(notdir $(VIEWS_DIR))/|' > $(SPARE_ECO_TILE_DIGESTS)
+	@$(PYTHON) scripts/check_release_digests.py $(SPARE_ECO_TILE_DIGESTS) --build $(BUILD)
+
+.PHONY: ci-early-grade ci-early-compact signoff-grade check-release-views check-release-views-bad signoff-spare-eco \
+  check-spare-eco-tile-views
 
 # Hand-off views of each level: GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC
 # of each mode, and a manifest that ties them to the commit and to each level's sign-off run
 # The SPEF files are those of the level's sign-off run, because the flow's own extraction
 # leaves out the resistance of the vias.
 # The top and its sign-off run are those that TOP_RESULT_DIR and TOP_SIGNOFF_DIR name.
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD)/views$(VIEWS_SUFFIX)
 views: tile-final tile-views $(VIEW_TOP_FILES) views-sdc
 	@rm -rf $(VIEWS_DIR)
 	@set -- $(VIEW_LEVELS); \

@@ -6,7 +6,8 @@ VIEW_SDC_SCRIPT := flow/views_sdc.tcl
 
 # Results and sign-off run of each level
 # The top is the one in TOP_RESULT_DIR (scripts/checks/checks.mk), judged by the sign-off run
-# of the same name. Each level is listed as its name, result folder and run folder.
+# of the same name, or for the compact top of release 1.4 by that of its sign-off level (the
+# Makefile sets TOP_SIGNOFF_DIR). Each level is listed as its name, result folder and run folder.
 TILE_SIGNOFF_DIR := $(BUILD)/signoff/$(TILE)
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/$(notdir $(TOP_RESULT_DIR))
 VIEW_TOP_VIEW_DIR = $(TOP_RESULT_DIR)/views
@@ -70,7 +71,7 @@ views-sdc: $(TILE_VIEW_SDCS) $(TOP_VIEW_SDCS)
 TIMER ?= sta
 TIMER_RUN = $(TIMER) -no_init -no_splash -exit -threads 1
 VIEW_TOLERANCE_PS ?= 5
-VIEW_CHECK_DIR ?= $(BUILD)/views-check
+VIEW_CHECK_DIR ?= $(BUILD)/views-check$(VIEWS_SUFFIX)
 VIEW_CHECK_CORNERS := SS FF
 view_libs = $(call corner_libs,$(2)) \
   $(if $(filter $(TOP),$(1)),$(SRAM_LIBS) $(VIEWS_DIR)/$(TILE)/$(TILE)_$(2).lib)

@@ -133,6 +133,26 @@ def derivative(design, build="build"):
     return design
 
 
+# Runs of release 1.1's bench that the sign-off of release 1.4 leaves out
+# The sign-off takes twelve runs at most. None of these three was the run that caught a
+# mutant in release 1.3's sign-off, and all three still run in make sim-eco-compact-top.
+METAL_ECO_LEFT_OUT = ["+test=throughput", "+test=sizes", "+test=backpressure"]
+
+
+def metal_eco(build="build"):
+    """The compact top of release 1.4, changed in metal only, from the second patched copy that
+    make eco-compact-sources writes, with the bench runs of that release."""
+    design = derivative(eco(build), build)
+    source = build + "/eco/src/"
+    second = build + "/eco-compact/src/"
+    design["files"] = [second + path[len(source):] for path in design["files"]]
+    design["bench"]["files"] = [second + path[len(source):] for path in design["bench"]["files"]]
+    plusargs = [args for args in design["bench"]["plusargs"] if args not in METAL_ECO_LEFT_OUT]
+    design["bench"]["plusargs"] = plusargs + ["+test=status_dropped", "+test=dropped_clear_race",
+                                              "+test=output_idle", "+test=reset_first_access"]
+    return design
+
+
 def write(path, content):
     text = json.dumps(content, indent=2) + "\n"
     with open(path, "w") as handle:
@@ -148,4 +168,5 @@ if __name__ == "__main__":
     write("designs/coulee_vtx_1100.json", grade(eco()))
     write("designs/vtx_tile_compact.json", derivative(tile()))
     write("designs/coulee_vtx_compact.json", derivative(eco()))
+    write("eco/compact/design.json", metal_eco())
     sys.exit(0)

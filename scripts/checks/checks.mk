@@ -16,6 +16,14 @@ TOP_RESULT_TAG = $(if $(TOP_ECO),-$(notdir $(TOP_RESULT_DIR)))
 eco_level = $(and $(TOP_ECO),$(filter $(CHECK_TOP),$(1)))
 
 CHECK_DIR ?= $(BUILD)/checks$(TOP_RESULT_TAG)
+
+# Name of a level in its result files
+# A top changed in metal only is the same module under a sign-off level of its own, which
+# CHECK_TOP_NAME names. The lines inside the files name the module.
+CHECK_TOP_NAME ?= $(CHECK_TOP)
+level_name = $(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_NAME),$(1))
+LEVEL_NAME = $(call level_name,$(LEVEL))
+
 CHECK_LEVELS := $(CHECK_TILE) $(CHECK_TOP)
 CHECK_PACKAGE := rtl/vtx_pkg.sv
 LEVEL ?= $(CHECK_TILE)
@@ -77,7 +85,7 @@ VT_DB = $(or $(DB),$(call first_found,$(call routed_def,$(LEVEL)) $(call level_d
   $(call synth_netlist,$(LEVEL))))
 check-vt:
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) $(CHECKS)/vt_share.py --level $(LEVEL) --db $(VT_DB) --out $(CHECK_DIR)/vt-share.$(LEVEL).txt
+	@$(PYTHON) $(CHECKS)/vt_share.py --level $(LEVEL) --db $(VT_DB) --out $(CHECK_DIR)/vt-share.$(LEVEL_NAME).txt
 
 # Leakage at the typical corner
 # The closed figure reads the routed database ahead of threshold voltage recovery. An ECO top
@@ -95,10 +103,10 @@ check-leakage:
 	@echo "leakage: $(LEVEL) from $(LEAKAGE_DB)"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(LEAKAGE_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
 	  CHECK_LIBS='$(TT_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_REPORT=$(LEAKAGE_DIR)/$(LEAKAGE_NAME).json \
-	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEAKAGE_NAME).log --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt \
+	  $(RUN_STEP) --check leakage --log $(LEAKAGE_DIR)/$(LEAKAGE_NAME).log --out $(CHECK_DIR)/leakage.$(LEVEL_NAME)$(LEAKAGE_STATE).txt \
 	  -- $(PNR_RUN) $(CHECKS)/leakage.tcl
 	@$(PYTHON) $(CHECKS)/leakage.py --level $(LEVEL) --report $(LEAKAGE_DIR)/$(LEAKAGE_NAME).json --source $(LEAKAGE_DB) \
-	  $(if $(LEAKAGE_NOTE),--note "$(LEAKAGE_NOTE)") --out $(CHECK_DIR)/leakage.$(LEAKAGE_NAME).txt
+	  $(if $(LEAKAGE_NOTE),--note "$(LEAKAGE_NOTE)") --out $(CHECK_DIR)/leakage.$(LEVEL_NAME)$(LEAKAGE_STATE).txt
 check-leakage-closed:
 	@$(CHECK_MAKE) check-leakage LEVEL=$(LEVEL) DB=$(BUILD)/$(LEVEL)/route.odb LEAKAGE_STATE=.closed
 
@@ -113,10 +121,10 @@ check-utilization:
 	@echo "utilization: $(LEVEL) from $(UTILIZATION_DB)"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(UTILIZATION_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' CHECK_LIBS='' \
 	  CHECK_REPORT=$(UTILIZATION_DIR)/$(LEVEL).rpt \
-	  $(RUN_STEP) --check utilization --log $(UTILIZATION_DIR)/$(LEVEL).log --out $(CHECK_DIR)/utilization.$(LEVEL).txt \
+	  $(RUN_STEP) --check utilization --log $(UTILIZATION_DIR)/$(LEVEL).log --out $(CHECK_DIR)/utilization.$(LEVEL_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/utilization.tcl
 	@$(PYTHON) $(CHECKS)/utilization.py --level $(LEVEL) --report $(UTILIZATION_DIR)/$(LEVEL).rpt \
-	  $(UTILIZATION_TARGET_$(LEVEL)) --source $(UTILIZATION_DB) --out $(CHECK_DIR)/utilization.$(LEVEL).txt
+	  $(UTILIZATION_TARGET_$(LEVEL)) --source $(UTILIZATION_DB) --out $(CHECK_DIR)/utilization.$(LEVEL_NAME).txt
 
 # Four-state reset run of the synthesized netlists
 # An ECO top runs on its final netlist, since no other netlist holds its layout.
@@ -126,37 +134,49 @@ FOUR_STATE_DIR = $(CHECK_DIR)/four_state
 check-four-state: $(CELL_MODELS)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@echo "four-state: $(LEVEL) from $(FOUR_STATE_NETLISTS)"
-	@$(RUN_STEP) --check four-state --log $(FOUR_STATE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/four-state.$(LEVEL).txt \
+	@$(RUN_STEP) --check four-state --log $(FOUR_STATE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/four-state.$(LEVEL_NAME).txt \
 	  -- $(CHECK_SIM) four_state_$(LEVEL)_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(FOUR_STATE_NETLISTS) \
 	  $(CHECKS)/four_state_$(LEVEL)_tb.sv
 	@$(PYTHON) $(CHECKS)/sim_result.py --check four-state --level $(LEVEL) --log $(FOUR_STATE_DIR)/$(LEVEL).log \
-	  --out $(CHECK_DIR)/four-state.$(LEVEL).txt
+	  --out $(CHECK_DIR)/four-state.$(LEVEL_NAME).txt
 
 # Scan shift through every chain of the stitched netlists
 # Each level's stitched netlist is written from its routed DEF, or its placed database until then.
-# An ECO top shifts through its final netlist.
+# An ECO top shifts through its final netlist. A top changed in metal only must keep the
+# chains of the start that SCAN_START_DIR names, with the same lengths and polarities.
 scan_db = $(call first_found,$(call routed_def,$(1)) $(call placed_db,$(1)))
 SCAN_DIR = $(CHECK_DIR)/scan_shift
 scan_netlist = $(if $(call eco_level,$(1)),$(call routed_netlist,$(1)),$(SCAN_DIR)/$(1).v)
 SCAN_NETLISTS = $(or $(NETLIST),$(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(call scan_netlist,$(level))))
 SCAN_WRITTEN = $(foreach level,$(LEVEL) $(LEVEL_BLOCK),$(if $(call eco_level,$(level)),,$(level)))
 scan_source = $(if $(filter $(1),$(LEVEL)),$(or $(DB),$(call scan_db,$(1))),$(call scan_db,$(1)))
+SCAN_START_DIR ?=
+scan_start = $(if $(NETLIST),,$(and $(SCAN_START_DIR),$(call eco_level,$(1))))
+SCAN_START_NETLISTS = $(SCAN_START_DIR)/final/$(LEVEL).v $(foreach level,$(LEVEL_BLOCK),$(call scan_netlist,$(level)))
 check-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@$(if $(NETLIST),true,$(foreach level,$(SCAN_WRITTEN),\
 	  echo "scan-shift: stitched netlist of $(level) from $(call scan_source,$(level))" && \
 	  CHECK_LEVEL=$(level) CHECK_DB=$(call scan_source,$(level)) CHECK_LEFS='$(CHECK_LEFS_$(level))' CHECK_LIBS='' \
 	  CHECK_NETLIST=$(SCAN_DIR)/$(level).v $(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(level).netlist.log \
-	  --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl &&) true)
+	  --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt -- $(PNR_RUN) $(CHECKS)/write_netlist.tcl &&) true)
 	@$(foreach level,$(if $(NETLIST),,$(filter-out $(SCAN_WRITTEN),$(LEVEL) $(LEVEL_BLOCK))),\
 	  echo "scan-shift: final netlist of $(level) from $(call routed_netlist,$(level))";)
 	@$(PYTHON) $(CHECKS)/scan_chains.py --level $(LEVEL) --chains $(CHECK_CHAINS_$(LEVEL)) --netlist $(SCAN_NETLISTS) \
-	  --plusargs $(SCAN_DIR)/$(LEVEL).plusargs --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt
-	@$(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(LEVEL).log --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt \
+	  --plusargs $(SCAN_DIR)/$(LEVEL).plusargs --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt
+	@$(if $(call scan_start,$(LEVEL)),echo "scan-shift: chains of the start $(firstword $(SCAN_START_NETLISTS))" && \
+	  $(PYTHON) $(CHECKS)/scan_chains.py --level $(LEVEL) --chains $(CHECK_CHAINS_$(LEVEL)) --netlist $(SCAN_START_NETLISTS) \
+	  --plusargs $(SCAN_DIR)/$(LEVEL).start.plusargs --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt && \
+	  if ! cmp -s $(SCAN_DIR)/$(LEVEL).start.plusargs $(SCAN_DIR)/$(LEVEL).plusargs; then \
+	    changed=$$(diff $(SCAN_DIR)/$(LEVEL).start.plusargs $(SCAN_DIR)/$(LEVEL).plusargs | grep '^[<>]' | paste -sd' '); \
+	    $(CHECK_FAIL) --check scan-shift --fail "the chains differ from the start's: $$changed" \
+	      --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt; \
+	  fi,true)
+	@$(RUN_STEP) --check scan-shift --log $(SCAN_DIR)/$(LEVEL).log --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt \
 	  -- $(CHECK_SIM) scan_shift_$(LEVEL)_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(SCAN_NETLISTS) \
 	  $(CHECKS)/scan_shift_checker.sv $(CHECKS)/scan_shift_$(LEVEL)_tb.sv $$(cat $(SCAN_DIR)/$(LEVEL).plusargs)
 	@$(PYTHON) $(CHECKS)/sim_result.py --check scan-shift --level $(LEVEL) --log $(SCAN_DIR)/$(LEVEL).log \
-	  --out $(CHECK_DIR)/scan-shift.$(LEVEL).txt
+	  --out $(CHECK_DIR)/scan-shift.$(LEVEL_NAME).txt
 
 # Clock insertion delay and skew at each corner
 # With routed files the level is read flat with its parasitics. Until then the tile's placed
@@ -167,7 +187,7 @@ CLOCK_SOURCE = $(or $(CLOCK_DB),$(call routed_files,$(LEVEL)))
 check-clock-insertion:
 	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/$(LEVEL).*.rpt
 	@$(if $(or $(CLOCK_DB),$(if $(call routed_missing,$(LEVEL)),,routed)),true,$(CHECK_FAIL) --check clock-insertion \
-	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt)
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-insertion.$(LEVEL_NAME).txt)
 	@echo "clock-insertion: $(LEVEL) from $(CLOCK_SOURCE)"
 	@$(foreach corner,$(CHECK_CORNERS),\
 	  CHECK_DB=$(CLOCK_DB) $(FLAT_ENV) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
@@ -175,10 +195,10 @@ check-clock-insertion:
 	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_CLOCK=clk CHECK_CORNER=$(corner) \
 	  CHECK_REPORT=$(CLOCK_DIR)/$(LEVEL).$(corner).rpt \
 	  $(RUN_STEP) --check clock-insertion --log $(CLOCK_DIR)/$(LEVEL).$(corner).log \
-	  --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_insertion.tcl &&) true
+	  --out $(CHECK_DIR)/clock-insertion.$(LEVEL_NAME).txt -- $(PNR_RUN) $(CHECKS)/clock_insertion.tcl &&) true
 	@$(PYTHON) $(CHECKS)/clock_insertion.py --level $(LEVEL) \
 	  --reports $(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/$(LEVEL).$(corner).rpt) \
-	  --source "$(CLOCK_SOURCE)" --out $(CHECK_DIR)/clock-insertion.$(LEVEL).txt
+	  --source "$(CLOCK_SOURCE)" --out $(CHECK_DIR)/clock-insertion.$(LEVEL_NAME).txt
 
 # Setup and hold of the flat top in both modes at the slow and fast corners
 FLAT_DIR = $(CHECK_DIR)/flat_timing
@@ -186,16 +206,16 @@ check-flat-timing: LEVEL = $(CHECK_TOP)
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.rpt
 	@$(if $(call routed_missing,$(LEVEL)),$(CHECK_FAIL) --check flat-timing \
-	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt,true)
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/flat-timing.$(LEVEL_NAME).txt,true)
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 	  $(FLAT_ENV) CHECK_LIBS='$($(corner)_LIBS) $(CHECK_MACRO_LIBS_$(LEVEL))' CHECK_SDC=$(call level_sdc,$(LEVEL),$(mode)) \
 	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_REPORT=$(FLAT_DIR)/$(mode).$(corner).rpt \
 	  CHECK_PATHS=$(FLAT_DIR)/$(mode).$(corner).paths \
-	  $(RUN_STEP) --check flat-timing --log $(FLAT_DIR)/$(mode).$(corner).log --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt \
+	  $(RUN_STEP) --check flat-timing --log $(FLAT_DIR)/$(mode).$(corner).log --out $(CHECK_DIR)/flat-timing.$(LEVEL_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/flat_timing.tcl &&)) true
 	@$(PYTHON) $(CHECKS)/flat_timing.py --level $(LEVEL) \
 	  --reports $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode).$(corner).rpt)) \
-	  --out $(CHECK_DIR)/flat-timing.$(LEVEL).txt
+	  --out $(CHECK_DIR)/flat-timing.$(LEVEL_NAME).txt
 
 # Idle power against the sustained run, from the top testbench's workload on the netlists
 # The workload starts from a random state, because four states leave X where silicon has a value.
@@ -218,7 +238,7 @@ check-idle-ratio: LEVEL = $(CHECK_TOP)
 check-idle-ratio: $(filter $(IDLE_DIR)/workload.vcd,$(IDLE_VCD))
 	@mkdir -p $(IDLE_DIR) && rm -f $(IDLE_DIR)/power.*.json
 	@$(if $(wildcard $(IDLE_VCD)),true,$(CHECK_FAIL) --check idle-ratio --fail "no dump $(IDLE_VCD)" \
-	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt)
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt)
 	@while read window from to; do \
 	  CHECK_LEVEL=$(LEVEL) CHECK_NETLISTS='$(IDLE_NETLISTS)' \
 	  CHECK_SPEF='$(if $(IDLE_ROUTED),$(call routed_spef,$(CHECK_TOP)))' \
@@ -226,12 +246,12 @@ check-idle-ratio: $(filter $(IDLE_DIR)/workload.vcd,$(IDLE_VCD))
 	  CHECK_LIBS='$(TT_LIBS) $(SRAM_LIBS)' CHECK_CLOCK_SLEW=$(IDLE_CLOCK_SLEW) \
 	  CHECK_WINDOW=$$window CHECK_FROM=$$from CHECK_TO=$$to \
 	  CHECK_SCOPES=power_dump/bench/dut CHECK_VCD=$(IDLE_VCD) CHECK_REPORT=$(IDLE_DIR)/power \
-	  $(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/power.$$window.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	  $(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/power.$$window.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/idle_power.tcl || exit 1; \
 	done < $(IDLE_WINDOWS)
 	@$(PYTHON) $(CHECKS)/idle_ratio.py --level $(LEVEL) --reports $(IDLE_DIR)/power \
 	  --activity "$(IDLE_ACTIVITY), busy window $(if $(filter 0,$(IDLE_BUSY_SLICE_NS)),whole,middle $(IDLE_BUSY_SLICE_NS) ns)" \
-	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt
 
 # Record the netlists and testbench that the dump came from
 $(IDLE_DIR)/sources.hash: CHECK_FORCE
@@ -245,16 +265,16 @@ $(IDLE_DIR)/workload.vcd: $(IDLE_DIR)/sources.hash $(CELL_MODELS)
 	@rm -f $@ $(IDLE_DIR)/windows
 	@$(if $(filter-out $(wildcard $(IDLE_NETLISTS)),$(IDLE_NETLISTS)),$(CHECK_FAIL) --check idle-ratio \
 	  --fail "no netlist $(filter-out $(wildcard $(IDLE_NETLISTS)),$(IDLE_NETLISTS))" \
-	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt,true)
+	  --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt,true)
 	@echo "idle-ratio: workload on $(IDLE_NETLISTS)"
-	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/workload.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/workload.log --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt \
 	  -- $(CHECK_SIM_RANDOM_START) coulee_vtx_tb $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
 	  $(TOP_BENCH_FILE) $(IDLE_WORKLOAD)
 	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/workload.log \
 	  --busy-slice-ns $(IDLE_BUSY_SLICE_NS) --plusargs $(IDLE_DIR)/windows.plusargs --windows $(IDLE_DIR)/windows.part
 	@$(PYTHON) $(CHECKS)/power_probe.py --bench coulee_vtx_tb --netlist $(firstword $(IDLE_NETLISTS)) --level $(LEVEL) \
 	  --block $(CHECK_TILE) --out $(IDLE_DIR)/power_dump.sv
-	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/dump.log --timeout 1800 --out $(CHECK_DIR)/idle-ratio.$(LEVEL).txt \
+	@$(RUN_STEP) --check idle-ratio --log $(IDLE_DIR)/dump.log --timeout 1800 --out $(CHECK_DIR)/idle-ratio.$(LEVEL_NAME).txt \
 	  -- $(CHECK_SIM_RANDOM_START) power_dump $$(cat $(CELL_MODELS)) $(CHECK_SRAM_MODELS) $(CHECK_PACKAGE) $(IDLE_NETLISTS) \
 	  $(TOP_BENCH_FILE) $(IDLE_DIR)/power_dump.sv $(IDLE_WORKLOAD) $$(cat $(IDLE_DIR)/windows.plusargs) +dump_file=$@.part
 	@$(PYTHON) $(CHECKS)/bench_windows.py --level $(LEVEL) --log $(IDLE_DIR)/dump.log --same-as $(IDLE_DIR)/workload.log
@@ -273,9 +293,9 @@ SLEW_SOURCE = $(or $(DB),$(call routed_files,$(LEVEL)))
 SLEW_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(SLEW_CORNERS),\
   $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt))
 check-clock-slew:
-	@mkdir -p $(SLEW_DIR) && rm -f $(SLEW_DIR)/$(LEVEL).* $(CHECK_DIR)/clock-slew.$(LEVEL).txt
+	@mkdir -p $(SLEW_DIR) && rm -f $(SLEW_DIR)/$(LEVEL).* $(CHECK_DIR)/clock-slew.$(LEVEL_NAME).txt
 	@$(if $(or $(DB),$(if $(call routed_missing,$(LEVEL)),,routed)),true,$(CHECK_FAIL) --check clock-slew \
-	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt)
+	  --fail "no routed database: $(call routed_missing,$(LEVEL))" --out $(CHECK_DIR)/clock-slew.$(LEVEL_NAME).txt)
 	@echo "clock-slew: $(LEVEL) from $(SLEW_SOURCE)"
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(SLEW_CORNERS),\
 	  CHECK_DB=$(DB) $(FLAT_ENV) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' \
@@ -283,31 +303,86 @@ check-clock-slew:
 	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
 	  CHECK_REPORT=$(SLEW_DIR)/$(LEVEL).$(mode).$(corner).rpt \
 	  $(RUN_STEP) --check clock-slew --log $(SLEW_DIR)/$(LEVEL).$(mode).$(corner).log \
-	  --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt -- $(PNR_RUN) $(CHECKS)/clock_slew.tcl &&)) true
+	  --out $(CHECK_DIR)/clock-slew.$(LEVEL_NAME).txt -- $(PNR_RUN) $(CHECKS)/clock_slew.tcl &&)) true
 	@$(PYTHON) $(CHECKS)/clock_slew.py --level $(LEVEL) --modes $(CHECK_MODES) --corners $(SLEW_CORNERS) \
 	  --reports $(SLEW_REPORTS) --plan-limit $(CLOCK_SLEW_LIMIT_PS) --source "$(SLEW_SOURCE)" \
-	  --over $(SLEW_DIR)/$(LEVEL).over --out $(CHECK_DIR)/clock-slew.$(LEVEL).txt
+	  --over $(SLEW_DIR)/$(LEVEL).over --out $(CHECK_DIR)/clock-slew.$(LEVEL_NAME).txt
 
 # Spare cells of a routed level against the spare stage's manifest, and the farthest placement
 # site from a group. SPARE_CHECK_LEVELS names the levels that the build gives spare cells, and
 # must be set before this file is read, as the check list is fixed here.
+# A top changed by a metal-only ECO (TOP_RESULT_DIR) is held to the released top's manifest.
+# Its spares listed in the ECO stage's reports/spares_used.rpt need not stay tied, and every
+# other spare must.
 SPARE_CHECK_LEVELS ?=
 SPARE_REACH_UM_$(CHECK_TILE) := 16
 SPARE_REACH_UM_$(CHECK_TOP) := 45
 SPARE_DB = $(or $(DB),$(call routed_def,$(LEVEL)))
-SPARE_MANIFEST = $(call level_dir,$(LEVEL))/reports/spares.rpt
+SPARE_MANIFEST = $(BUILD)/$(LEVEL)/reports/spares.rpt
+SPARE_USED = $(if $(call eco_level,$(LEVEL)),$(call level_dir,$(LEVEL))/reports/spares_used.rpt)
 SPARE_DIR = $(CHECK_DIR)/spares
 check-spares:
-	@mkdir -p $(SPARE_DIR) && rm -f $(SPARE_DIR)/$(LEVEL).rpt $(CHECK_DIR)/spares.$(LEVEL).txt
+	@mkdir -p $(SPARE_DIR) && rm -f $(SPARE_DIR)/$(LEVEL).rpt $(CHECK_DIR)/spares.$(LEVEL_NAME).txt
 	@$(if $(SPARE_REACH_UM_$(LEVEL)),true,$(CHECK_FAIL) --check spares --fail "no SPARE_REACH_UM_$(LEVEL)" \
-	  --out $(CHECK_DIR)/spares.$(LEVEL).txt)
-	@echo "spares: $(LEVEL) from $(SPARE_DB) and $(SPARE_MANIFEST)"
+	  --out $(CHECK_DIR)/spares.$(LEVEL_NAME).txt)
+	@echo "spares: $(LEVEL) from $(SPARE_DB) and $(SPARE_MANIFEST)$(if $(SPARE_USED), with the used spares of $(SPARE_USED))"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$(SPARE_DB) CHECK_LEFS='$(CHECK_LEFS_$(LEVEL))' CHECK_LIBS='' \
 	  CHECK_REPORT=$(SPARE_DIR)/$(LEVEL).rpt \
-	  $(RUN_STEP) --check spares --log $(SPARE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/spares.$(LEVEL).txt \
+	  $(RUN_STEP) --check spares --log $(SPARE_DIR)/$(LEVEL).log --out $(CHECK_DIR)/spares.$(LEVEL_NAME).txt \
 	  -- $(PNR_RUN) $(CHECKS)/spares.tcl
 	@$(PYTHON) $(CHECKS)/spares.py --level $(LEVEL) --report $(SPARE_DIR)/$(LEVEL).rpt --manifest $(SPARE_MANIFEST) \
-	  --reach-um $(SPARE_REACH_UM_$(LEVEL)) --source $(SPARE_DB) --out $(CHECK_DIR)/spares.$(LEVEL).txt
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --reach-um $(SPARE_REACH_UM_$(LEVEL)) --source $(SPARE_DB) \
+	  --out $(CHECK_DIR)/spares.$(LEVEL_NAME).txt
+
+# The spare check on a top with a used spare moved by one site, which it must fail for that
+# move alone
+# The case is checked first as it is, where it must pass, then with the first used spare one
+# site (54 DEF units) to the east. A top changed by ECO is taken with its own used list. The
+# released top is first edited by tests/cases/spares/used.sed to use the spares listed in
+# SPARE_BAD_LIST.
+SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
+SPARE_BAD_BASE = $(call routed_def,$(CHECK_TOP))
+SPARE_BAD_EDIT = $(if $(call eco_level,$(CHECK_TOP)),,tests/cases/spares/used.sed)
+SPARE_BAD_LIST := tests/cases/spares/used.rpt
+SPARE_BAD_USED = $(if $(call eco_level,$(CHECK_TOP)),$(call level_dir,$(CHECK_TOP))/reports/spares_used.rpt,$(SPARE_BAD_LIST))
+SPARE_BAD_UNMOVED = $(if $(SPARE_BAD_EDIT),$(SPARE_BAD_DIR)/used.def,$(SPARE_BAD_BASE))
+SPARE_SITE_DBU := 54
+check-spares-bad: LEVEL = $(CHECK_TOP)
+check-spares-bad:
+	@mkdir -p $(SPARE_BAD_DIR) && rm -f $(SPARE_BAD_DIR)/*.def $(SPARE_BAD_DIR)/*.log
+	@test -f $(SPARE_BAD_BASE) || { echo "check-spares-bad: no $(SPARE_BAD_BASE)"; exit 1; }
+	@test -f $(SPARE_BAD_USED) || { echo "check-spares-bad: no $(SPARE_BAD_USED)"; exit 1; }
+	@$(if $(SPARE_BAD_EDIT),echo "check-spares-bad: $(SPARE_BAD_BASE) edited by $(SPARE_BAD_EDIT)" && \
+	  sed -f $(SPARE_BAD_EDIT) $(SPARE_BAD_BASE) > $(SPARE_BAD_UNMOVED),true)
+
+# Check the case before the move
+	@echo "check-spares-bad: $(SPARE_BAD_UNMOVED) with the used spares of $(SPARE_BAD_USED)"
+	@$(CHECK_MAKE) check-spares LEVEL=$(LEVEL) CHECK_DIR=$(SPARE_BAD_DIR)/unmoved DB=$(SPARE_BAD_UNMOVED) \
+	  SPARE_USED=$(SPARE_BAD_USED) > $(SPARE_BAD_DIR)/unmoved.log 2>&1 \
+	  || { echo "check-spares-bad: the case failed before the move, see $(SPARE_BAD_DIR)/unmoved.log"; exit 1; }
+	@grep '^spares: used ' $(SPARE_BAD_DIR)/unmoved.log | grep -v ' 0, free ' | sed 's/^/check-spares-bad:   /'
+
+# Move the first used spare by one site
+	@name=$$(awk 'NR == 2 { print $$1 }' $(SPARE_BAD_USED)); \
+	test -n "$$name" || { echo "check-spares-bad: no used spare in $(SPARE_BAD_USED)"; exit 1; }; \
+	echo "check-spares-bad: $$name moved by $(SPARE_SITE_DBU) DEF units"; \
+	awk -v name=$$name -v step=$(SPARE_SITE_DBU) '$$1 == "-" && $$2 == name && match($$0, /FIXED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 8, RLENGTH - 9); $$0 = substr($$0, 1, RSTART + 7) (x + step) substr($$0, RSTART + RLENGTH - 1); \
+	  moved++ } { print } END { exit moved != 1 }' $(SPARE_BAD_UNMOVED) > $(SPARE_BAD_DIR)/moved.def \
+	  || { echo "check-spares-bad: $$name is not once FIXED in $(SPARE_BAD_UNMOVED)"; exit 1; }
+
+# Check the moved case, which must fail on that spare's place alone
+	@name=$$(awk 'NR == 2 { print $$1 }' $(SPARE_BAD_USED)); \
+	if $(CHECK_MAKE) check-spares LEVEL=$(LEVEL) CHECK_DIR=$(SPARE_BAD_DIR)/moved DB=$(SPARE_BAD_DIR)/moved.def \
+	  SPARE_USED=$(SPARE_BAD_USED) > $(SPARE_BAD_DIR)/moved.log 2>&1; then \
+	  echo "check-spares-bad: passed a moved used spare, see $(SPARE_BAD_DIR)/moved.log"; exit 1; fi; \
+	grep -q "^spares: FAIL $(LEVEL) 1 problem, first: used spare $$name: at (" $(SPARE_BAD_DIR)/moved.log \
+	  || { echo "check-spares-bad: failed, but not on the place of $$name alone, see $(SPARE_BAD_DIR)/moved.log"; exit 1; }
+	@grep '^spares: FAIL' $(SPARE_BAD_DIR)/moved.log | sed 's/^/check-spares-bad:   /'
+	@rm -f $(SPARE_BAD_DIR)/*.def
+	@echo "check-spares-bad: failed on the moved used spare alone, as it must"
+
+.PHONY: check-spares-bad
 
 # Every check at every level, going on past a failure
 CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),check-vt/$(level) check-leakage/$(level) check-leakage-closed/$(level) \

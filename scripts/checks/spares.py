@@ -23,6 +23,7 @@ SPARE = re.compile(r"^spare_g(\d{2,})_(\w+)$")
 TIE = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_[A-Z]+$")
 CLOCK_CELL = re.compile(r"^(BUF|INV|HB\d|ICG)\w*_ASAP7_75t_[A-Z]+$")
 MANIFEST_HEADER = ["group", "name", "master", "x_um", "y_um", "orientation"]
+USED_HEADER = ["name", "master", "x_um", "y_um", "orientation", "function"]
 DEF_ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FE": "MYR90", "FS": "MX",
                     "FW": "MXR90"}
 
@@ -58,6 +59,12 @@ def read_report(path, level, out):
                 elif words[:1] == ["driver"] and (len(words) == 7 and words[3] == "cell" or
                                                   len(words) == 5 and words[3] == "port"):
                     pins[(words[1], words[2])]["drivers"].append(words[3:])
+                elif len(words) == 4 and words[0] == "loads":
+                    pins[(words[1], words[2])]["load_count"] = int(words[3])
+                    pins[(words[1], words[2])]["loads"] = []
+                elif words[:1] == ["load"] and (len(words) == 7 and words[3] == "cell" or
+                                                len(words) == 5 and words[3] == "port"):
+                    pins[(words[1], words[2])]["loads"].append(words[3:])
                 elif words[:1] == ["step"] and len(words) >= 6 and words[4] in ("port", "cell", "stop"):
                     path_steps = steps.setdefault((words[1], words[2]), [])
                     if int(words[3]) != len(path_steps) + 1:
@@ -76,6 +83,9 @@ def read_report(path, level, out):
     for key, pin in pins.items():
         if len(pin["drivers"]) != pin["count"]:
             fail(CHECK, level, f"{path} lists {len(pin['drivers'])} of the {pin['count']} drivers of {'/'.join(key)}",
+                 out)
+        if "loads" in pin and len(pin["loads"]) != pin["load_count"]:
+            fail(CHECK, level, f"{path} lists {len(pin['loads'])} of the {pin['load_count']} loads of {'/'.join(key)}",
                  out)
     return units, rows, spares, pins, steps
 
@@ -101,6 +111,29 @@ def read_manifest(path, level, out):
         except ValueError:
             fail(CHECK, level, f"unparsed line in {path}: {line.strip()}", out)
     return placed
+
+
+def read_used(path, level, out):
+    """Spare cells that the ECO stage connected, by name."""
+    if not os.path.isfile(path):
+        fail(CHECK, level, f"no list of used spares {path}", out)
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split() != USED_HEADER:
+        fail(CHECK, level, f"{path} does not start with the header '{' '.join(USED_HEADER)}'", out)
+    for line in lines[1:]:
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if len(words) < 6 or words[0] in used:
+                raise ValueError
+            used[words[0]] = {"master": words[1], "x": float(words[2]), "y": float(words[3]),
+                              "orientation": words[4], "function": " ".join(words[5:])}
+        except ValueError:
+            fail(CHECK, level, f"unparsed line in {path}: {line.strip()}", out)
+    return used
 
 
 def orientation(name):
@@ -154,11 +187,14 @@ def main():
     parser.add_argument("--reach-um", type=float, required=True,
                         help="largest distance from a placement site to the nearest spare group")
     parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
+    parser.add_argument("--used", help="spare cells that a metal-only ECO connected, which need not stay tied")
     parser.add_argument("--source", default="")
     parser.add_argument("--out", help="figure file")
     args = parser.parse_args()
     units, rows, spares, pins, steps = read_report(args.report, args.level, args.out)
     placed = read_manifest(args.manifest, args.level, args.out)
+    used = read_used(args.used, args.level, args.out) if args.used else None
+    in_use = set(used or ())
     problems = {}
 
     def problem(kind, text):
@@ -189,6 +225,8 @@ def main():
     # judge the inputs
     tied = 0
     driven = 0
+    used_inputs = 0
+    used_tied = 0
     for (name, pin), connection in sorted(pins.items()):
         if connection["direction"] == "OUTPUT":
             continue
@@ -205,12 +243,52 @@ def main():
                 driven += 1
             continue
         ties = [driver for driver in drivers if driver[0] == "cell" and TIE.match(driver[3])]
+        if name in in_use:
+            if connection["net"] == "-" or len(drivers) != 1:
+                sources = ", ".join(" ".join(driver[1:]) for driver in drivers) or "nothing"
+                problem("used", f"used spare {name}/{pin} on net {connection['net']} is driven by {sources}")
+            else:
+                used_inputs += 1
+                used_tied += len(ties)
+            continue
         if connection["net"] == "-" or not drivers or len(ties) != len(drivers):
             sources = ", ".join(" ".join(driver[1:]) for driver in drivers) or "nothing"
-            problem("tie", f"{name}/{pin} on net {connection['net']} is driven by {sources}")
+            unlisted = ", and it is not in the used list" if used is not None else ""
+            problem("tie", f"{name}/{pin} on net {connection['net']} is driven by {sources}{unlisted}")
         else:
             tied += 1
     print(f"{CHECK}: {tied} gate and flop data inputs tied, {driven} flop clock and scan pins on driven nets")
+    if used is not None:
+        print(f"{CHECK}: {used_inputs} inputs of used spares on nets with one driver, {used_tied} of them tied")
+
+    # judge the outputs against the used list
+    # A gate is in use when its output has a load and a flop when its D is not tied. The tie is
+    # in use when it drives more than spare cells.
+    if used is not None:
+        for (name, pin), connection in sorted(pins.items()):
+            match = SPARE.match(name)
+            if connection["direction"] != "OUTPUT" or not match or match.group(2) in FLOP_KINDS:
+                continue
+            if connection["net"] != "-" and "loads" not in connection:
+                fail(CHECK, args.level, f"{args.report} lists no loads of {name}/{pin}", args.out)
+            loads = connection.get("loads", [])
+            if match.group(2) == "tie":
+                loads = [load for load in loads if load[0] != "cell" or not SPARE.match(load[1])]
+                if loads and name not in in_use:
+                    problem("unlisted", f"{name}/{pin} drives {' '.join(loads[0][1:])} and {len(loads) - 1} more "
+                                        f"cells and ports, but is not in the used list")
+            elif name in in_use and not loads:
+                problem("used", f"used spare {name}/{pin} drives nothing")
+            elif loads and name not in in_use:
+                problem("unlisted", f"{name}/{pin} drives {' '.join(loads[0][1:])} and {len(loads) - 1} more "
+                                    f"cells and ports, but is not in the used list")
+        for name in sorted(in_use & set(spares)):
+            match = SPARE.match(name)
+            if not match or match.group(2) not in FLOP_KINDS:
+                continue
+            drivers = pins.get((name, "D"), {}).get("drivers", [])
+            if drivers and all(driver[0] == "cell" and TIE.match(driver[3]) for driver in drivers):
+                problem("used", f"used spare {name} still has D tied")
 
     # follow each spare flop's clock back to the clock port
     traced = 0
@@ -236,6 +314,9 @@ def main():
     matched = 0
     for name, entry in sorted(placed.items()):
         spare = spares.get(name)
+        if spare is None and name in in_use:
+            problem("used", f"used spare {name} is not in the layout")
+            continue
         if spare is None:
             problem("manifest", f"{name} of the manifest is not in the layout")
             continue
@@ -253,7 +334,9 @@ def main():
             faults.append(f"turned {spare['orientation']}, was {entry['orientation']}")
         if spare["status"] != "FIXED":
             faults.append(f"{spare['status']}, not FIXED")
-        if faults:
+        if faults and name in in_use:
+            problem("used", f"used spare {name}: {'; '.join(faults)}")
+        elif faults:
             problem("manifest", f"{name}: {'; '.join(faults)}")
         else:
             matched += 1
@@ -261,6 +344,30 @@ def main():
         problem("manifest", f"{name} of the layout is not in the manifest")
     print(f"{CHECK}: {matched} of {len(placed)} manifest lines match the layout in name, master, place, "
           f"orientation and FIXED status")
+
+    # hold the used list to the manifest and count the used spares by type
+    if used is not None:
+        for name, entry in sorted(used.items()):
+            listed = placed.get(name)
+            if listed is None:
+                problem("used", f"{name} of the used list is not in the manifest")
+                continue
+            faults = []
+            if entry["master"] != listed["master"]:
+                faults.append(f"{entry['master']}, was {listed['master']}")
+            if abs(entry["x"] - listed["x"]) > 0.0005 or abs(entry["y"] - listed["y"]) > 0.0005:
+                faults.append(f"at ({entry['x']:.3f}, {entry['y']:.3f}), was ({listed['x']:.3f}, {listed['y']:.3f})")
+            if orientation(entry["orientation"]) != orientation(listed["orientation"]):
+                faults.append(f"turned {entry['orientation']}, was {listed['orientation']}")
+            if faults:
+                problem("used", f"{name} in the used list: {'; '.join(faults)}")
+        print(f"{CHECK}: {len(used)} used spares listed in {args.used}")
+        for name, entry in sorted(used.items()):
+            print(f"{CHECK}: {name} ({entry['master'].removesuffix(CELL)}) serves {entry['function']}")
+        for master, count in sorted(masters.items()):
+            kind = master.removesuffix(CELL)
+            in_service = sum(1 for name, spare in spares.items() if spare["master"] == master and name in in_use)
+            print(f"{CHECK}: used {kind} {in_service}, free {kind} {count - in_service}")
 
     # find the site farthest from a group
     number_order = sorted(groups)
@@ -294,13 +401,16 @@ def main():
         if len(texts) > SHOWN:
             print(f"{CHECK}: and {len(texts) - SHOWN} more of the same kind ({kind})")
     reach_text = f"{worst[0]:.3f}" if worst else "none"
-    figure = (f"groups={len(groups)} cells={len(spares)} reach_um={reach_text} bound_um={args.reach_um:g} "
-              f"problems={count} source={args.source}")
+    taken = len(in_use & set(spares))
+    used_figure = f" used={taken}" if used is not None else ""
+    figure = (f"groups={len(groups)} cells={len(spares)} reach_um={reach_text} bound_um={args.reach_um:g}"
+              f"{used_figure} problems={count} source={args.source}")
     if count:
         first = next(iter(problems.values()))[0]
         finish(CHECK, args.level, False, f"{count} problem{'s' if count > 1 else ''}, first: {first}", figure, args.out)
-    finish(CHECK, args.level, True, f"{len(groups)} groups, {len(spares)} spare cells, farthest site {reach_text} um "
-                                    f"from a group (bound {args.reach_um:g} um)", figure, args.out)
+    in_text = f", {taken} in use" if used is not None else ""
+    finish(CHECK, args.level, True, f"{len(groups)} groups, {len(spares)} spare cells{in_text}, farthest site "
+                                    f"{reach_text} um from a group (bound {args.reach_um:g} um)", figure, args.out)
 
 
 if __name__ == "__main__":

@@ -38,6 +38,24 @@ proc drivers {net} {
   return $found
 }
 
+# Find the loads of a net
+# An input or bidirectional cell pin loads its net, and so does an output or bidirectional port.
+proc loads {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] in {INPUT INOUT}} {
+      set inst [$term getInst]
+      lappend found [list cell [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName]]
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] in {OUTPUT INOUT}} {
+      lappend found [list port [$port getName]]
+    }
+  }
+  return $found
+}
+
 # Pick the pin that a clock passes through
 # The cell's clock input, as on a clock gate, else its only connected input, as on a buffer.
 proc clock_input {inst} {
@@ -114,6 +132,13 @@ foreach inst [$block getInsts] {
     puts $report "pin $name $pin [$term getIoType] [$net getName] [llength $found]"
     foreach driver $found {
       puts $report "driver $name $pin [join $driver]"
+    }
+    if {[$term isOutputSignal]} {
+      set found [loads $net]
+      puts $report "loads $name $pin [llength $found]"
+      foreach load $found {
+        puts $report "load $name $pin [join $load]"
+      }
     }
     if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} {
       trace_clock $report $block $name $pin $net
