@@ -126,23 +126,22 @@ ci-early-compact: eco-sources
 ci: model-test ci-function ci-eco ci-eco-compact sim-eco-compact-top sim-contexts2 ci-flow ci-early ci-early-grade \
   ci-early-compact
 
-# Sign-off of every grade and of the derivative
-# The 900 MHz engine of release 1.1 comes first, because the 1.1 GHz grade and the compact
-# derivative start from its patched sources and are held to its ports. The compact top of
-# release 1.4 (compact-eco) comes last, because it is changed in metal on the derivative's
-# layout. SIGNOFF_GRADES=900, 1100, compact or compact-eco runs one.
+# Sign-off of every build
+# The builds' layouts, sign-offs, checks and views run as one job graph, side by side within
+# the machine's memory and cores, with the four top sign-offs in series and every layout run
+# at its pinned thread count (runs/release-schedule.rst). The 900 MHz engine of release 1.1
+# comes first, because the 1.1 GHz grade and the compact derivative start from its patched
+# sources and are held to its ports, and the compact top of release 1.4 (compact-eco) comes
+# after the derivative, because it is changed in metal on the derivative's layout.
+# SIGNOFF_GRADES=900, 1100, compact or compact-eco runs some builds with the jobs that they
+# need, and signoff-plan prints the order and the expected times.
 SIGNOFF_GRADES ?= 900 1100 compact compact-eco
+SIGNOFF_SCHEDULE = $(PYTHON) scripts/signoff_schedule.py --build $(ROOT_BUILD) --threads $(THREADS) \
+  --builds $(SIGNOFF_GRADES) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 signoff:
-	@failed=""; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  echo "signoff: grade $$grade"; \
-	  case $$grade in \
-	    compact-eco) $(GRADE_MAKE) GRADE=compact signoff-spare-eco || failed="$$failed $$grade";; \
-	    *) $(GRADE_MAKE) GRADE=$$grade signoff-grade || failed="$$failed $$grade";; \
-	  esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed grades:$$failed"; exit 1; fi; \
-	echo "signoff: grades $(SIGNOFF_GRADES) passed"
+	$(SIGNOFF_SCHEDULE)
+signoff-plan:
+	@$(SIGNOFF_SCHEDULE) --dry-run
 
 # One grade: both levels, the project's checks, the gate-level runs and the views
 # Every check runs even after a failure, so that one run lists every miss. At 900 MHz the
@@ -231,7 +230,7 @@ check-spare-eco-tile-views:
 	  | sed -e 's|  build/views/|  build/$(notdir $(VIEWS_DIR))/|' > $(SPARE_ECO_TILE_DIGESTS)
 	@$(PYTHON) scripts/check_release_digests.py $(SPARE_ECO_TILE_DIGESTS) --build $(BUILD)
 
-.PHONY: ci-early-grade ci-early-compact signoff-grade check-release-views check-release-views-bad signoff-spare-eco \
+.PHONY: signoff-plan ci-early-grade ci-early-compact signoff-grade check-release-views check-release-views-bad signoff-spare-eco \
   check-spare-eco-tile-views
 
 # Hand-off views of each level: GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC

@@ -428,7 +428,8 @@ def main():
     try:
         # Derive the feed points of the released outlines and of the compact derivative's
         # The changed top of release 1.1 and both levels of the 1.1 GHz grade keep the released
-        # outlines and grids, so they take the released points.
+        # outlines and grids, so they take the released points, and the compact top of release
+        # 1.4 takes the derivative's.
         blocks = feed_blocks("")
         targets = [(level, ROOT / "signoff" / f"{level}.toml", blocks[level]) for level in (TILE, TOP)]
         targets.append((TOP, ROOT / "signoff" / f"{TOP}_eco.toml", blocks[TOP]))
@@ -436,6 +437,7 @@ def main():
         if not arguments.released:
             blocks = feed_blocks("_compact")
             targets += [(level, ROOT / "signoff" / f"{level}_compact.toml", blocks[level]) for level in (TILE, TOP)]
+            targets.append((TOP, ROOT / "signoff" / f"{TOP}_compact_eco.toml", blocks[TOP]))
 
         # Compare or rewrite the configurations
         stale = []

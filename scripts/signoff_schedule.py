@@ -20,6 +20,7 @@ POLL_S = 5.0
 TOP_PEAK_WINDOW_S = (180, 1020)
 TOP_BASE_GB = 18.0
 BUILDS = ("900", "1100", "compact", "compact-eco")
+RECORD = False
 SAMPLER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure_peak.py")
 
 
@@ -93,7 +94,7 @@ def job_table(build):
         layout_needs = [] if released else ["sources"]
         frozen_needs = [] if released else ["900 tile layout"]
         top_frozen_needs = [] if released else ["900 top layout"]
-        view_checks = ["check-views"] + (["check-release-views"] if grade != "compact" else [])
+        view_checks = ["check-views", "check-release-views"]
         jobs += [
             Job(f"{grade} tile layout", grade, ["tile-final", "tile-views"], layout_needs, "layout",
                 minutes["tile_layout"], 1.3, 3, makes=tile_files(folder)),
@@ -121,15 +122,29 @@ def job_table(build):
         ]
 
     # Metal-only change of the derivative on release 1.3's compact top
+    # Its checks, gate runs and views share the tile's results and folders with the
+    # derivative's own, so each follows the derivative's job of the same kind.
     compact = grade_folder(build, "compact")
+    changed = (f"TOP_RESULT_DIR={compact}/coulee_vtx_metal_eco",)
+    gates = "GATES_TESTS=workload core_reset stall_counter status_dropped output_idle reset_first_access"
     jobs += [
         Job("compact-eco layout", "compact", ["spare-eco-final"],
             ["compact tile layout", "compact top layout", "compact-eco sources"], "layout", 5.0, 2.5, 3,
-            makes=top_files(compact, "coulee_vtx_metal_eco")),
+            makes=top_files(compact, "coulee_vtx_metal_eco"), settings=changed),
         Job("compact-eco top sign-off", "compact", ["spare-eco-signoff"],
             ["compact-eco layout", "compact tile sign-off", "compact-eco sources"], "top-signoff", 60.0, 42.0, 5,
-            settings=(f"SIGNOFF_OUT={compact}/signoff/coulee_vtx_compact_eco",), peak_window_s=TOP_PEAK_WINDOW_S,
-            base_gb=TOP_BASE_GB),
+            settings=changed + (f"SIGNOFF_OUT={compact}/signoff/coulee_vtx_compact_eco",),
+            peak_window_s=TOP_PEAK_WINDOW_S, base_gb=TOP_BASE_GB),
+        Job("compact-eco checks", "compact", ["checks"], ["compact-eco layout", "compact checks", "compact-eco sources"],
+            "other", 12.8, 4.5, 3, settings=changed),
+        Job("compact-eco gate runs", "compact", ["sim-gates"],
+            ["compact-eco layout", "compact gate runs", "compact-eco sources"], "other", 9.3, 4.2, 4,
+            settings=changed + (gates,)),
+        Job("compact-eco views", "compact", ["views"],
+            [f"compact-eco {step}" for step in ("top sign-off", "checks", "gate runs")]
+            + ["compact views", "compact power sources"], "other", 12.5, 2.0, 1, settings=changed),
+        Job("compact-eco view checks", "compact", ["check-views", "check-spare-eco-tile-views"],
+            ["compact-eco views", "compact view checks"], "other", 3.6, 1.0, 1, settings=changed),
     ]
     return jobs
 
@@ -174,6 +189,8 @@ def make_command(job, by_name, threads, release):
     command += list(job.settings)
     if release:
         command.append("SIGNOFF_RELEASE=1")
+    if RECORD:
+        command.append("SIGNOFF_RECORD=1")
     return command + job.targets
 
 
@@ -414,9 +431,12 @@ def main():
     parser.add_argument("--threads", type=int, default=8, help="THREADS of every make")
     parser.add_argument("--builds", nargs="+", default=list(BUILDS), choices=BUILDS)
     parser.add_argument("--release", action="store_true", help="apply the release bars (SIGNOFF_RELEASE=1)")
+    parser.add_argument("--record", action="store_true", help="write each run's figures to runs/signoff.csv")
     parser.add_argument("--only", nargs="+", metavar="JOB", help="run these jobs alone, taking what they need as built")
     parser.add_argument("--dry-run", action="store_true", help="print the order and predicted times only")
     args = parser.parse_args()
+    global RECORD
+    RECORD = args.record
 
     table = job_table(args.build)
     jobs = select(table, args.builds)
