@@ -447,8 +447,8 @@ Rows DR-18 to DR-21 come from the review of release 1.4, which makes ``status.dr
 sticky and lets ``status.idle`` wait for the output stage, in metal only on the compact
 top (level ``coulee_vtx_compact_eco``). The four top bench runs named below come with the
 release's bench patch (``eco/compact/tb.patch``) and run on its patched copy of the
-sources. None of them has been run yet, so every row stays open until its run is
-recorded.
+sources (``make sim-eco-compact-top``). Each was also run on release 1.3's RTL and on
+hand-made mutants of the change, where the run named in the row failed.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,8 @@ recorded.
        and sent to the idle register as one net.
      - Top ``output_idle``: ``vtx_tready`` held low across the end of the last
        event, with idle checked in every cycle.
-     - open: not yet run
+     - closed: ``output_idle`` passes on the 1.4 RTL and on the changed top's netlist
+       (``make sim-gates``), and fails on 1.3's RTL and on idle without either output term
    * - DR-19
      - A core reset pushes the reset record whatever ``control.enable`` holds. With
        ``vtx_tready`` low the record waits in the output stage, so the stronger
@@ -483,7 +484,8 @@ recorded.
        ``status`` reads its reset value once the reset record is taken, and that
        cut writes after a core reset need ``vtx_tready``.
      - Top ``reset_first_access``, with ``vtx_tready`` low and with it high.
-     - open: not yet run
+     - closed: ``reset_first_access`` passes on the 1.4 RTL and netlist, and fails on 1.3's
+       RTL
    * - DR-20
      - A sticky bit set from the unregistered count pulse runs one cycle ahead of
        counter 2. With a clear write in the cycle of the pulse, the bit stays 0
@@ -492,7 +494,8 @@ recorded.
      - The bit takes the same registered increment and the same registered clear
        as counter 2, and the clear wins.
      - Top ``status_dropped`` and top ``dropped_clear_race``.
-     - open: not yet run
+     - closed: both pass on the 1.4 RTL, ``status_dropped`` also on the netlist, and
+       ``dropped_clear_race`` fails on a bit set from the raw pulse
    * - DR-21
      - The spare check wants every spare input tied, so it fails on the changed
        top, whose used spares are connected.
@@ -503,4 +506,5 @@ recorded.
        to their master, place and orientation.
      - The spare check on the changed top, and its failing case on a used spare
        that moved (``make check-spares-bad``).
-     - open: not yet run
+     - closed: the check passes on the changed top with 10 spares in use, and ``make
+       check-spares-bad`` fails on ``spare_g15_aoi`` moved one site

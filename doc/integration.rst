@@ -12,13 +12,14 @@ and budgets in ``doc/plan.rst``.
 These notes describe the 900 MHz engine of release 1.1, commit ``bc642aa``, which adds
 counter 8 to the engine by an ECO on release 1.0's routed top (`Changes in release
 1.1`_), its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_), and the compact
-derivative of release 1.3, commit ``ab5f6f3`` (`The compact derivative`_). At 900 MHz
-the tile is release 1.0's. A fresh clone of release 1.3 passed ``make signoff
-SIGNOFF_RELEASE=1`` at every level of the three builds with every project check, and
-rebuilt the 900 MHz engine and the grade with views equal to their releases'
-(``runs/release-1.3.rst``, ``doc/releases.rst``). Each figure below names the run or check that gave
-it, and the top's figures are those of the changed top. Figures that rest on the
-SRAMs' typical-only views are marked as estimates.
+derivative of release 1.3, commit ``ab5f6f3`` (`The compact derivative`_). Release 1.4,
+a change of the compact top in metal only that is not yet signed off, is described under
+`Changes in release 1.4`_. At 900 MHz the tile is release 1.0's. A fresh clone of
+release 1.3 passed ``make signoff SIGNOFF_RELEASE=1`` at every level of the three builds
+with every project check, and rebuilt the 900 MHz engine and the grade with views equal
+to their releases' (``runs/release-1.3.rst``, ``doc/releases.rst``). Each figure below
+names the run or check that gave it, and the top's figures are those of the changed top.
+Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Changes in release 1.1
 ======================
@@ -394,6 +395,68 @@ To make a change in metal only:
 3. Keep every cell in its place, fill included, so that the base layers are unchanged.
    The sign-off of such a change holds this with ``[frozen]`` and
    ``keep = ["base_layers"]``, starting from the released final layout.
+
+Changes in release 1.4
+======================
+
+Release 1.4 changes the compact derivative's top in metal only, on its spare cells, as the
+level ``coulee_vtx_compact_eco``. Its whole sign-off has not finished, so it is not yet
+a signed-off release (``doc/releases.rst``, ``runs/metal-eco-1.4.rst``).
+
+At the registers, two rules of ``status`` change (``doc/interface.rst``):
+
+* Bit 3, ``dropped``, reads 1 while counter 2 is not 0. It is set with counter 2's count
+  of a dropped track and cleared with counter 2, by a core reset or a write of 1 to
+  ``control.clear_counters``, and a clear in the same cycle as a count wins.
+* ``idle`` also waits for the output stage to be empty, with no beat in its two-beat
+  buffer and ``vtx_tvalid`` at 0. The reset record counts as a beat.
+
+After a core reset you must let the reset record leave on the output stream before you
+write the cuts. Until ``vtx_tready`` takes it, a ``status`` read returns 0x00000004 and a
+cut write answers SLVERR, and once it has been taken ``status`` reads 0x00000005. While
+``vtx_tready`` is held low, ``idle`` stays 0. Release 1.3 answers OKAY to such a write.
+
+The change wires 10 spare cells into the logic and reroutes 26 nets, with one neighbour
+moved by the router. Against release 1.3's compact engine:
+
+====================================================== ===================================
+item                                                   release 1.4
+====================================================== ===================================
+cells with their masters, places and orientations,     equal, no cell added, removed,
+fill included                                          moved or resized
+base layers                                            equal
+M1 to M7 and V1 to V6 (GDS layers 19/0 to 70/0)        changed
+V7, M8, V8 and M9, with the supply straps              equal
+outline, ports, pins, pin order                        equal
+clock tree, clocks, modes and port budgets             equal
+scan chains                                            equal lengths (8,713 on chains 0 to
+                                                       7, 8,715 on chain 8, 97 on chain 9)
+top's GDS and netlist                                  changed
+top's LEF                                              equal
+top's Liberty views, SPEF and resolved SDC             taken from the changed database
+tile ``vtx_tile_compact`` and all its views            equal
+====================================================== ===================================
+
+To take release 1.4:
+
+1. Replace the compact top's GDS and netlist with those of the changed top
+   (``build/compact/coulee_vtx_metal_eco/final/``). Only the masks of M1 to M7 and V1 to
+   V6 must be made again, and the base-layer masks are release 1.3's.
+2. Keep the compact top's LEF and your floorplan, supply and clock of release 1.3.
+3. Time the top with views of the changed database, not with release 1.3's. They are
+   written from the level's sign-off run, whose parasitics they take, into
+   ``build/compact/views-metal-eco/`` by
+   ``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco views``, and
+   they have not been written yet.
+4. Make your test patterns from the changed netlist. The spare flop that holds
+   ``dropped`` stays on its chain, and the chains keep their lengths.
+5. Change your driver so that it writes the cuts after a core reset only once the reset
+   record has been taken.
+
+The project's checks on the changed top give the same flat timing as release 1.3, +25.7 ps
+of setup and +13.6 ps of hold, 382.2 ps of clock insertion with 42.9 ps of skew at SS
+(381.7 and 42.9 ps in release 1.3), and 71.2 ps at the worst clock-tree pin, as before.
+The figures of its sign-off are not yet available.
 
 Views
 =====

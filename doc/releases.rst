@@ -37,6 +37,54 @@ compact top's limits. The 900 MHz engine, the 1.1 GHz grade and release 1.3's
 derivative are not changed by this release, and their builds must stay byte for byte
 equal to their releases.
 
+How the change is built
+-----------------------
+
+The RTL and bench changes stand as ``eco/compact/rtl.patch`` and ``eco/compact/tb.patch``,
+which make applies on top of release 1.1's patched copy into ``build/eco-compact/src/``
+(``make eco-compact-sources``). ``make GRADE=compact spare-eco-final`` checks that release
+1.3's compact top equals its digests, resynthesizes the patched RTL, finds the registers
+that the patch changes, maps ``eco/compact/patch.txt`` onto the nearest free spares,
+proves the patched netlist equal to the resynthesized one, routes the touched nets and
+compares every cell and GDS layer with release 1.3. Its results stand in
+``build/compact/coulee_vtx_metal_eco/``, and ``signoff/coulee_vtx_compact_eco.toml``
+judges them, with ``[frozen]`` starting from release 1.3's final DEF and goals that allow
+no cell to be added, removed, moved or resized. ``make signoff SIGNOFF_GRADES=compact-eco``
+runs the change, its sign-off, the project's checks, the gate-level runs and the views.
+
+Runs so far
+-----------
+
+The change uses 10 of the top's 455 spares, in groups 15 to 19, 22 and 27. The router
+rerouted the 26 nets that it touches and moved one neighbour (``runs/metal-eco-1.4.rst``).
+In the stage's first run the spares were chosen by the plain mean of each gate's pins,
+which put the idle flag's gates 60 to 70 um from the idle register and left its path at
++31.9 ps of setup at SS, the worst of the top. A released pin now weighs four patch cells
+in the choice, and the path has +106.8 ps, with the whole top at +40.3 ps by the flow's
+own timing (+40.4 ps in release 1.3). The masks of M1 to M7 and V1 to V6 differ from
+release 1.3, and V7, M8, V8 and M9 are equal.
+
+These runs passed on the changed top:
+
+* ``make sim-eco-compact-top``, all 15 top runs on the patched copy, and the sign-off's
+  lock, design and bench checks (``make ci-eco-compact``), both part of ``make ci``.
+* The project's checks (``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco
+  checks``): flat timing +25.7 ps of setup and +13.6 ps of hold, clock insertion 382.2 ps
+  with 42.9 ps of skew at SS, the worst clock-tree pin at 71.2 ps, the scan chains of
+  release 1.3 (8,713 flops on chains 0 to 7, 8,715 on chain 8, 97 on chain 9), an idle
+  ratio of 7.39% with the bench of 1.4, and the spare check with 10 spares in use.
+* ``make sim-gates`` on the final netlist: ``workload``, ``core_reset``,
+  ``stall_counter``, ``status_dropped``, ``output_idle`` and ``reset_first_access``, each
+  from two random start states.
+* A sign-off run of the ``structure``, ``crossings``, ``frozen``, ``equiv`` and ``rtl``
+  checks. ``[frozen]`` found 0 changes in the ports, pins, pin order, outline, clock tree,
+  base layers and the layers V7, M8, V8 and M9, and the goals found no cell added,
+  removed, moved or resized.
+
+The whole sign-off of ``coulee_vtx_compact_eco`` has not finished, so the release has no
+sign-off verdict or figures yet. The hand-off views of the changed top and the release
+run from a clean clone have not been run.
+
 1.3
 ===
 
@@ -179,13 +227,15 @@ events or 65,534 pairs, and 103 changes only a tile's ``res_busy`` pin. ``make
 prove-counters`` proves counters 0 to 7 from any value and fails on 24 and 94, and
 ``make prove-busy`` proves on the tile that ``res_busy`` is high while a pair is in
 flight and fails on 103 (``runs/counter-properties.rst``). A stronger rule, busy until
-the last result beat is taken, did not finish within its 900 s budget and is not
-checked. Of the other five survivors at the top, two hold a root clock gate open and are
-caught only by the project's own bench checks, and three were proved to change no
-output of their module. The proof of counter 8's latch starts at the register block's
-count input, so the copy of the stream pins ahead of it is covered by the benches and,
-for the first counted cycle after a core reset, by a bounded check of the track input
-and register block together (``runs/counter-latch-proof.rst``).
+the last result beat is taken, did not finish within its 900 s budget at this release.
+It has since been proved with the tile's datapath cut out, by k-induction in 2 s, and
+``make prove-busy`` runs it with two broken tile copies that must fail it
+(``runs/mutant-survivors.rst``). Of the other five survivors at the top, two hold a root
+clock gate open and are caught only by the project's own bench checks, and three were
+proved to change no output of their module. The proof of counter 8's latch starts at
+the register block's count input, so the copy of the stream pins ahead of it is covered
+by the benches and, for the first counted cycle after a core reset, by a bounded check
+of the track input and register block together (``runs/counter-latch-proof.rst``).
 
 Three items are the derivative's own:
 

@@ -184,27 +184,74 @@ feed port, the sequencer, the microcode ROM and the result port. The proof uses 
 engine of ABC, because an induction would need invariants over the sequencer. Mutant 103
 is a patch of ``rtl/tile/vtx_tile.sv``, which release 1.1 left as it was.
 
-================  ===================  ======================================================  =====
-task              engine               result                                                  time
-================  ===================  ======================================================  =====
-``prove``         ``abc pdr``          PASS, property proved                                   3 s
-``cover``         smtbmc z3, 56 steps  PASS, first and third credit at steps 10 and 20, a      68 s
-                                       pair held 8 cycles in the full landing slot at step 45
-``mutant_103``    smtbmc z3, 30 steps  FAIL, ``busy_in_flight`` at step 9                      2 s
-================  ===================  ======================================================  =====
+In the trace of mutant 103 (task ``mutant_103``), the six beats of a pair arrive in steps
+2 to 7 on an empty tile, and ``res_busy`` falls in step 9 while the pair waits for its
+claim::
 
-In the trace of the mutant, the six beats of a pair arrive in steps 2 to 7 on an empty
-tile, and ``res_busy`` falls in step 9 while the pair waits for its claim::
+  failed assertion busy_check.busy_in_flight at busy_check.sv:133.7-133.55 step 9
 
-  failed assertion busy_check.busy_in_flight at busy_check.sv:132.7-132.55 step 9
+With a missing SBY command every run ended without a status and the target failed. The
+PDR run of the mutant also ends FAIL, but SBY could not convert its witness, so the target
+runs the mutant as a bounded check. The ``prove`` task passes with the reset held for one
+cycle and for four. These three tasks took 73 s together in an earlier run, with the cover
+at 68 s. Their times in the current target are given below.
 
-The whole target took 73 s from an empty build folder, held to one process. With a missing
-SBY command every run ended without a status and the target failed. The PDR run of the
-mutant also ends FAIL, but SBY could not convert its witness, so the target runs the
-mutant as a bounded check. The proof passes with the reset held for one cycle and for
-four. A stronger check, that ``res_busy`` is 1 while any pair sent to the tile still lacks
-the last beat of its result, ran out of the 900 s budget under PDR and is not part of the
-target.
+Until the last result beat is taken
+-----------------------------------
+
+The stronger rule of "Tile ports" holds ``res_busy`` at 1 until the last beat of every
+pair's result has been taken. The check counts the pairs whose result is still owed, from
+the cycle after a pair's beat 0 up to the cycle after the beat with ``res_last`` is taken
+with ``res_ready``, and asserts three more rules with ``UNTIL_TAKEN`` set:
+
+=====================  ===============================================================
+assertion              rule
+=====================  ===============================================================
+``busy_until_taken``   ``res_busy`` is 1 while a pair's result is owed.
+``result_for_pair``    A last result beat is taken only while a result is owed.
+``pairs_bounded``      The tile owes at most eight results.
+=====================  ===============================================================
+
+Under PDR this check ran out of its 900 s budget. The runs of the stronger rule therefore
+cut the whole datapath out: the FMA result, the register file and pair buffer reads, the
+tag, the reciprocal seed and both cut registers become free values, beside the operands.
+Each cut point is named in a ``select -assert-count`` first, so that a renamed wire stops
+the run. With ``INDUCTION_INVARIANTS`` defined, 17 further assertions tie the count of
+owed results to the tile's own registers (the feed port's beat and landing slot, the
+loaded contexts, the result queue and the last beat on the port), bound the sequencer's
+context numbers and keep the sender's model equal to the tile's feed port. With them the
+rule is proved by k-induction at depth 2 with the SMT engine and Z3, once with the real
+microcode and once with every fetch returning any microcode word (``any_program``).
+
+Two broken copies of the tile must fail the rule (``formal/busy/*.patch``).
+``last_beat_early`` lets the result port drop its part of ``res_busy`` while the last beat
+waits for ``res_ready``, and ``sequencer_left_out`` leaves the sequencer's term out of
+``res_busy``. The earlier rule passes the second copy, as a run of ``prove`` on it in a
+scratch folder showed in 3 s, so only the stronger rule catches it. The broken copies and
+the cover of the stronger rule run as bounded checks without the invariants, which read
+the tile's registers. The cover and ``taken_last_beat`` let every fetch return any microcode
+word, so that a result reaches the port within a few cycles instead of about 1,200.
+
+``make prove-busy`` runs every task of ``formal/busy/busy.sby`` one after the other and
+passes only if each ends with the status that it expects, and a failing task must fail the
+assertion named in ``formal/busy.mk``. Held to one process, the whole target took 109 s:
+
+=======================  ===================  =========================================================  =====
+task                     engine               result                                                     time
+=======================  ===================  =========================================================  =====
+``prove``                ``abc pdr``          PASS, property proved                                      4 s
+``cover``                smtbmc z3, 56 steps  PASS, first and third credit at steps 10 and 20, a         89 s
+                                              pair held 8 cycles in the full landing slot at step 45
+``mutant_103``           smtbmc z3, 30 steps  FAIL, ``busy_in_flight`` at step 9                         2 s
+``taken``                smtbmc z3,           PASS, proved by k-induction                                2 s
+                         induction, depth 2
+``taken_any_program``    smtbmc z3,           PASS, proved by k-induction                                3 s
+                         induction, depth 2
+``taken_cover``          smtbmc z3, 24 steps  PASS, a rejected result taken at step 17 and a vertex at    3 s
+                                              step 18
+``taken_last_beat``      smtbmc z3, 30 steps  FAIL, ``busy_until_taken`` and ``idle_quiet`` at step 18   3 s
+``taken_sequencer``      smtbmc z3, 30 steps  FAIL, ``busy_until_taken`` at step 12                      3 s
+=======================  ===================  =========================================================  =====
 
 Sign-off run
 ============

@@ -130,7 +130,7 @@ sign-off counts 42 GB from 3 to 17 minutes after its start and 18 GB at other ti
 The schedule
 ------------
 
-The graph has 34 jobs for the four builds (900 MHz, 1.1 GHz, compact and the metal-only
+The graph has 38 jobs for the four builds (900 MHz, 1.1 GHz, compact and the metal-only
 change of the compact top). The rules:
 
 - A job starts only after every job that it needs has passed. A job whose need failed is
@@ -173,28 +173,29 @@ commands, where GB and cores are the estimates in use once the job has started::
    1:24:30  2:32:36  1100 top sign-off             20.0     6
    2:32:36  3:31:12  compact top sign-off          20.0     6
    3:31:12  4:31:12  compact-eco top sign-off      20.0     6
-  schedule: predicted wall time 4:31:12 for 34 jobs
+   4:31:12  4:43:42  compact-eco views              2.0     1
+   4:43:42  4:47:18  compact-eco view checks        1.0     1
+  schedule: predicted wall time 4:47:18 for 38 jobs
 
-The predicted wall time is **4:31** for the four builds, against 5:43 for release 1.3's
-three. It equals the chain that bounds it: the 900 MHz tile layout (1.5 min) and tile
-sign-off (16.3 min), then the four top sign-offs in series (66.7, 68.1, 58.6 and an
-assumed 60 min for the metal-only change, whose sign-off has not run yet). Every other job
-ends within that chain. The aim of five hours holds if the top sign-offs take no more
-than about 11% longer beside the other jobs than they took alone in release 1.3, which
-has not been measured.
+The predicted wall time is **4:47** for the four builds, against 5:43 for release 1.3's
+three. The chain that bounds it is the 900 MHz tile layout (1.5 min) and tile sign-off
+(16.3 min), then the four top sign-offs in series (66.7, 68.1, 58.6 and an assumed 60 min
+for the metal-only change, whose whole sign-off had not run when this was written), then
+the changed top's views and their checks (16 min), which need its sign-off. Every other
+job ends within that chain. The aim of five hours holds if the top sign-offs take no more
+than about 5% longer beside the other jobs than they took alone in release 1.3, which has
+not been measured.
 
-Two things would change the prediction. Checks, gate-level runs or views of the changed
-compact top, if they are added to its build, run after its sign-off where they need it:
-views and their checks would add about 16 minutes. And if the ``levels`` check reads the
-tile's run only at the end of the top's run, the first top sign-off could start beside
-the tile sign-off, 16 minutes earlier. That has not been tried.
+If the ``levels`` check reads the tile's run only at the end of the top's run, the first
+top sign-off could start beside the tile sign-off, 16 minutes earlier. That has not been
+tried.
 
 Running it
 ----------
 
 You run the release with ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` from the project's
 root, with ``build/`` as the build folder, since the sign-off configurations name files
-under it. ``SIGNOFF_BUILDS`` picks some of ``900 1100 compact compact-eco``, and the jobs
+under it. ``SIGNOFF_GRADES`` picks some of ``900 1100 compact compact-eco``, and the jobs
 that they need are added. The scheduler prints each job's start and end, and writes
 ``build/schedule/jobs.csv`` with each job's start, end, wall time, peak memory, average
 cores and result. Each job also leaves its output (``build/schedule/JOB.log``), the

@@ -26,3 +26,5 @@ grade-1100-run3,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7
 release-1.2,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,release-1.2.rst
 compact-first,coulee_vtx_compact,sign-off,24163,405.6 x 306.2,48.5,0.0,12.7,717.5,0,0,6691,47.7,12.7,compact-first.rst
 release-1.3,coulee_vtx_compact,sign-off,24163,405.6 x 306.2,48.5,0.0,12.7,717.5,0,0,6691,47.7,12.7,release-1.3.rst
+metal-eco-1.4-first,coulee_vtx_compact_eco,routed (layout tool's extraction),24166,405.6 x 306.2,31.9,0.0,13.6,,0,0,6691,,,metal-eco-1.4.rst
+metal-eco-1.4-second,coulee_vtx_compact_eco,routed (layout tool's extraction),24166,405.6 x 306.2,40.3,0.0,13.6,,0,0,6691,,,metal-eco-1.4.rst

@@ -19,12 +19,14 @@ of a fresh clone of the release commit `ab5f6f3` gave SIGNOFF PASS at all six le
 under the release bars, with every project check, the spare check among them, the
 gate-level runs and the views' timing, and the 900 MHz engine and the 1.1 GHz grade
 rebuilt with views equal to their releases' digests (`runs/release-1.3.rst`).
-`doc/releases.rst` describes releases 1.0 to 1.3 with their runs and figures.
+`doc/releases.rst` describes releases 1.0 to 1.4 with their runs and figures.
 
 **Release 1.4 is under way and not yet signed off.** It changes the compact derivative's
 top in metal only, as the level `coulee_vtx_compact_eco`. `status` bit 3 (`dropped`)
 is set when counter 2 counts a dropped track and stays set until counter 2 is cleared,
-and `status.idle` also waits for the output stage to be empty.
+and `status.idle` also waits for the output stage to be empty. The change, made on 10
+spare cells, passed the project's checks, the gate-level runs and the sign-off's logic and
+`[frozen]` checks, and its whole sign-off has not finished (`runs/metal-eco-1.4.rst`).
 
 ## Targets and results
 
@@ -70,8 +72,8 @@ Every limit is met at both grades and in the compact derivative, and `signoff/pe
 empty. These items are open, each with its reason in `doc/plan.rst`:
 
 - Three drawn mutants of the changed top (24, 94 and 103) survive the sign-off, whose
-  mutant runs use the benches alone. Property checks catch all three, but a stronger
-  rule, busy until the last result beat is taken, is not checked. Two more, which hold a
+  mutant runs use the benches alone. Property checks catch all three, and `make prove-busy`
+  now proves `res_busy` high until the last result beat is taken. Two more, which hold a
   root clock gate open, are caught only by the project's own bench checks.
 - The tile checker runs in the project's own runs only, because the sign-off's bench
   rules forbid reaching inside the design.
@@ -86,19 +88,22 @@ empty. These items are open, each with its reason in `doc/plan.rst`:
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's unit
 tests, the sign-off of sources, benches, coverage and mutants at both levels, the changed
-top's lock, design and bench checks on the patched copy (`make ci-eco`), the benches at
-two fit contexts, the tile's flow through placement with its equivalence proof and
-floorplan check, and the early sign-off of both levels' constraints at both grades and
-in the compact derivative (on the placed tile, with the compact tile's floorplan check,
-and the synthesized top). `THREADS` defaults to 8, the count at which the released
-digests were made, because layout runs repeat byte for byte only at a fixed thread count.
+top's lock, design and bench checks on the patched copy (`make ci-eco`), the same checks
+and all 15 top runs on release 1.4's copy (`make ci-eco-compact sim-eco-compact-top`),
+the benches at two fit contexts, the tile's flow through placement with its equivalence
+proof and floorplan check, and the early sign-off of both levels' constraints at both
+grades and in the compact derivative (on the placed tile, with the compact tile's
+floorplan check, and the synthesized top). `THREADS` defaults to 8, the count at which
+the released digests were made, because layout runs repeat byte for byte only at a fixed
+thread count.
 
 | Command | Does |
 |---|---|
-| `make signoff` | builds both released levels to GDS, compares them with release 1.0's digests, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the floorplan checks of both placed levels, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; then does the same for the 1.1 GHz grade in `build/grade-1100`, whose views must equal release 1.2's, and for the compact derivative in `build/compact`, with the spare check |
-| `make signoff SIGNOFF_GRADES=900` (or `1100`, `compact`) | the same for one build |
+| `make signoff` | runs every build as one job graph (`runs/release-schedule.rst`): builds both released levels to GDS, compares them with release 1.0's digests, applies the ECO of 1.1, runs the sign-off of the tile and of the changed top, the floorplan checks of both placed levels, the project's own checks and the gate-level engine runs on the changed top, writes and times the hand-off views and compares them with release 1.1's; does the same for the 1.1 GHz grade in `build/grade-1100`, whose views must equal release 1.2's, and for the compact derivative in `build/compact`, with the spare check; and then for release 1.4's change of the compact top |
+| `make signoff SIGNOFF_GRADES=900` (or `1100`, `compact`, `compact-eco`) | the same for some builds, with the jobs that they need |
 | `make signoff SIGNOFF_RECORD=1` | the same, and renews `runs/signoff.csv` from the whole runs |
 | `make signoff SIGNOFF_RELEASE=1` | the same under the sign-off's release bars, with nothing open |
+| `make signoff-plan` | prints the job graph's order and expected times without running it |
 | `make views` | writes the GDS, LEF, netlist, and by corner Liberty, SPEF and resolved SDC of each mode of the tile and the changed top to `build/views`, with a manifest (`TOP_RESULT_DIR=build/coulee_vtx` takes release 1.0's top) |
 | `make check-views` | times each level from the views folder alone against its sign-off run |
 | `make sim` | runs the tile, FMA and top benches in the simulator |
@@ -109,6 +114,8 @@ digests were made, because layout runs repeat byte for byte only at a fixed thre
 | `make tile-final`, `make top-final` | builds a released level to GDS (stages `-synth` to `-route` stop earlier); with `GRADE=1100` or `GRADE=compact`, a level of the 1.1 GHz grade or of the derivative, and likewise for the checks, `sim-gates` and views |
 | `make eco-final` | applies the ECO of 1.1 to the released top and builds the changed top's GDS (`eco-synth`, `eco-patch`, `eco-proof`, `eco-route` stop earlier) |
 | `make sim-eco-top` | runs the top bench, with the stall counter's run, on the patched copy |
+| `make GRADE=compact spare-eco-final` | makes release 1.4's change on the compact top's spare cells, from its resynthesis to the GDS in `build/compact/coulee_vtx_metal_eco` (`spare-eco-bad` shows its checks failing, `spare-eco-signoff` signs it off) |
+| `make sim-eco-compact-top` | runs the top bench, with release 1.4's four runs, on its patched copy |
 | `make checks` | runs the project's own checks of `scripts/checks/`, with `make check-spares` in the compact derivative |
 | `make prove-mutants`, `make prove-counter`, `make prove-counters`, `make prove-busy` | proofs of the surviving mutants, of counter 8's high-word latch, of counters 0 to 7 and of the tile's `res_busy`, outside CI |
 | `make check-release-views` | compares the 900 MHz databases and views with release 1.0's and 1.1's digests, or with `GRADE=1100` the grade's views with release 1.2's (`runs/release-1.*.sha256`) |
