@@ -118,14 +118,20 @@ recorded, because the sampler counted CPU time only from the second run on. The
 floorplan checks ended before the first sample. The top sign-off's later checks are
 ``drc``, ``gatesim``, ``routing``, ``macros``, ``power``, ``ir`` and ``lvs`` of the 900 MHz
 ECO top, run alone with ``--only`` and stopped after 18 minutes, by which time
-``routing``, ``macros`` and ``ir`` had passed. The whole top sign-off was not run, since
-at 42 GB it would have taken the shared machine. Its peak is that of release 1.3's runs
-and the proofs' own logs.
+``routing``, ``macros`` and ``ir`` had passed.
+
+One whole top sign-off was measured: that of the metal-only change of the compact top
+(``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco
+spare-eco-signoff SIGNOFF_RECORD=1``, 4 jobs, SIGNOFF PASS). It ran alone but for a CI
+rehearsal in its last 20 minutes, and took 57:00 with 3.9 cores on average. Its peak was
+43.5 GB at 7.3 minutes: the two mutant proofs at 14.6 and 12.7 GB and the sign-off's own
+process at 11.5 GB.
 
 The job table of the scheduler takes these figures with some margin: 1.3 GB for a tile
 layout, 2.5 GB for a top layout or ECO, 12 GB for a tile sign-off, 4.5 GB for ``checks``,
 4.2 GB for ``sim-gates``, 2 GB for ``views`` and 1 GB for their checks. A top
-sign-off counts 42 GB from 3 to 17 minutes after its start and 18 GB at other times.
+sign-off counts 43.5 GB from 3 to 17 minutes after its start and 18 GB at other times, so
+nothing else starts inside that window.
 
 The schedule
 ------------
@@ -170,21 +176,20 @@ commands, where GB and cores are the estimates in use once the job has started::
    0:01:30  0:05:12  900 top layout                15.8    11
    0:01:30  0:17:48  900 tile sign-off             15.8    11
    0:17:48  1:24:30  900 top sign-off              20.5     8
-   1:24:30  2:32:36  1100 top sign-off             20.0     6
-   2:32:36  3:31:12  compact top sign-off          20.0     6
-   3:31:12  4:31:12  compact-eco top sign-off      20.0     6
-   4:31:12  4:43:42  compact-eco views              2.0     1
-   4:43:42  4:47:18  compact-eco view checks        1.0     1
-  schedule: predicted wall time 4:47:18 for 38 jobs
+   1:24:30  2:32:36  1100 top sign-off             18.0     5
+   2:32:36  3:31:12  compact top sign-off          18.0     5
+   3:31:12  4:28:12  compact-eco top sign-off      18.0     5
+   4:28:12  4:40:42  compact-eco views              2.0     1
+   4:40:42  4:44:18  compact-eco view checks        1.0     1
+  schedule: predicted wall time 4:44:18 for 38 jobs
 
-The predicted wall time is **4:47** for the four builds, against 5:43 for release 1.3's
+The predicted wall time is **4:44** for the four builds, against 5:43 for release 1.3's
 three. The chain that bounds it is the 900 MHz tile layout (1.5 min) and tile sign-off
-(16.3 min), then the four top sign-offs in series (66.7, 68.1, 58.6 and an assumed 60 min
-for the metal-only change, whose whole sign-off had not run when this was written), then
-the changed top's views and their checks (16 min), which need its sign-off. Every other
-job ends within that chain. The aim of five hours holds if the top sign-offs take no more
-than about 5% longer beside the other jobs than they took alone in release 1.3, which has
-not been measured.
+(16.3 min), then the four top sign-offs in series (66.7, 68.1 and 58.6 min from release
+1.3's run, and the 57 min measured for the metal-only change), then the changed top's
+views and their checks (16 min), which need its sign-off. Every other job ends within that
+chain. The aim of five hours holds if the top sign-offs take no more than about 6% longer
+beside the other jobs than they took alone, which has not been measured.
 
 If the ``levels`` check reads the tile's run only at the end of the top's run, the first
 top sign-off could start beside the tile sign-off, 16 minutes earlier. That has not been

@@ -62,6 +62,24 @@ coulee_vtx_compact,setup_slack_ns,0.048547
 coulee_vtx_compact,synth_cells,24163
 coulee_vtx_compact,timed_endpoints,46240
 coulee_vtx_compact,wire_length_um,436553
+coulee_vtx_compact_eco,bench_busy_end_ns,21876.3
+coulee_vtx_compact_eco,bench_busy_start_ns,3211.51
+coulee_vtx_compact_eco,bench_cycles_per_pair,50
+coulee_vtx_compact_eco,bench_idle_end_ns,32064
+coulee_vtx_compact_eco,bench_idle_start_ns,25398
+coulee_vtx_compact_eco,cell_area_um2,6691.16
+coulee_vtx_compact_eco,core_area_um2,122668
+coulee_vtx_compact_eco,die_area_um2,124201
+coulee_vtx_compact_eco,excepted_endpoints,314
+coulee_vtx_compact_eco,exceptions,14
+coulee_vtx_compact_eco,hold_slack_ns,0.012669
+coulee_vtx_compact_eco,max_delays_ns,1.111
+coulee_vtx_compact_eco,period_ns,1.111
+coulee_vtx_compact_eco,power_mw,130.455
+coulee_vtx_compact_eco,setup_slack_ns,0.04851
+coulee_vtx_compact_eco,synth_cells,24150
+coulee_vtx_compact_eco,timed_endpoints,46242
+coulee_vtx_compact_eco,wire_length_um,437335
 coulee_vtx_eco,bench_busy_end_ns,21876.3
 coulee_vtx_eco,bench_busy_start_ns,3211.51
 coulee_vtx_eco,bench_cycles_per_pair,50

@@ -67,8 +67,9 @@ def job_table(build):
 
     Minutes are the wall times of the release 1.3 run, but for the tile sign-offs, which run
     4 jobs here and take the time measured so at 900 MHz, scaled for the other builds. Memory
-    is the measured peak in GB and cores the measured average, rounded up. The metal-only
-    change's sign-off has not run yet and is given an hour."""
+    is the measured peak in GB and cores the measured average, rounded up. A top sign-off
+    counts the 43.5 GB that the metal-only change's whole run peaked at, and that run's
+    57 minutes stand for its own."""
     sources = f"{build}/eco/src/applied"
     compact_sources = f"{build}/eco-compact/src/applied"
     jobs = [
@@ -105,7 +106,7 @@ def job_table(build):
                 settings=("THREADS=4", f"SIGNOFF_OUT={folder}/signoff/vtx_tile")),
             Job(f"{grade} top sign-off", grade, ["eco-signoff" if released else "top-signoff"],
                 [f"{grade} top layout", f"{grade} tile sign-off", "sources"] + top_frozen_needs, "top-signoff",
-                minutes["top_signoff"], 42.0, 5, settings=(f"SIGNOFF_OUT={folder}/signoff/{top_name}",),
+                minutes["top_signoff"], 43.5, 5, settings=(f"SIGNOFF_OUT={folder}/signoff/{top_name}",),
                 peak_window_s=TOP_PEAK_WINDOW_S, base_gb=TOP_BASE_GB),
             Job(f"{grade} floorplan checks", grade, ["tile-check", "top-check"],
                 [f"{grade} tile layout", f"{grade} top layout"], "other", 0.3, 0.5, 2),
@@ -132,7 +133,7 @@ def job_table(build):
             ["compact tile layout", "compact top layout", "compact-eco sources"], "layout", 5.0, 2.5, 3,
             makes=top_files(compact, "coulee_vtx_metal_eco"), settings=changed),
         Job("compact-eco top sign-off", "compact", ["spare-eco-signoff"],
-            ["compact-eco layout", "compact tile sign-off", "compact-eco sources"], "top-signoff", 60.0, 42.0, 5,
+            ["compact-eco layout", "compact tile sign-off", "compact-eco sources"], "top-signoff", 57.0, 43.5, 5,
             settings=changed + (f"SIGNOFF_OUT={compact}/signoff/coulee_vtx_compact_eco",),
             peak_window_s=TOP_PEAK_WINDOW_S, base_gb=TOP_BASE_GB),
         Job("compact-eco checks", "compact", ["checks"], ["compact-eco layout", "compact checks", "compact-eco sources"],
