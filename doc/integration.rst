@@ -400,8 +400,9 @@ Changes in release 1.4
 ======================
 
 Release 1.4 changes the compact derivative's top in metal only, on its spare cells, as the
-level ``coulee_vtx_compact_eco``. Its whole sign-off has not finished, so it is not yet
-a signed-off release (``doc/releases.rst``, ``runs/metal-eco-1.4.rst``).
+level ``coulee_vtx_compact_eco``. Its whole sign-off passed in a working-tree run at
+commit ``1716b0a``, and the release run of all four builds from a clean clone has not been
+made yet (``doc/releases.rst``, ``runs/metal-eco-1.4.rst``).
 
 At the registers, two rules of ``status`` change (``doc/interface.rst``):
 
@@ -446,8 +447,8 @@ To take release 1.4:
 3. Time the top with views of the changed database, not with release 1.3's. They are
    written from the level's sign-off run, whose parasitics they take, into
    ``build/compact/views-metal-eco/`` by
-   ``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco views``, and
-   they have not been written yet.
+   ``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco views``. The
+   tile's views beside it equal release 1.3's.
 4. Make your test patterns from the changed netlist. The spare flop that holds
    ``dropped`` stays on its chain, and the chains keep their lengths.
 5. Change your driver so that it writes the cuts after a core reset only once the reset
@@ -456,7 +457,10 @@ To take release 1.4:
 The project's checks on the changed top give the same flat timing as release 1.3, +25.7 ps
 of setup and +13.6 ps of hold, 382.2 ps of clock insertion with 42.9 ps of skew at SS
 (381.7 and 42.9 ps in release 1.3), and 71.2 ps at the worst clock-tree pin, as before.
-The figures of its sign-off are not yet available.
+Its sign-off gives +48.5 ps of setup at SS and +12.7 ps of hold at FF, a static drop of
+1.50% on VDD and 1.64% on VSS, and 130.5 mW on the workload at TT with the tiles (an
+estimate), each equal to release 1.3's within 0.1 ps, 0.01 points or 0.1 mW. The views of
+the changed top time within 0.0 ps of that run.
 
 Views
 =====

@@ -81,9 +81,19 @@ These runs passed on the changed top:
   base layers and the layers V7, M8, V8 and M9, and the goals found no cell added,
   removed, moved or resized.
 
-The whole sign-off of ``coulee_vtx_compact_eco`` has not finished, so the release has no
-sign-off verdict or figures yet. The hand-off views of the changed top and the release
-run from a clean clone have not been run.
+* The whole sign-off at commit ``1716b0a`` (``make GRADE=compact
+  TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco spare-eco-signoff SIGNOFF_RECORD=1``):
+  SIGNOFF PASS, 30 passed, with the ``[frozen]`` table and the goals met. Setup is
+  +48.5 ps at SS, hold +12.7 ps at FF, the static drop 1.50% on VDD and 1.64% on VSS and
+  the power 130.5 mW at TT with the tiles (an estimate), as in release 1.3. It took 57
+  minutes at 4 jobs and peaked at 43.5 GB.
+* After it, the project's checks, the 12 gate-level runs, the views of the changed top
+  (``build/compact/views-metal-eco``) and their check: the views time within 0.0 ps of
+  the sign-off, and the tile's views beside them equal release 1.3's digests.
+
+The release run of all four builds from a clean clone has not been made, so release 1.4
+is signed off in a working-tree run only. ``make signoff-plan`` predicts 4:44 for it
+(``runs/release-schedule.rst``).
 
 1.3
 ===

@@ -29,11 +29,12 @@ Run                               Level                   Stage        WNS func 
 ``release-1.3`` (tile, compact)   vtx_tile                sign-off     +31.5 ps   0          +14.0 ps  0          0          5,862 um2   +43.2 ps       +14.0 ps
 ``metal-eco-1.4`` (first)         coulee_vtx_compact_eco  routed       +31.9 ps   0          +13.6 ps  0          0          6,691 um2
 ``metal-eco-1.4`` (second)        coulee_vtx_compact_eco  routed       +40.3 ps   0          +13.6 ps  0          0          6,691 um2
+``metal-eco-1.4`` (sign-off)      coulee_vtx_compact_eco  sign-off     +48.5 ps   0          +12.7 ps  0          0          6,691 um2   +47.7 ps       +12.7 ps
 ================================  ======================  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
 The shift-mode hold columns are filled where a run kept both corners' figures
 (``shift-hold.rst``). The top's runs stand in ``top-runs.csv``, with the netlist's
 cells, the die size, the shift mode's setup slack and its hold at SS and FF as further
-columns and the record of each run in the last. The two runs of release 1.4's metal-only
-change of the compact top (``metal-eco-1.4.rst``) stand in both, with the flow's own timing
-on its extraction, because its sign-off has not finished.
+columns and the record of each run in the last. The runs of release 1.4's metal-only
+change of the compact top (``metal-eco-1.4.rst``) stand in both: its two stage runs with
+the flow's own timing on its extraction, and its whole sign-off.

@@ -225,17 +225,45 @@ input: the start check on a changed digest, the map on a patch that leaves
 M7 taken off the allowed layers. It ran on the first run's layout and has not been run
 again on the second.
 
+Sign-off and views
+------------------
+
+The whole sign-off at commit ``1716b0a`` (``make GRADE=compact
+TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco spare-eco-signoff SIGNOFF_RECORD=1``,
+4 jobs, 57:00, peak 43.5 GB) passed::
+
+  PASS  frozen       10 of 10 items passed, 233 s
+  PASS  slack        36 of 36 items passed, 912 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS coulee_vtx_compact_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=======================================  ===================  ===================
+Figure                                   1.3 compact top      1.4 changed top
+=======================================  ===================  ===================
+setup at SS (``func``)                   +48.5 ps             +48.5 ps
+hold at FF, SS (``func``)                +12.7, +47.7 ps      +12.7, +47.7 ps
+static drop VDD, VSS                     1.50%, 1.64%         1.50%, 1.64%
+power at TT, workload (estimate)         130.5 mW             130.5 mW
+wire length                              436,553 um           437,335 um
+cells added, removed, moved, resized                          0, 0, 0, 0
+nets rerouted (sign-off's count)                              27
+mutants caught, all and control                               93.3%, 70.0%
+=======================================  ===================  ===================
+
+The sign-off counts 27 rerouted nets against the stage's 26: the router also moved the
+wires of one net that the patch did not touch (``net5277``). After the run the project's
+checks, all 12 gate-level runs, the power sources' check, the views and their check
+passed on the same databases (``make GRADE=compact
+TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco checks sim-gates views check-views
+check-spare-eco-tile-views``). The views of the changed top time within 0.0 ps of the
+sign-off run at both corners and modes, and the tile's 15 view files beside it equal
+``runs/release-1.3.sha256``.
+
 Not run yet
 -----------
 
-* The whole sign-off of ``coulee_vtx_compact_eco``, among them DRC, LVS, the electrical,
-  parasitic, slack, power and drop checks and the mutant runs, is running. No sign-off
-  figure of the changed top is given here.
-* The hand-off views of the changed top, which take the parasitics of that sign-off run,
-  and their timing check. The LEF that ``spare-eco-views`` wrote from an earlier run of the
-  stage equals release 1.3's digest, but the Liberty views were not written again from the
-  second run's layout.
 * The release run of all four builds from a clean clone. ``make signoff-plan`` predicts
-  4:47:18 for its 38 jobs, which has not been measured. Apart from the start check above,
+  4:44:18 for its 38 jobs, which has not been measured. Apart from the start check above,
   the builds of releases 1.0 to 1.3 were not rebuilt and compared with their digests for
   this record.

@@ -21,46 +21,50 @@ gate-level runs and the views' timing, and the 900 MHz engine and the 1.1 GHz gr
 rebuilt with views equal to their releases' digests (`runs/release-1.3.rst`).
 `doc/releases.rst` describes releases 1.0 to 1.4 with their runs and figures.
 
-**Release 1.4 is under way and not yet signed off.** It changes the compact derivative's
-top in metal only, as the level `coulee_vtx_compact_eco`. `status` bit 3 (`dropped`)
-is set when counter 2 counts a dropped track and stays set until counter 2 is cleared,
-and `status.idle` also waits for the output stage to be empty. The change, made on 10
-spare cells, passed the project's checks, the gate-level runs and the sign-off's logic and
-`[frozen]` checks, and its whole sign-off has not finished (`runs/metal-eco-1.4.rst`).
+**Release 1.4, signed off in a working-tree run, before its release run.** It changes the
+compact derivative's top in metal only, as the level `coulee_vtx_compact_eco`. `status`
+bit 3 (`dropped`) is set when counter 2 counts a dropped track and stays set until
+counter 2 is cleared, and `status.idle` also waits for the output stage to be empty. The
+change uses 10 of the top's 455 spare cells and reroutes 27 nets on M1 to M7, with every
+cell, the base layers, M8 and M9 as released. Its whole sign-off gave SIGNOFF PASS with
+its `[frozen]` table and goals met, and every project check passed on it
+(`runs/metal-eco-1.4.rst`). The release run of all four builds from a clean clone has not
+been made yet.
 
 ## Targets and results
 
 The figures come from whole sign-off runs and the project's checks, recorded in
 `runs/signoff.csv`: the tile's from release 1.0, the top's from release 1.1's changed top
-at `bc642aa`, the grade's from commit `304d97a` and the derivative's from commit `b8058ea`.
+at `bc642aa`, the grade's from commit `304d97a`, the derivative's from commit `b8058ea`
+and the metal-only change's from commit `1716b0a`.
 The release run of 1.3 found every figure of `runs/signoff.csv` again at all six levels.
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Compact derivative, tile; top | Run |
-|---|---|---|---|---|---|---|
-| Core clock in `func` | 1.111 ns, grade 0.909 ns | 900 MHz | 900 MHz | 1.1 GHz | 900 MHz | constraints |
-| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | 399.9; 50.27, 50.01 to 50.5 by mix | 399.9; 50.0 on every mix | benches, `+test=workload`, `+test=throughput` |
-| Pairs a second, engine, `workload` run | reported | | 18.0 million | 21.9 million | 18.0 million | cycles a pair and clock |
-| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | not run at 909 ps | not run (same RTL as 1.1) | `make sim-contexts2` |
-| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2; derivative at most 9,000 and 125,000 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | the same, with the same pins (`[frozen]`) | 132.84 x 66.42 um (8,823 um2, at most 9,000); 405.65 x 306.18 um (124,201 um2, at most 125,000) | whole runs |
-| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | 26,860; 24,056, 0.2% above the planned 24,000 | 26,785; 24,163 | whole runs |
-| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | |  | whole run, `[frozen]` |
-| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | +25.5 ps; +27.9 ps | +31.5 ps; +48.5 ps | whole runs |
-| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | whole runs |
-| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | whole runs |
-| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | 196.3, 24.0 ps (tile alone); 403.3, 48.6 ps at SS | 192.4, 20.8 ps (tile alone); 381.7, 42.9 ps at SS | `make check-clock-insertion` |
-| Clock-path slew at every clock-tree pin, each corner and mode | 80 ps (the grade's and the derivative's constraints; the plan's value at 900 MHz) | 64.2 ps at SS | 77.7 ps at SS | 59.8 ps; 66.1 ps at SS | 68.9 ps; 71.2 ps at SS | `make check-clock-slew` |
-| Static IR drop | tile 1%, top 2%; grade 0.6% and 2.4% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | 0.34%; VDD 1.94%, VSS 1.90% | VDD 0.28%, VSS 0.30%; VDD 1.50%, VSS 1.64% | whole runs |
-| Routed utilization of the tile | 58% within one point; derivative 70%, spares counted | 58.3% | | 58.5% | 70.2% (target 70%) | `make check-utilization` |
-| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | 2.2%, 88.8%; 5.3%, 85.2% | 0.9%, 94.4%; 3.7%, 90.2% | recovery stage's report of the routed database |
-| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | 0.43%, 94.55%; 0.25%, 96.57% | 0.19%, 96.07%; 0.01%, 97.24% | `make check-vt` |
-| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | 22.75 uW; 41.36 uW (tiles and SRAMs apart) | 15.56 uW; 29.79 uW (tiles and SRAMs apart) | `make check-leakage-closed` |
-| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | 10.19 uW; 11.51 uW (tiles and SRAMs apart) | 9.12 uW; 9.52 uW (tiles and SRAMs apart) | `make check-leakage` |
-| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | 7.09% | 7.39% | `make check-idle-ratio` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | clean; clean | clean; clean | whole runs |
-| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | 12.24 mW; 159.4 mW with the tiles (estimate) | 10.01 mW; 130.5 mW with the tiles (estimate) | whole runs |
-| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | +25.7 ps setup at SS, +13.6 ps hold at FF | `make check-flat-timing` |
-| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | `make check-views` |
+| Target | Limit | Tile | Top, 1.1 | 1.1 GHz grade, tile; top | Compact derivative, tile; top | Compact top, 1.4 (metal-only change) | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock in `func` | 1.111 ns, grade 0.909 ns | 900 MHz | 900 MHz | 1.1 GHz | 900 MHz | 900 MHz | constraints |
+| Throughput (bench) at three fit contexts | tile 600, engine 75 cycles a pair | 399.9 | 50.0 on every mix | 399.9; 50.27, 50.01 to 50.5 by mix | 399.9; 50.0 on every mix | 50.0 (`workload`) | benches, `+test=workload`, `+test=throughput` |
+| Pairs a second, engine, `workload` run | reported | | 18.0 million | 21.9 million | 18.0 million | 18.0 million | cycles a pair and clock |
+| Throughput at two fit contexts, as the limit is stated | tile 600, engine 75 cycles a pair | 430.9 | 53.88 to 54.00 (RTL of 1.0) | not run at 909 ps | not run (same RTL as 1.1) | not run | `make sim-contexts2` |
+| Outline | tile 10,549 to 10,552 um2, top 142,560 to 142,585 um2; derivative at most 9,000 and 125,000 um2 | 145.26 x 72.63 um | 430.70 x 331.02 um | the same, with the same pins (`[frozen]`) | 132.84 x 66.42 um (8,823 um2, at most 9,000); 405.65 x 306.18 um (124,201 um2, at most 125,000) | 1.3's, held by `[frozen]` | whole runs |
+| Synthesized cells, `size` check | tile 78,000, top 36,000 (1.5 times the planned 52,000 and 24,000) | 26,785 | 24,163, 0.7% above the planned 24,000 | 26,860; 24,056, 0.2% above the planned 24,000 | 26,785; 24,163 | 24,150 (resynthesized RTL; the layout keeps 1.3's cells) | whole runs |
+| ECO: cells moved, cells added | 0, at most 920 (twice the estimate) | | 0, 595 | |  | 0, 0 (limits 0; removed 0, resized 0) | whole run, `[frozen]` |
+| Setup at SS, 5% OCV | slack at least 0 | +30.7 ps | +35.3 ps | +25.5 ps; +27.9 ps | +31.5 ps; +48.5 ps | +48.5 ps | whole runs |
+| Hold at FF and SS, `func` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | +12.7, +47.7 ps | whole runs |
+| Hold at FF and SS, `shift` | slack at least 0 | +14.6, +48.9 ps | +11.2 ps, +41.2 ps | +14.0, +43.3 ps; +14.4, +36.4 ps | +14.0, +43.2 ps; +12.7, +47.7 ps | +12.7, +47.7 ps | whole runs |
+| Insertion and skew, `clk` to every register and SRAM, both levels | 600 ps, 100 ps | 200.7 ps, 17.1 ps (tile alone) | 424.4 ps, 49.5 ps at SS | 196.3, 24.0 ps (tile alone); 403.3, 48.6 ps at SS | 192.4, 20.8 ps (tile alone); 381.7, 42.9 ps at SS | 382.2 ps, 42.9 ps at SS | `make check-clock-insertion` |
+| Clock-path slew at every clock-tree pin, each corner and mode | 80 ps (the grade's and the derivative's constraints; the plan's value at 900 MHz) | 64.2 ps at SS | 77.7 ps at SS | 59.8 ps; 66.1 ps at SS | 68.9 ps; 71.2 ps at SS | 71.2 ps at SS | `make check-clock-slew` |
+| Static IR drop | tile 1%, top 2%; grade 0.6% and 2.4% | VDD 0.35%, VSS 0.33% | VDD 1.59%, VSS 1.76% | 0.34%; VDD 1.94%, VSS 1.90% | VDD 0.28%, VSS 0.30%; VDD 1.50%, VSS 1.64% | VDD 1.50%, VSS 1.64% | whole runs |
+| Routed utilization of the tile | 58% within one point; derivative 70%, spares counted | 58.3% | | 58.5% | 70.2% (target 70%) | | `make check-utilization` |
+| SLVT, RVT shares of cells, closed | at most 32%, at least 30% | 0.9%, 93.1% | 5.4%, 86.2% (1.0, before the ECO) | 2.2%, 88.8%; 5.3%, 85.2% | 0.9%, 94.4%; 3.7%, 90.2% | 1.3's cells | recovery stage's report of the routed database |
+| SLVT, RVT shares of cells, recovered | at most 32%, at least 30% | 0.23%, 95.87% | 0.12%, 96.27% | 0.43%, 94.55%; 0.25%, 96.57% | 0.19%, 96.07%; 0.01%, 97.24% | 0.01%, 97.24% | `make check-vt` |
+| TT leakage, standard cells, closed | reported | 14.24 uW | 39.43 uW (1.0, before the ECO; tiles and SRAMs apart) | 22.75 uW; 41.36 uW (tiles and SRAMs apart) | 15.56 uW; 29.79 uW (tiles and SRAMs apart) | 29.79 uW (1.3's routed database) | `make check-leakage-closed` |
+| TT leakage, standard cells, recovered | reported | 9.77 uW | 12.17 uW (tiles and SRAMs apart) | 10.19 uW; 11.51 uW (tiles and SRAMs apart) | 9.12 uW; 9.52 uW (tiles and SRAMs apart) | 9.52 uW | `make check-leakage` |
+| Idle over sustained standard-cell power | at most 15% | | 7.33% (routed netlists with parasitics) | 7.09% | 7.39% | 7.39% | `make check-idle-ratio` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; clean | clean; clean | clean | whole runs |
+| Power at TT on the bench workload | reported | 10.16 mW | 131.8 mW with the tiles (estimate) | 12.24 mW; 159.4 mW with the tiles (estimate) | 10.01 mW; 130.5 mW with the tiles (estimate) | 130.5 mW with the tiles (estimate) | whole runs |
+| Flat timing of both routed levels | slack at least 0 | | +25.1 ps setup at SS, +11.7 ps hold at FF | +25.0 ps setup at SS, +14.0 ps hold at FF | +25.7 ps setup at SS, +13.6 ps hold at FF | +25.7 ps setup at SS, +13.6 ps hold at FF | `make check-flat-timing` |
+| Timing of the hand-off views | within 5 ps of the sign-off | 0.0 ps apart | 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | 0.0 ps apart; 0.0 ps apart | 0.0 ps apart | `make check-views` |
 
 Closed figures are those of the routed databases, and recovered ones those of the final
 layouts after the recovery stage (`flow/recover.tcl`). The `size` check counts the
@@ -118,7 +122,7 @@ thread count.
 | `make sim-eco-compact-top` | runs the top bench, with release 1.4's four runs, on its patched copy |
 | `make checks` | runs the project's own checks of `scripts/checks/`, with `make check-spares` in the compact derivative |
 | `make prove-mutants`, `make prove-counter`, `make prove-counters`, `make prove-busy` | proofs of the surviving mutants, of counter 8's high-word latch, of counters 0 to 7 and of the tile's `res_busy`, outside CI |
-| `make check-release-views` | compares the 900 MHz databases and views with release 1.0's and 1.1's digests, or with `GRADE=1100` the grade's views with release 1.2's (`runs/release-1.*.sha256`) |
+| `make check-release-views` | compares the 900 MHz databases and views with release 1.0's and 1.1's digests, with `GRADE=1100` the grade's views with release 1.2's, and with `GRADE=compact` the derivative's with release 1.3's (`runs/release-1.*.sha256`) |
 
 The project needs the sign-off command `signoff`, which judges each level from its
 configuration in `signoff/`, and the tools listed in `tools/README.rst`, which also says
