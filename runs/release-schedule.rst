@@ -214,6 +214,11 @@ To run some jobs again after a failure, name them::
 The jobs that they need are then taken as built. ``--dry-run`` prints the order and the
 expected times of the same selection without running anything.
 
+On the working build folder, after the changed top's whole sign-off, ``--only`` on its
+layout, gate runs and view checks passed all three in 4:45: the layout was up to date, the
+view checks took 3:20 at 0.7 GB, and the twelve gate-level runs 4:32 at 8.0 GB, which the
+job table now counts.
+
 A run with ``--only`` on four jobs of a build folder that held only the 900 MHz layouts
 showed the failure path: both 900 MHz jobs passed, the compact floorplan check failed on
 its missing placed tile, the compact views were not run, and the scheduler exited 1

@@ -139,7 +139,7 @@ def job_table(build):
         Job("compact-eco checks", "compact", ["checks"], ["compact-eco layout", "compact checks", "compact-eco sources"],
             "other", 12.8, 4.5, 3, settings=changed),
         Job("compact-eco gate runs", "compact", ["sim-gates"],
-            ["compact-eco layout", "compact gate runs", "compact-eco sources"], "other", 9.3, 4.2, 4,
+            ["compact-eco layout", "compact gate runs", "compact-eco sources"], "other", 4.6, 8.0, 4,
             settings=changed + (gates,)),
         Job("compact-eco views", "compact", ["views"],
             [f"compact-eco {step}" for step in ("top sign-off", "checks", "gate runs")]
