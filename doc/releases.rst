@@ -52,6 +52,13 @@ judges them, with ``[frozen]`` starting from release 1.3's final DEF and goals t
 no cell to be added, removed, moved or resized. ``make signoff SIGNOFF_GRADES=compact-eco``
 runs the change, its sign-off, the project's checks, the gate-level runs and the views.
 
+The sign-off's bench check takes at most 12 runs, so ``eco/compact/design.json`` names the
+12 that carry the changed rules and the resets: ``workload``, ``errors``, ``idle_gap``,
+``core_reset``, ``csr_reset``, ``reset_sweep``, ``registers``, ``stall_counter`` and the
+four new runs. ``throughput``, ``sizes`` and ``backpressure`` are left out there, and all 15
+runs pass in ``make sim-eco-compact-top``, which CI runs with the sign-off's lock, design
+and bench checks of the change (``make ci-eco-compact``).
+
 Runs so far
 -----------
 
