@@ -251,6 +251,10 @@ nets rerouted (sign-off's count)                              27
 mutants caught, all and control                               93.3%, 70.0%
 =======================================  ===================  ===================
 
+The mutants that survive (24, 28, 93, 94, 98, 103, 105 and 107 of the draw) are those of
+release 1.3's compact top, each changing the same line, and ``runs/mutant-survivors.rst``
+gives the check that catches each of them.
+
 The sign-off counts 27 rerouted nets against the stage's 26: the router also moved the
 wires of one net that the patch did not touch (``net5277``). After the run the project's
 checks, all 12 gate-level runs, the power sources' check, the views and their check
