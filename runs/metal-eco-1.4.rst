@@ -268,6 +268,8 @@ Not run yet
 -----------
 
 * The release run of all four builds from a clean clone. ``make signoff-plan`` predicts
-  4:44:18 for its 38 jobs, which has not been measured. Apart from the start check above,
-  the builds of releases 1.0 to 1.3 were not rebuilt and compared with their digests for
-  this record.
+  4:44:18 for its 38 jobs, which has not been measured. The working builds of releases
+  1.0 to 1.3 were not rebuilt for this record, but their views were compared again with
+  the releases' digests through the scheduler's view checks: 4 of 4 files equal
+  ``runs/release-1.0.sha256``, and 30 of 30 each equal ``release-1.1``, ``release-1.2``
+  and ``release-1.3.sha256``.

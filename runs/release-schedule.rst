@@ -219,6 +219,10 @@ layout, gate runs and view checks passed all three in 4:45: the layout was up to
 view checks took 3:20 at 0.7 GB, and the twelve gate-level runs 4:32 at 8.0 GB, which the
 job table now counts.
 
+A second such run, on the view checks and floorplan checks of the 900 MHz, 1.1 GHz and
+compact builds, passed all six in 3:25, and the views equal the digests of releases 1.0
+and 1.1, 1.2 and 1.3.
+
 A run with ``--only`` on four jobs of a build folder that held only the 900 MHz layouts
 showed the failure path: both 900 MHz jobs passed, the compact floorplan check failed on
 its missing placed tile, the compact views were not run, and the scheduler exited 1
