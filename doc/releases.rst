@@ -102,6 +102,22 @@ The release run of all four builds from a clean clone has not been made, so rele
 is signed off in a working-tree run only. ``make signoff-plan`` predicts 4:44 for it
 (``runs/release-schedule.rst``).
 
+Open items
+----------
+
+* The release run of all four builds from a clean clone has not been made.
+* The control mutants of the changed top's sign-off are caught at exactly the 70% bar, as
+  in release 1.3, and the eight survivors are release 1.3's.
+* ``output_idle`` catches idle without the buffer-count term in one step of its 40-step
+  sweep only, because the buffer holds a beat with ``vtx_tvalid`` at 0 for about one
+  cycle. A change in the output stage's timing could lose that catch.
+* In the first core cycle after a core reset, the idle register can read 1 for one cycle
+  before the reset record enters the buffer. No access can see it, because the AXI4-Lite
+  side is still closed then, and the specification leaves it out.
+* The released inverter that drove the old next value of ``access_read_data[3]`` stays in
+  place and now drives nothing, since no cell may be removed. The sign-off's structure
+  check passed with it.
+
 1.3
 ===
 
