@@ -96,6 +96,11 @@ def job_table(build):
         frozen_needs = [] if released else ["900 tile layout"]
         top_frozen_needs = [] if released else ["900 top layout"]
         view_checks = ["check-views", "check-release-views"]
+        # The feed point check reads the released outlines of the 900 MHz layouts, and the
+        # derivative's own outlines too
+        feed_needs = ["900 tile layout", "900 top layout"]
+        if grade == "compact":
+            feed_needs += ["compact tile layout", "compact top layout"]
         jobs += [
             Job(f"{grade} tile layout", grade, ["tile-final", "tile-views"], layout_needs, "layout",
                 minutes["tile_layout"], 1.3, 3, makes=tile_files(folder)),
@@ -114,7 +119,7 @@ def job_table(build):
                 "other", minutes["checks"], 4.5, 3),
             Job(f"{grade} gate runs", grade, ["sim-gates"], [f"{grade} top layout", "sources"], "other",
                 minutes["gates"], 4.2, 4, settings=("GATES_TESTS=workload core_reset stall_counter",)),
-            Job(f"{grade} power sources", grade, ["check-power-sources"], [], "other", 0.1, 0.1, 1),
+            Job(f"{grade} power sources", grade, ["check-power-sources"], feed_needs, "other", 0.1, 0.1, 1),
             Job(f"{grade} views", grade, ["views"],
                 [f"{grade} {step}" for step in ("tile sign-off", "top sign-off", "floorplan checks", "checks",
                                                 "gate runs", "power sources")], "other", minutes["views"], 2.0, 1),
