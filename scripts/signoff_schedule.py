@@ -16,9 +16,23 @@ LAYOUT_LIMIT = 2
 TOP_SIGNOFF_LIMIT = 1
 POLL_S = 5.0
 
-# A top sign-off peaks while its two mutant proofs run, from about 4 to 16 minutes in
+# A top sign-off peaks while its two mutant proofs run, from about 4 to 16 minutes in on the
+# machine that the table was measured on. A running one counts at its peak until its sampled
+# memory has passed PEAK_SEEN_GB and fallen back below its base, since the proofs start later
+# on a slower machine.
 TOP_PEAK_WINDOW_S = (180, 1020)
 TOP_BASE_GB = 18.0
+
+# The peaks measured so far range from 40.5 to 46.3 GB, so the peak takes the whole limit
+# and nothing else runs beside it
+TOP_PEAK_GB = MEMORY_LIMIT_GB
+PEAK_SEEN_GB = 30.0
+
+# Hold back a job that could still run when the next top sign-off is due, with this margin on
+# its predicted time, because the gate-level runs slow down far more than the rest on a slower
+# machine
+RESERVE_MARGIN = 2.0
+SPEED_RANGE = (0.5, 3.0)
 BUILDS = ("900", "1100", "compact", "compact-eco")
 RECORD = False
 SAMPLER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure_peak.py")
@@ -39,12 +53,17 @@ class Job:
     peak_window_s: tuple = None
     base_gb: float = 0.0
 
-    def memory_at(self, elapsed_s):
-        """Estimated memory after elapsed_s seconds of the job."""
+    def memory_at(self, elapsed_s, peak_over=None, speed=1.0):
+        """Estimated memory after elapsed_s seconds of the job.
+
+        peak_over is None where the peak is placed by its window, scaled by speed, and
+        otherwise says whether the running job's peak has been seen to end."""
         if self.peak_window_s is None:
             return self.memory_gb
+        if peak_over is not None:
+            return self.base_gb if peak_over else self.memory_gb
         start, end = self.peak_window_s
-        return self.memory_gb if start <= elapsed_s < end else self.base_gb
+        return self.memory_gb if start * speed <= elapsed_s < end * speed else self.base_gb
 
 
 def grade_folder(build, grade):
@@ -68,8 +87,8 @@ def job_table(build):
     Minutes are the wall times of the release 1.3 run, but for the tile sign-offs, which run
     4 jobs here and take the time measured so at 900 MHz, scaled for the other builds. Memory
     is the measured peak in GB and cores the measured average, rounded up. A top sign-off
-    counts the 43.5 GB that the metal-only change's whole run peaked at, and that run's
-    57 minutes stand for its own."""
+    takes the whole memory limit at its peak, and the 57 minutes of the metal-only change's
+    whole run stand for its own."""
     sources = f"{build}/eco/src/applied"
     compact_sources = f"{build}/eco-compact/src/applied"
     jobs = [
@@ -111,7 +130,7 @@ def job_table(build):
                 settings=("THREADS=4", f"SIGNOFF_OUT={folder}/signoff/vtx_tile")),
             Job(f"{grade} top sign-off", grade, ["eco-signoff" if released else "top-signoff"],
                 [f"{grade} top layout", f"{grade} tile sign-off", "sources"] + top_frozen_needs, "top-signoff",
-                minutes["top_signoff"], 43.5, 5, settings=(f"SIGNOFF_OUT={folder}/signoff/{top_name}",),
+                minutes["top_signoff"], TOP_PEAK_GB, 5, settings=(f"SIGNOFF_OUT={folder}/signoff/{top_name}",),
                 peak_window_s=TOP_PEAK_WINDOW_S, base_gb=TOP_BASE_GB),
             Job(f"{grade} floorplan checks", grade, ["tile-check", "top-check"],
                 [f"{grade} tile layout", f"{grade} top layout"], "other", 0.3, 0.5, 2),
@@ -138,7 +157,7 @@ def job_table(build):
             ["compact tile layout", "compact top layout", "compact-eco sources"], "layout", 5.0, 2.5, 3,
             makes=top_files(compact, "coulee_vtx_metal_eco"), settings=changed),
         Job("compact-eco top sign-off", "compact", ["spare-eco-signoff"],
-            ["compact-eco layout", "compact tile sign-off", "compact-eco sources"], "top-signoff", 57.0, 43.5, 5,
+            ["compact-eco layout", "compact tile sign-off", "compact-eco sources"], "top-signoff", 57.0, TOP_PEAK_GB, 5,
             settings=changed + (f"SIGNOFF_OUT={compact}/signoff/coulee_vtx_compact_eco",),
             peak_window_s=TOP_PEAK_WINDOW_S, base_gb=TOP_BASE_GB),
         Job("compact-eco checks", "compact", ["checks"], ["compact-eco layout", "compact checks", "compact-eco sources"],
@@ -201,25 +220,55 @@ def make_command(job, by_name, threads, release):
 
 
 class Schedule:
-    """Starts each job once its needs passed and the limits allow it."""
+    """Starts each job once its needs passed and the limits allow it.
 
-    def __init__(self, jobs, memory_limit_gb=MEMORY_LIMIT_GB, core_limit=CORE_LIMIT):
+    A live schedule places a running top sign-off's peak by its sampled memory, and scales
+    every predicted time by the speed seen so far, the ratio of the finished jobs' wall times
+    to the table's."""
+
+    def __init__(self, jobs, memory_limit_gb=MEMORY_LIMIT_GB, core_limit=CORE_LIMIT, live=False):
         self.jobs = jobs
         self.by_name = {job.name: job for job in jobs}
         self.memory_limit_gb = memory_limit_gb
         self.core_limit = core_limit
+        self.live = live
         self.state = {job.name: "waiting" for job in jobs}
         self.started = {}
+        self.peak_seen = set()
+        self.peak_over = set()
+        self.table_s = 0.0
+        self.taken_s = 0.0
+
+    @property
+    def speed(self):
+        if self.table_s <= 0:
+            return 1.0
+        return min(max(self.taken_s / self.table_s, SPEED_RANGE[0]), SPEED_RANGE[1])
+
+    def duration(self, job):
+        return job.minutes * 60 * self.speed
 
     def running(self):
         return [self.by_name[name] for name, state in self.state.items() if state == "running"]
 
+    def memory_of(self, job, elapsed_s):
+        if self.live and job.peak_window_s and self.state[job.name] == "running":
+            return job.memory_at(elapsed_s, peak_over=job.name in self.peak_over)
+        return job.memory_at(elapsed_s, speed=self.speed)
+
+    def sampled(self, job, memory_gb):
+        # Mark a top sign-off's peak as over once it has been passed and left
+        if memory_gb >= PEAK_SEEN_GB:
+            self.peak_seen.add(job.name)
+        elif job.name in self.peak_seen and memory_gb < job.base_gb:
+            self.peak_over.add(job.name)
+
     def predicted_end(self, job, now):
         if self.state[job.name] == "running":
-            return max(now, self.started[job.name] + job.minutes * 60)
+            return max(now, self.started[job.name] + self.duration(job))
         if self.state[job.name] in ("passed", "failed", "skipped"):
             return now
-        return self.earliest_start(job, now) + job.minutes * 60
+        return self.earliest_start(job, now) + self.duration(job)
 
     def earliest_start(self, job, now):
         return max([now] + [self.predicted_end(self.by_name[need], now) for need in job.needs])
@@ -235,24 +284,37 @@ class Schedule:
                 return job, start
         return None, None
 
+    def needed_by(self, job):
+        """Every job that this job needs, directly or through others."""
+        needed = set()
+        pending = list(job.needs)
+        while pending:
+            name = pending.pop()
+            if name not in needed:
+                needed.add(name)
+                pending.extend(self.by_name[name].needs)
+        return needed
+
     def memory_fits(self, job, now):
         # Sum the estimates at every step of the job's predicted run
         # A running job counts until it ends, whatever its prediction, and the next top
         # sign-off counts at its peak from its predicted start, so that no job started now
-        # holds it back.
-        end = now + job.minutes * 60
+        # holds it back. Against that start the job's time takes the margin.
+        end = now + self.duration(job)
         placed = [(other, self.started[other.name]) for other in self.running()]
         placed.append((job, now))
         moments = {now}
         for other, start in placed:
             if other.peak_window_s:
-                moments.update(start + edge for edge in other.peak_window_s if now < start + edge < end)
+                moments.update(start + edge * self.speed for edge in other.peak_window_s
+                               if now < start + edge * self.speed < end)
         top, top_start = self.next_top_signoff(now)
-        reserved = top is not None and top is not job and top_start < end
+        reserved = top is not None and top is not job and job.name not in self.needed_by(top) and (
+            top_start < now + self.duration(job) * RESERVE_MARGIN)
         if reserved:
             moments.add(max(now, top_start))
         for moment in moments:
-            total = sum(other.memory_at(moment - start) for other, start in placed)
+            total = sum(self.memory_of(other, moment - start) for other, start in placed)
             if reserved and moment >= top_start:
                 total += top.memory_gb
             if total > self.memory_limit_gb:
@@ -293,8 +355,12 @@ class Schedule:
                 chosen.append(job)
         return chosen
 
-    def finished(self, job, passed):
+    def finished(self, job, passed, wall_s=None):
         self.state[job.name] = "passed" if passed else "failed"
+        # Learn the machine's speed from jobs of a minute or more
+        if passed and wall_s and job.minutes >= 1.0:
+            self.table_s += job.minutes * 60
+            self.taken_s += wall_s
 
     def done(self):
         self.update_blocked()
@@ -307,7 +373,7 @@ def clock(seconds):
 
 
 def in_use(schedule, now):
-    memory = sum(job.memory_at(now - schedule.started[job.name]) for job in schedule.running())
+    memory = sum(schedule.memory_of(job, now - schedule.started[job.name]) for job in schedule.running())
     cores = sum(job.cores for job in schedule.running())
     return memory, cores
 
@@ -345,6 +411,16 @@ def dry_run(jobs, table, threads, release):
     return 0
 
 
+def last_sample_gb(path):
+    """The summed memory of a job's last sample, or None while there is none."""
+    try:
+        with open(path) as series:
+            lines = series.read().splitlines()
+        return float(lines[-1].split(",")[2]) / 1024 if len(lines) > 1 else None
+    except (OSError, IndexError, ValueError):
+        return None
+
+
 def write_log(path, rows):
     with open(path + ".part", "w", newline="") as log:
         writer = csv.writer(log)
@@ -358,7 +434,7 @@ def run(jobs, table, build, threads, release):
     log_dir = os.path.join(build, "schedule")
     os.makedirs(log_dir, exist_ok=True)
     log_csv = os.path.join(log_dir, "jobs.csv")
-    schedule = Schedule(jobs)
+    schedule = Schedule(jobs, live=True)
     lookup = {job.name: job for job in table}
 
     # Start every make as from a shell, whatever make called this script
@@ -372,13 +448,17 @@ def run(jobs, table, build, threads, release):
         for job in schedule.ready(now):
             stem = os.path.join(log_dir, job.name.replace(" ", "-"))
             command = make_command(lookup[job.name], lookup, threads, release)
+            # Remove an earlier run's samples, which the peak rule would read
+            for suffix in (".json", ".memory.csv"):
+                if os.path.exists(stem + suffix):
+                    os.remove(stem + suffix)
             with open(stem + ".log", "w") as output:
                 process = subprocess.Popen([sys.executable, SAMPLER, "--label", job.name, "--summary",
                                             stem + ".json", "--csv", stem + ".memory.csv", "--"] + command,
                                            stdout=output, stderr=subprocess.STDOUT, env=environment)
             processes[job.name] = (process, stem, time.strftime("%H:%M:%S"))
             memory, cores = in_use(schedule, now)
-            print(f"schedule: {clock(now)} start {job.name} ({clock(job.minutes * 60)} expected; "
+            print(f"schedule: {clock(now)} start {job.name} ({clock(schedule.duration(job))} expected; "
                   f"{memory:.0f} GB and {cores} cores estimated in use), log {stem}.log", flush=True)
 
         # Fail what can never start, rather than wait for it
@@ -393,10 +473,19 @@ def run(jobs, table, build, threads, release):
                                  "failed (cannot start)"])
             continue
 
-        # Collect the jobs that ended
+        # Collect the jobs that ended, and follow the top sign-offs' memory
         for name, (process, stem, started_at) in list(processes.items()):
             status = process.poll()
             if status is None:
+                job = schedule.by_name[name]
+                if job.peak_window_s and name not in schedule.peak_over:
+                    memory_gb = last_sample_gb(stem + ".memory.csv")
+                    if memory_gb is None:
+                        continue
+                    schedule.sampled(job, memory_gb)
+                    if name in schedule.peak_over:
+                        print(f"schedule: {clock(time.monotonic() - begin)} {name} is past its peak, "
+                              f"now {memory_gb:.1f} GB", flush=True)
                 continue
             del processes[name]
             job = schedule.by_name[name]
@@ -406,7 +495,7 @@ def run(jobs, table, build, threads, release):
             except (OSError, ValueError):
                 summary = {"status": status, "wall_s": 0.0, "peak_mb": 0.0, "cores": 0.0}
             passed = status == 0 and summary.get("status") == 0
-            schedule.finished(job, passed)
+            schedule.finished(job, passed, summary["wall_s"])
             verdict = "passed" if passed else f"failed (exit {summary.get('status', status)})"
             rows.append([name, job.grade, " ".join(job.targets), started_at, time.strftime("%H:%M:%S"),
                          summary["wall_s"], round(summary["peak_mb"] / 1024, 1), summary["cores"], verdict])
