@@ -23,7 +23,7 @@ POLL_S = 5.0
 TOP_PEAK_WINDOW_S = (180, 1020)
 TOP_BASE_GB = 18.0
 
-# The peaks measured so far range from 40.5 to 46.3 GB, so the peak takes the whole limit
+# The peaks measured so far range from 40.5 to 45.2 GB, so the peak takes the whole limit
 # and nothing else runs beside it
 TOP_PEAK_GB = MEMORY_LIMIT_GB
 PEAK_SEEN_GB = 30.0
