@@ -98,14 +98,22 @@ These runs passed on the changed top:
   (``build/compact/views-metal-eco``) and their check: the views time within 0.0 ps of
   the sign-off, and the tile's views beside them equal release 1.3's digests.
 
-The release run of all four builds from a clean clone has not been made, so release 1.4
-is signed off in a working-tree run only. ``make signoff-plan`` predicts 4:44 for it
-(``runs/release-schedule.rst``).
+No release run of all four builds from a clean clone has ended, so release 1.4 is signed
+off in a working-tree run only. ``make signoff-plan`` predicts 4:44 for it. Three runs
+were started (``runs/release-schedule.rst``). The first stopped at once on the order of the
+feed point checks, which was then mended. The second passed every job that ended, the
+900 MHz top sign-off among them, until its machine was shut down about two hours in. The
+third ran on a slower machine, where every job took 1.2 to 3.8 times as long, and showed
+that the scheduler's fixed window for a top sign-off's memory peak no longer held. It was
+stopped, and the scheduler now follows each top sign-off's measured memory.
 
 Open items
 ----------
 
-* The release run of all four builds from a clean clone has not been made.
+* No release run of all four builds from a clean clone has ended. On the slower machine
+  the run would take about seven hours, almost all of it in the four top sign-offs.
+* The 1.1 GHz top sign-off peaked at 45.2 GB of the machine's 47 GB with nothing beside
+  it, at 4 jobs, so a top sign-off has little memory to spare.
 * The control mutants of the changed top's sign-off are caught at exactly the 70% bar, as
   in release 1.3, and the eight survivors are release 1.3's.
 * ``output_idle`` catches idle without the buffer-count term in one step of its 40-step

@@ -129,9 +129,11 @@ process at 11.5 GB.
 
 The job table of the scheduler takes these figures with some margin: 1.3 GB for a tile
 layout, 2.5 GB for a top layout or ECO, 12 GB for a tile sign-off, 4.5 GB for ``checks``,
-4.2 GB for ``sim-gates``, 2 GB for ``views`` and 1 GB for their checks. A top
-sign-off counts 43.5 GB from 3 to 17 minutes after its start and 18 GB at other times, so
-nothing else starts inside that window.
+4.2 GB for ``sim-gates``, 2 GB for ``views`` and 1 GB for their checks. A top sign-off
+counts 43.5 GB during its peak and 18 GB at other times. The dry run places the peak from
+3 to 17 minutes after the start. A running top sign-off counts at its peak from its start
+until its sampled memory has passed 30 GB and fallen back below 18 GB, because on a slower
+machine the proofs start later (see `Release runs of 1.4`_).
 
 The schedule
 ------------
@@ -149,6 +151,11 @@ change of the compact top). The rules:
 - The next top sign-off to come counts at its peak from its expected start, so that no job
   started before it holds it back. A top sign-off starts only when its peak fits beside
   whatever still runs.
+- Every expected time is scaled by the speed of the machine, the ratio of the wall times of
+  the jobs that have ended (those of a minute or more) to the table's, within 0.5 to 3. A
+  job that the next top sign-off does not need must fit beside that sign-off's peak if it
+  could still run at its expected start with twice its own expected time, since the
+  gate-level runs slow down far more than the rest on a slower machine.
 - Shared inputs are made once, by the first job: the patched copies of the sources
   (``eco-sources``, ``eco-compact-sources``), then each build's tile and top layouts. Every
   later make takes the files of the jobs that it needs as built (``make -o``), so no two
@@ -168,14 +175,15 @@ Predicted wall time
 -------------------
 
 This is a prediction, from release 1.3's step times and the memory measured above. No
-release run has measured it yet. ``make signoff-plan`` prints it. An excerpt, without the
-commands, where GB and cores are the estimates in use once the job has started::
+release run has passed yet (`Release runs of 1.4`_). ``make signoff-plan`` prints it. An
+excerpt, without the commands, where GB and cores are the estimates in use once the job has
+started::
 
      start      end  job                             GB cores
-   0:00:00  0:01:30  900 tile layout                1.7     7
+   0:00:00  0:01:30  900 tile layout                1.4     4
    0:01:30  0:05:12  900 top layout                15.8    11
    0:01:30  0:17:48  900 tile sign-off             15.8    11
-   0:17:48  1:24:30  900 top sign-off              20.5     8
+   0:17:48  1:24:30  900 top sign-off              18.0     5
    1:24:30  2:32:36  1100 top sign-off             18.0     5
    2:32:36  3:31:12  compact top sign-off          18.0     5
    3:31:12  4:28:12  compact-eco top sign-off      18.0     5
@@ -194,6 +202,105 @@ beside the other jobs than they took alone, which has not been measured.
 If the ``levels`` check reads the tile's run only at the end of the top's run, the first
 top sign-off could start beside the tile sign-off, 16 minutes earlier. That has not been
 tried.
+
+Release runs of 1.4
+-------------------
+
+Three runs of ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` were started from clean clones
+of the release commit, each with an empty ``build/`` and home folder, and none has passed.
+Release 1.4 is therefore signed off in its working-tree run only.
+
+The first run, at ``c006499``, failed within a minute. The feed point checks of the
+900 MHz and 1.1 GHz builds needed no job, started at once and found no DEF of the released
+outlines. They now wait for the 900 MHz tile and top layouts, and the derivative's also for
+its own (``39d4661``).
+
+The second run, at ``39d4661`` on the machine that the job table was measured on, passed
+every job that ended. The machine was shut down about two hours in, during the 1.1 GHz top
+sign-off, and the build folder and log were lost with it. Its figures below were read from
+the scheduler's output while it ran. The 900 MHz top gave this verdict after 1:14:28, against
+the 1:06:42 expected, with a peak of 42.1 GB at 12 minutes::
+
+  SIGNOFF PASS coulee_vtx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+With the top sign-offs 8 to 12% slower beside the other jobs than alone, the run was
+heading for 4:53 to 5:05.
+
+The third run, at ``39d4661`` on the replacement machine (15 cores at 2.45 GHz, 47 GB),
+passed every job that ended, but each took 1.2 to 3.8 times as long as in the second run.
+The layouts kept their thread counts. The metal-only change again found release 1.3's
+compact top equal to its digests and chose the same 10 spares, with 26 nets touched and all
+1,078,676 cells as at the start.
+
+=========================  ========  ==========  ==========  =====
+Job                        table     second run  third run   ratio
+=========================  ========  ==========  ==========  =====
+900 tile layout            1:30      1:07        1:54        1.70
+1100 tile layout           1:42      1:35        2:33        1.61
+compact tile layout        1:12      1:15        2:06        1.68
+900 top layout and ECO     3:42      3:50        5:46        1.50
+1100 top layout            2:18      2:28        3:48        1.54
+compact top layout         2:12      2:04        2:34        1.24
+metal-only change          5:00      3:28        5:49        1.68
+900 tile sign-off          16:18     17:26       25:25       1.46
+1100 tile sign-off         13:30     19:20       26:12       1.36
+900 ``checks``             10:18     10:07       18:24       1.82
+1100 ``checks``            13:42     13:52       21:06       1.52
+900 gate runs              5:54      6:44        25:19       3.76
+1100 gate runs             5:12      5:04        16:40       3.29
+compact gate runs          4:42      6:16        15:54       2.54
+900 top sign-off           1:06:42   1:14:28     1:33:04     1.25
+=========================  ========  ==========  ==========  =====
+
+Two faults of the schedule showed on the slower machine:
+
+* The 900 MHz gate runs started 8 minutes before the tile sign-off was due to end, as
+  planned, but took 25 minutes, and the top sign-off, which can't start beside them, waited
+  7 minutes for them.
+* The 900 MHz top's two mutant proofs ran from 16 to 27 minutes into the run, with a peak
+  of 40.5 GB at 23 minutes, not from 4 to 16. At 17 minutes the fixed window would have
+  let the scheduler start the 1.1 GHz tile sign-off (13 GB) and the checks beside the
+  proofs, past the machine's 47 GB. The scheduler was paused by hand from 16 to 30 minutes
+  into the top run, so the run was no longer a release run, and it was then used to
+  measure. It was stopped when the 900 MHz top had passed all 31 checks, with the setup
+  of +35.3 ps and hold of +11.2 ps of ``runs/signoff.csv``.
+
+The scheduler now counts a running top sign-off at its peak until its sampled memory has
+passed 30 GB and fallen back below 18 GB, takes the whole 44 GB for that peak, scales every
+expected time by the speed seen so far, and holds back a job that the next top sign-off
+does not need if it could still run at that sign-off's start with twice its expected time
+(`The schedule`_).
+
+A run of the changed scheduler on the third run's build folder, with ``--only`` on the
+1.1 GHz top sign-off and six smaller jobs, checked the peak rule. The top peaked at
+45.2 GB at 15.7 minutes with nothing else running: the sign-off's own process at 15.5 GB
+and the two proofs at 14.0 GB each. The scheduler held the other jobs until the top's
+memory fell to 15.1 GB at 19:55, and then started the compact tile sign-off, the compact
+checks and the 900 MHz views beside it. All seven jobs passed, the top after 1:40:52 with
+the setup of +27.9 ps and hold of +14.4 ps of ``runs/signoff.csv``::
+
+  SIGNOFF PASS coulee_vtx_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+The compact tile sign-off took 27:26, the compact and changed top's ``checks`` 23:14 and
+24:38, the changed top's gate runs 22:43 and the 900 MHz views and their checks 22:38 and
+6:30, all beside the top.
+
+What bounds the run
+~~~~~~~~~~~~~~~~~~~
+
+The four top sign-offs run one after the other, and they make the run's length. Each runs
+4 jobs, because at its peak the sign-off's own process and the two proofs take 40.5 to
+45.2 GB of the 47 GB, and at 8 jobs a top run was stopped for memory. For most of its
+second half each runs only its ``drc`` windows, 4 at a time.
+
+On the replacement machine the chain is the 900 MHz tile's layout and sign-off (27
+minutes), the four top sign-offs (1:33 and 1:41 measured for the 900 MHz and 1.1 GHz tops,
+and about 1:24 and 1:22 for the compact and changed tops at the same ratio to the table),
+and the changed top's views and their checks (about 29 minutes), about 6:56 in all. On the
+machine of the second run the same chain is the predicted 4:44 with the 8 to 12% by which
+the top sign-offs slowed beside the other jobs, about 5:05. The release run therefore needs
+a machine of the second run's speed, or a top sign-off that takes less memory at its peak
+and can then run more jobs.
 
 Running it
 ----------

@@ -29,3 +29,5 @@ release-1.3,coulee_vtx_compact,sign-off,24163,405.6 x 306.2,48.5,0.0,12.7,717.5,
 metal-eco-1.4-first,coulee_vtx_compact_eco,routed (layout tool's extraction),24166,405.6 x 306.2,31.9,0.0,13.6,,0,0,6691,,,metal-eco-1.4.rst
 metal-eco-1.4-second,coulee_vtx_compact_eco,routed (layout tool's extraction),24166,405.6 x 306.2,40.3,0.0,13.6,,0,0,6691,,,metal-eco-1.4.rst
 metal-eco-1.4-signoff,coulee_vtx_compact_eco,sign-off,24150,405.6 x 306.2,48.5,0.0,12.7,717.4,0,0,6691,47.7,12.7,metal-eco-1.4.rst
+release-1.4-third-run,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,release-schedule.rst
+release-1.4-scheduler-check,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,release-schedule.rst

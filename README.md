@@ -28,8 +28,10 @@ counter 2 is cleared, and `status.idle` also waits for the output stage to be em
 change uses 10 of the top's 455 spare cells and reroutes 27 nets on M1 to M7, with every
 cell, the base layers, M8 and M9 as released. Its whole sign-off gave SIGNOFF PASS with
 its `[frozen]` table and goals met, and every project check passed on it
-(`runs/metal-eco-1.4.rst`). The release run of all four builds from a clean clone has not
-been made yet.
+(`runs/metal-eco-1.4.rst`). No release run of all four builds from a clean clone has
+ended yet. Of three started, the second passed every job up to its 900 MHz top sign-off
+before its machine was shut down, and the third was stopped on a slower machine, on which
+the run would take about seven hours (`runs/release-schedule.rst`).
 
 ## Targets and results
 
