@@ -12,6 +12,9 @@ SIM_FMA_CMD = $(SIM) sim --top vtx_fma_tb --seed $(SEED)
 SIM_TILE_CMD = $(SIM) sim --top vtx_tile_tb --seed $(SEED)
 SIM_TOP_CMD = $(SIM) sim --top coulee_vtx_tb --seed $(SEED)
 
+# Engine RTL runs from a random two-state start of the design, called with the seed
+SIM_TOP_RANDOM_CMD = $(SIM) sim --top coulee_vtx_tb --seed $(1) --two-state=random:$(1) --two-state-module coulee_vtx
+
 # Engine netlist runs, called with the seed, which also draws the random two-state start
 SIM_GATES_CMD = $(SIM) sim --top coulee_vtx_tb --seed $(1) --threads 1 --build-threads 1 -nospecify \
   --two-state=random:$(1) --two-state-module coulee_vtx_tb
