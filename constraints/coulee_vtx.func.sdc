@@ -121,8 +121,8 @@ set_false_path -hold -from [get_ports rst_n] -to $register_reset_sync
 # Core reset into csr_clk at the 1.1 GHz grade
 # The bound stays at 1,111 ps. The 445 ps input delay counts from the mean clock arrival of
 # about 400 ps, so one core period of 909 ps would leave the pin, its buffer and the
-# synchronizer's setup about 60 ps or less. The core's reset delay of 8 clk cycles keeps the
-# AXI4-Lite side closed first with either bound.
+# synchronizer's setup about 60 ps or less. The core's reset delay of 32 clk cycles keeps the
+# AXI4-Lite side closed first with either bound, with 3 clk cycles of margin at the grade.
 if {$speed_grade == 1100} {
   set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $register_reset_sync
 }
