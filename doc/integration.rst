@@ -692,8 +692,10 @@ Both resets are active low and may be asserted asynchronously. Hold ``rst_n``
 low for at least 64 ``clk`` cycles and ``csr_rst_n`` for at least 4 ``csr_clk``
 cycles, with the clocks running. The two resets are independent, and either
 may be asserted alone or with the other in any order. After ``rst_n`` rises,
-the AXI4-Lite port reopens within 54 ``clk`` cycles, so wait for
-``csr_awready`` or ``csr_arready`` rather than counting cycles.
+the AXI4-Lite port raises the ready of a waiting transfer at most 48 ``clk``
+cycles plus 3 ``csr_clk`` cycles later (54 ``clk`` cycles at 900 MHz, 56 at the
+1.1 GHz grade). The port raises a ready only in answer to a valid, so present
+the transfer and wait for its ready rather than counting cycles.
 
 Timing at the ports
 ===================

@@ -78,13 +78,19 @@ reset         minimum length              what it resets
 Both lengths must be met while the clock of that domain runs. The plan derives
 them.
 
+The nth ``clk`` cycle after a pin changes ends at the nth rising edge of
+``clk`` after the change.
+
 Core reset alone
 ----------------
 
 * The AXI4-Lite ready outputs (``csr_awready``, ``csr_wready``,
   ``csr_arready``) fall within 4 ``csr_clk`` cycles after ``rst_n`` falls, and
   stay low until the core is out of reset. The AXI4-Lite side then reopens by
-  itself, at most 54 ``clk`` cycles after ``rst_n`` rises.
+  itself. It raises the ready of a transfer that is waiting at most 48 ``clk``
+  cycles plus 3 ``csr_clk`` cycles after ``rst_n`` rises (54 ``clk`` cycles at
+  900 MHz, 56 at the 1.1 GHz grade), and takes the transfer at the next
+  ``csr_clk`` edge.
 * A transfer that was accepted before the readies fell completes with its
   ordinary response (OKAY, or SLVERR by the rules below), and its response is
   delivered. The core reset then takes effect, so every register holds its reset
@@ -259,6 +265,7 @@ Ordering
 * The reset record comes first after a core reset.
 * End-of-event records leave in event order.
 * An end-of-event record leaves only after every vertex of its event.
+* The vertex records of one event leave in any order.
 * Vertex records of different events may interleave, and a vertex of a later
   event may come before or after the end-of-event record of an earlier event.
   That order is free.
@@ -320,7 +327,8 @@ describes.
 bit   name            function
 ===== =============== =====================================================
 0     enable          1 enables the engine. Writing 0 takes effect at the
-                      next event boundary.
+                      next event boundary. Reads the value written.
+                      ``status.accepting`` gives the effective enable.
 1     resync          reads the resync state. Writing 0 clears it, writing 1
                       has no effect.
 2     clear_counters  writing 1 clears all nine counters. Reads 0.
@@ -477,10 +485,12 @@ record is lost, and the chain drains once ``vtx_tready`` returns.
 
 While ``vtx_tready`` is low the collector takes at most 259 vertices, which
 fill the queue, its two-entry prefetch and the output register. Events whose
-end-of-event record has not left are held in the event table (64 entries) and
-in the two banks, the input register and the output register, one in each. In
-the top bench's ``backpressure`` run, with events of two passing tracks, the
-input stopped with 68 events held, and the collector with 259 vertices.
+end-of-event record has not left are held in the event table (64 entries), in
+the two banks and in the output register, one in each, and the first two beats
+of the next event wait in the input's two-beat buffer. In the top bench's
+``backpressure`` run, with events of two passing tracks, the input stopped with
+67 complete events held and two beats of the next one. The collector stopped
+with 259 vertices.
 
 Special values
 ==============

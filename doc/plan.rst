@@ -305,12 +305,14 @@ top bench measures 50.0 cycles a pair on every covered mix (top
 retire a pair every 431 / 8 = 53.9 cycles, and the top bench measures 53.88 to
 54.00 on the copy at two contexts. The other stages have more headroom:
 
-* The feed bus carries one pair in 6 cycles.
+* The feed bus carries one pair in 7 cycles, six beats and one free cycle.
 * The event store needs one read for each pair.
 * The input takes 3 cycles for each track. A stream whose events bring more
   than 25 received tracks for each pair formed is therefore limited by the
   input, not by the tiles, and misses 75 cycles a pair. Above about 17 tracks
-  for each pair the input is already slower than the tiles' 50 cycles.
+  for each pair the input is already slower than the tiles' 50 cycles. Each
+  event takes at least 4 cycles, so a stream of events with one track or none
+  holds ``trk_tready`` low part of the time.
 
 Event table
 -----------
