@@ -20,6 +20,8 @@ CORE_PERIOD_NS := 0.909
 GRADE_SUFFIX := _1100
 FLOW_RTL_DIR := $(ROOT_BUILD)/eco/src/rtl
 FLOW_RTL_READY := $(ROOT_BUILD)/eco/src/applied
+FLOW_TOP_RTL_DIR := $(ROOT_BUILD)/eco-csr/src/rtl
+FLOW_TOP_RTL_READY := $(ROOT_BUILD)/eco-csr/src/applied
 else ifeq ($(GRADE),900)
 unexport SPEED_GRADE DERIVATIVE
 CORE_PERIOD_NS := 1.111
@@ -61,7 +63,7 @@ ECO_SPARE_DIR := $(BUILD)/coulee_vtx_metal_eco
 SPARE_ECO_NAME := coulee_vtx_compact_eco
 SPARE_ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(SPARE_ECO_NAME)
 SPARE_ECO_TOP := $(if $(filter compact,$(GRADE)),$(filter $(abspath $(ECO_SPARE_DIR)),$(abspath $(TOP_RESULT_DIR))))
-TOP_BENCH_FILE ?= $(ROOT_BUILD)/$(if $(SPARE_ECO_TOP),eco-compact,eco)/src/tb/coulee_vtx_tb.sv
+TOP_BENCH_FILE ?= $(ROOT_BUILD)/$(if $(SPARE_ECO_TOP),eco-compact,$(if $(filter compact,$(GRADE)),eco,eco-csr))/src/tb/coulee_vtx_tb.sv
 ifneq ($(SPARE_ECO_TOP),)
 CHECK_TOP_NAME := $(SPARE_ECO_NAME)
 TOP_SIGNOFF_DIR := $(SPARE_ECO_SIGNOFF_DIR)
@@ -78,6 +80,7 @@ include scripts/checks/checks.mk
 include scripts/power_sources.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/csr.mk
 include eco/compact.mk
 include flow/eco.mk
 include flow/spare_eco.mk
@@ -145,21 +148,29 @@ signoff-plan:
 
 # One grade: both levels, the project's checks, the gate-level runs and the views
 # Every check runs even after a failure, so that one run lists every miss. At 900 MHz the
-# top is the one changed by ECO on the released database, and the rebuilt databases and views
-# must equal release 1.0's and 1.1's. The 1.1 GHz grade and the derivative first make sure
-# that the released databases they are held to are built, with the tile's views that the
-# released top needs, and their views must equal those of releases 1.2 and 1.3.
+# top is the one changed by ECO on the released database, whose rebuilt databases must equal
+# release 1.0's. The 1.1 GHz grade and the derivative first make sure that the released
+# databases they are held to are built, with the tile's views that the released top needs.
+# The tiles' views must equal those of releases 1.1, 1.2 and 1.3, and the derivative's top
+# views release 1.3's. The mended tops of the engine and the grade have no released views yet.
 GATES_TESTS_RELEASE := workload core_reset stall_counter
 ifeq ($(GRADE),900)
 GRADE_TOP_SIGNOFF := eco-signoff
 GRADE_TOP_NAME := coulee_vtx_eco
-RELEASE_DIGESTS := runs/release-1.0.sha256 runs/release-1.1.sha256
+RELEASE_DIGESTS := runs/release-1.0.sha256
+RELEASE_TILE_DIGESTS := runs/release-1.1.sha256
+else ifeq ($(GRADE),1100)
+GRADE_TOP_SIGNOFF := top-signoff
+GRADE_TOP_NAME := coulee_vtx
+RELEASE_DIGESTS :=
+RELEASE_TILE_DIGESTS := runs/release-1.2.sha256
 else
 GRADE_TOP_SIGNOFF := top-signoff
 GRADE_TOP_NAME := coulee_vtx
-RELEASE_DIGESTS := runs/release-$(if $(filter 1100,$(GRADE)),1.2,1.3).sha256
+RELEASE_DIGESTS := runs/release-1.3.sha256
+RELEASE_TILE_DIGESTS :=
 endif
-GRADE_VIEWS_CHECK := $(if $(RELEASE_DIGESTS),check-release-views)
+GRADE_VIEWS_CHECK := $(if $(RELEASE_DIGESTS)$(RELEASE_TILE_DIGESTS),check-release-views)
 signoff-grade:
 	@$(if $(GRADE_SUFFIX),$(GRADE_MAKE) GRADE=900 tile-final tile-views eco-final || exit 1;) \
 	failed=""; \
@@ -175,17 +186,24 @@ signoff-grade:
 	$(MAKE) check-views $(GRADE_VIEWS_CHECK) || { echo "signoff: grade $(GRADE): checks of the views failed"; exit 1; }
 
 # Released databases and views against the digests of their release runs
-# At 900 MHz the rebuilt GDS and netlists must equal release 1.0's and the views release
-# 1.1's, the 1.1 GHz grade's views release 1.2's and the compact derivative's release 1.3's.
+# At 900 MHz the rebuilt GDS and netlists must equal release 1.0's and the tile's views
+# release 1.1's, the 1.1 GHz grade's tile views release 1.2's and the compact derivative's
+# views release 1.3's.
 check-release-views:
+	@mkdir -p $(BUILD)/views-check
 	@failed=""; \
+	for digests in $(RELEASE_TILE_DIGESTS); do \
+	  tile_digests=$(BUILD)/views-check/$$(basename $$digests .sha256).$(TILE).sha256; \
+	  grep '  build/views/$(TILE)/' $$digests > $$tile_digests; \
+	  $(PYTHON) scripts/check_release_digests.py $$tile_digests --build $(BUILD) || failed="$$failed $$tile_digests"; \
+	done; \
 	for digests in $(RELEASE_DIGESTS); do \
 	  $(PYTHON) scripts/check_release_digests.py $$digests --build $(BUILD) || failed="$$failed $$digests"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-release-views: failed:$$failed"; exit 1; fi
 
 # The same comparison with one digest changed must fail
-RELEASE_VIEW_DIGESTS := $(lastword $(RELEASE_DIGESTS))
+RELEASE_VIEW_DIGESTS := $(lastword $(RELEASE_TILE_DIGESTS) $(RELEASE_DIGESTS))
 check-release-views-bad:
 	@mkdir -p $(BUILD)/views-check
 	@awk '!done && /^[0-9a-f]{64}  /{ $$1 = "0" substr($$1, 2); done = 1 } { print }' $(RELEASE_VIEW_DIGESTS) \

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.mk tb/models/*.sv))
 
-.PHONY: eco-sources sim-eco-top ci-eco
+.PHONY: eco-sources sim-eco-top
 
 # Patched copy of the sources
 # The copy is remade when the content of the sources or the patches changes. A patch that
@@ -29,7 +29,3 @@ ECO_TESTS := $(TOP_TESTS) stall_counter
 sim-eco-top: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim-top TOP_RTL='$(ECO_RTL)' TOP_BENCH='$(ECO_BENCH)' TOP_TESTS='$(ECO_TESTS)' \
 	  TOP_SIM_DIR=$(BUILD)/sim/eco
-
-# Sources and benches of the changed top under the sign-off, for the continuous integration
-ci-eco: $(ECO_SRC)/applied
-	signoff run signoff/coulee_vtx_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/coulee_vtx_eco.function

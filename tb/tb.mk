@@ -9,6 +9,12 @@ TOP_TESTS := workload throughput sizes errors backpressure idle_gap core_reset c
 TOP_PERIOD_NS := $(CORE_PERIOD_NS)
 TOP_SIM_DIR := $(BUILD)/sim/top
 
+# Runs that start the design from a random power-up state, once for each seed
+TOP_RANDOM_START_TESTS := core_reset_alone
+TOP_RANDOM_START_SEEDS := $(shell seq 1 16)
+TOP_RUNS = $(foreach test,$(TOP_TESTS),$(if $(filter $(test),$(TOP_RANDOM_START_TESTS)),\
+  $(addprefix $(test).,$(TOP_RANDOM_START_SEEDS)),$(test)))
+
 .PHONY: sim sim-top
 
 include tb/tile.mk
@@ -21,17 +27,22 @@ sim: sim-top sim-fma sim-tile
 sim-top:
 	@mkdir -p $(TOP_SIM_DIR)
 	@failed=""; \
-	for test in $(TOP_TESTS); do \
-	  log=$(TOP_SIM_DIR)/$$test.log; \
-	  echo "sim-top: +test=$$test"; \
+	for run in $(TOP_RUNS); do \
+	  test=$${run%%.*}; seed=$${run#*.}; \
+	  if [ "$$seed" = "$$run" ]; then \
+	    log=$(TOP_SIM_DIR)/$$test.log; command="$(SIM_TOP_CMD)"; echo "sim-top: +test=$$test"; \
+	  else \
+	    log=$(TOP_SIM_DIR)/$$run.log; command="$(call SIM_TOP_RANDOM_CMD,$$seed)"; \
+	    echo "sim-top: +test=$$test from random start $$seed"; \
+	  fi; \
 	  start=$$(date +%s); \
-	  $(SIM_TOP_CMD) $(TOP_RTL) $(TOP_BENCH) +test=$$test +period_ns=$(TOP_PERIOD_NS) > $$log 2>&1; \
+	  $$command $(TOP_RTL) $(TOP_BENCH) +test=$$test +period_ns=$(TOP_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(FIGURE|BENCH|\[.*\] ERROR)' $$log; \
-	  echo "sim-top: $$test took $$(( $$(date +%s) - start )) s"; \
+	  echo "sim-top: $$run took $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
-	    failed="$$failed $$test"; \
+	    failed="$$failed $$run"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sim-top: failed:$$failed (logs in $(TOP_SIM_DIR))"; exit 1; fi; \
-	echo "sim-top: all $(words $(TOP_TESTS)) tests passed"
+	echo "sim-top: all $(words $(TOP_RUNS)) runs passed"
