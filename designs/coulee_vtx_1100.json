@@ -1,50 +1,50 @@
 {
   "top": "coulee_vtx",
   "files": [
-    "build/eco/src/rtl/vtx_pkg.sv",
-    "build/eco/src/rtl/lib/vtx_clock_gate.sv",
-    "build/eco/src/rtl/lib/vtx_sram_256x128.sv",
-    "build/eco/src/rtl/lib/vtx_sram_256x32.sv",
-    "build/eco/src/rtl/lib/vtx_sync2.sv",
-    "build/eco/src/rtl/tile/vtx_fma.sv",
-    "build/eco/src/rtl/tile/vtx_fma_add.sv",
-    "build/eco/src/rtl/tile/vtx_fma_align.sv",
-    "build/eco/src/rtl/tile/vtx_fma_booth.sv",
-    "build/eco/src/rtl/tile/vtx_fma_csa.sv",
-    "build/eco/src/rtl/tile/vtx_fma_exponent.sv",
-    "build/eco/src/rtl/tile/vtx_fma_frame.sv",
-    "build/eco/src/rtl/tile/vtx_fma_lzc.sv",
-    "build/eco/src/rtl/tile/vtx_fma_lzc_merge.sv",
-    "build/eco/src/rtl/tile/vtx_fma_merge.sv",
-    "build/eco/src/rtl/tile/vtx_fma_normalize.sv",
-    "build/eco/src/rtl/tile/vtx_fma_round.sv",
-    "build/eco/src/rtl/tile/vtx_fma_special.sv",
-    "build/eco/src/rtl/tile/vtx_fma_tree.sv",
-    "build/eco/src/rtl/tile/vtx_fma_unpack.sv",
-    "build/eco/src/rtl/tile/vtx_operand_select.sv",
-    "build/eco/src/rtl/tile/vtx_pair_buffer.sv",
-    "build/eco/src/rtl/tile/vtx_rcp_table.sv",
-    "build/eco/src/rtl/tile/vtx_register_file.sv",
-    "build/eco/src/rtl/tile/vtx_result_port.sv",
-    "build/eco/src/rtl/tile/vtx_sequencer.sv",
-    "build/eco/src/rtl/tile/vtx_tile.sv",
-    "build/eco/src/rtl/tile/vtx_tile_feed_port.sv",
-    "build/eco/src/rtl/tile/vtx_ucode_rom.sv",
-    "build/eco/src/rtl/top/coulee_vtx.sv",
-    "build/eco/src/rtl/top/vtx_collector.sv",
-    "build/eco/src/rtl/top/vtx_csr_bridge_core.sv",
-    "build/eco/src/rtl/top/vtx_csr_slave.sv",
-    "build/eco/src/rtl/top/vtx_event_store.sv",
-    "build/eco/src/rtl/top/vtx_event_table.sv",
-    "build/eco/src/rtl/top/vtx_feed_spine.sv",
-    "build/eco/src/rtl/top/vtx_feeder.sv",
-    "build/eco/src/rtl/top/vtx_output.sv",
-    "build/eco/src/rtl/top/vtx_pair_builder.sv",
-    "build/eco/src/rtl/top/vtx_register_block.sv",
-    "build/eco/src/rtl/top/vtx_reset_control.sv",
-    "build/eco/src/rtl/top/vtx_result_skid.sv",
-    "build/eco/src/rtl/top/vtx_tile_clock_gate.sv",
-    "build/eco/src/rtl/top/vtx_track_input.sv"
+    "build/eco-csr/src/rtl/vtx_pkg.sv",
+    "build/eco-csr/src/rtl/lib/vtx_clock_gate.sv",
+    "build/eco-csr/src/rtl/lib/vtx_sram_256x128.sv",
+    "build/eco-csr/src/rtl/lib/vtx_sram_256x32.sv",
+    "build/eco-csr/src/rtl/lib/vtx_sync2.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_add.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_align.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_booth.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_csa.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_exponent.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_frame.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_lzc.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_lzc_merge.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_merge.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_normalize.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_round.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_special.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_tree.sv",
+    "build/eco-csr/src/rtl/tile/vtx_fma_unpack.sv",
+    "build/eco-csr/src/rtl/tile/vtx_operand_select.sv",
+    "build/eco-csr/src/rtl/tile/vtx_pair_buffer.sv",
+    "build/eco-csr/src/rtl/tile/vtx_rcp_table.sv",
+    "build/eco-csr/src/rtl/tile/vtx_register_file.sv",
+    "build/eco-csr/src/rtl/tile/vtx_result_port.sv",
+    "build/eco-csr/src/rtl/tile/vtx_sequencer.sv",
+    "build/eco-csr/src/rtl/tile/vtx_tile.sv",
+    "build/eco-csr/src/rtl/tile/vtx_tile_feed_port.sv",
+    "build/eco-csr/src/rtl/tile/vtx_ucode_rom.sv",
+    "build/eco-csr/src/rtl/top/coulee_vtx.sv",
+    "build/eco-csr/src/rtl/top/vtx_collector.sv",
+    "build/eco-csr/src/rtl/top/vtx_csr_bridge_core.sv",
+    "build/eco-csr/src/rtl/top/vtx_csr_slave.sv",
+    "build/eco-csr/src/rtl/top/vtx_event_store.sv",
+    "build/eco-csr/src/rtl/top/vtx_event_table.sv",
+    "build/eco-csr/src/rtl/top/vtx_feed_spine.sv",
+    "build/eco-csr/src/rtl/top/vtx_feeder.sv",
+    "build/eco-csr/src/rtl/top/vtx_output.sv",
+    "build/eco-csr/src/rtl/top/vtx_pair_builder.sv",
+    "build/eco-csr/src/rtl/top/vtx_register_block.sv",
+    "build/eco-csr/src/rtl/top/vtx_reset_control.sv",
+    "build/eco-csr/src/rtl/top/vtx_result_skid.sv",
+    "build/eco-csr/src/rtl/top/vtx_tile_clock_gate.sv",
+    "build/eco-csr/src/rtl/top/vtx_track_input.sv"
   ],
   "inc": [],
   "clocks": [
@@ -74,7 +74,7 @@
   "bench": {
     "top": "coulee_vtx_tb",
     "files": [
-      "build/eco/src/tb/coulee_vtx_tb.sv"
+      "build/eco-csr/src/tb/coulee_vtx_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -84,8 +84,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.909",
-      "+test=throughput +period_ns=0.909",
-      "+test=sizes +period_ns=0.909",
       "+test=errors +period_ns=0.909",
       "+test=backpressure +period_ns=0.909",
       "+test=idle_gap +period_ns=0.909",
@@ -93,7 +91,10 @@
       "+test=csr_reset +period_ns=0.909",
       "+test=reset_sweep +period_ns=0.909",
       "+test=registers +period_ns=0.909",
-      "+test=stall_counter +period_ns=0.909"
+      "+test=stall_counter +period_ns=0.909",
+      "+test=core_reset_alone +period_ns=0.909",
+      "+test=csr_reset_write +period_ns=0.909",
+      "+test=csr_reset_read +period_ns=0.909"
     ]
   },
   "spec": "doc/interface.rst",

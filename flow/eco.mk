@@ -1,10 +1,12 @@
 # ECO of the engine top on the released database
 
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
-ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FLOW_TOP_RTL))
+ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_CSR_SRC)/rtl/%,$(FLOW_TOP_RTL))
 
 # Resynthesis of the patched RTL, with the script and settings of the released top
-$(ECO_TOP_DIR)/synth.hash: FORCE $(ECO_SRC)/applied
+# The RTL is release 1.1's with the AXI4-Lite slave mended, and the ECO starts from release
+# 1.0's database, so the one patch carries both changes.
+$(ECO_TOP_DIR)/synth.hash: FORCE $(ECO_CSR_SRC)/applied
 	$(call stamp,$(ECO_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(THREADS))
 $(ECO_TOP_DIR)/synth/synth.v: $(ECO_TOP_DIR)/synth.hash
 	@mkdir -p $(@D) $(ECO_TOP_DIR)/logs
@@ -127,7 +129,7 @@ $(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_SS.lib
 eco-views: $(ECO_VIEWS)
 
 # Whole sign-off of the changed top
-eco-signoff: $(ECO_GDS) $(ECO_SRC)/applied
+eco-signoff: $(ECO_GDS) $(ECO_CSR_SRC)/applied
 	signoff run signoff/$(TOP)_eco.toml -j $(TOP_SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 	  $(if $(SIGNOFF_RELEASE),--release)

@@ -6,13 +6,16 @@ TILE_DIR := $(BUILD)/$(TILE)
 TOP_DIR := $(BUILD)/$(TOP)
 
 # Sources
-# The 1.1 GHz grade reads the patched copy (FLOW_RTL_DIR), which adds no file to rtl/.
+# The 1.1 GHz grade and the compact derivative read patched copies (FLOW_RTL_DIR, and
+# FLOW_TOP_RTL_DIR for the top's own files), which add no file to rtl/.
 FLOW_RTL_DIR ?= rtl
+FLOW_TOP_RTL_DIR ?= $(FLOW_RTL_DIR)
+FLOW_TOP_RTL_READY ?= $(FLOW_RTL_READY)
 flow_rtl = $(patsubst rtl/%,$(FLOW_RTL_DIR)/%,$(sort $(wildcard $(1))))
 FLOW_PACKAGE_RTL := $(call flow_rtl,rtl/vtx_pkg.sv)
 FLOW_LIB_RTL = $(call flow_rtl,rtl/lib/*.sv)
 FLOW_TILE_RTL = $(FLOW_PACKAGE_RTL) $(call flow_rtl,rtl/tile/*.sv)
-FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(call flow_rtl,rtl/top/*.sv)
+FLOW_TOP_RTL = $(FLOW_TILE_RTL) $(FLOW_LIB_RTL) $(patsubst rtl/%,$(FLOW_TOP_RTL_DIR)/%,$(sort $(wildcard rtl/top/*.sv)))
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-timing tile-equiv tile-check \
   tile-cts tile-route tile-recover tile-final tile-gds tile-views tile-image tile-image-route tile-early tile-signoff top-synth ci-flow
@@ -175,7 +178,7 @@ tile-equiv: $(TILE_EQUIV_DIR)/pass
 
 # Top synthesis, with the tile as a box
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-$(TOP_DIR)/synth.hash: FORCE $(FLOW_RTL_READY)
+$(TOP_DIR)/synth.hash: FORCE $(FLOW_RTL_READY) $(FLOW_TOP_RTL_READY)
 	$(call stamp,$(FLOW_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_DONT_USE) $(THREADS))
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.hash
 	@mkdir -p $(@D) $(TOP_DIR)/logs

@@ -95,13 +95,25 @@ def top():
     }
 
 
-def eco(build="build"):
-    """The top after the ECO of release 1.1, from the patched copy that make eco-sources writes."""
-    source = build + "/eco/src/"
+# Runs of the AXI4-Lite slave's mend, and the runs of release 1.1's bench that the mended
+# top's sign-off leaves out to stay within twelve
+# Neither left-out run was the run that caught a mutant in release 1.3's sign-off, and both
+# still run in make sim-csr-top.
+CSR_TESTS = ["+test=core_reset_alone", "+test=csr_reset_write", "+test=csr_reset_read"]
+CSR_LEFT_OUT = ["+test=throughput", "+test=sizes"]
+
+
+def eco(build="build", mended=True):
+    """The top after the ECO of release 1.1, from the patched copy that make eco-sources writes,
+    or with the AXI4-Lite slave mended, from the copy that make eco-csr-sources writes."""
+    source = build + ("/eco-csr/src/" if mended else "/eco/src/")
     design = top()
     design["files"] = [source + path for path in design["files"]]
     design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
     design["bench"]["plusargs"].append("+test=stall_counter")
+    if mended:
+        plusargs = [args for args in design["bench"]["plusargs"] if args not in CSR_LEFT_OUT]
+        design["bench"]["plusargs"] = plusargs + CSR_TESTS
     return design
 
 
@@ -109,7 +121,7 @@ def grade(design, build="build"):
     """A level of the 1.1 GHz grade: the patched copy, with the core clock at 909 ps in every run."""
     source = build + "/eco/src/"
     design = json.loads(json.dumps(design))
-    if not design["files"][0].startswith(source):
+    if not design["files"][0].startswith(build + "/"):
         design["files"] = [source + path for path in design["files"]]
         design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
     for clock in design["clocks"]:
@@ -126,7 +138,7 @@ def derivative(design, build="build"):
     """A level of the compact derivative: the patched copy at 900 MHz, with its own flow settings."""
     source = build + "/eco/src/"
     design = json.loads(json.dumps(design))
-    if not design["files"][0].startswith(source):
+    if not design["files"][0].startswith(build + "/"):
         design["files"] = [source + path for path in design["files"]]
         design["bench"]["files"] = [source + path for path in design["bench"]["files"]]
     design["flow"]["config"] = design["flow"]["config"].replace(".tcl", "_compact.tcl")
@@ -142,7 +154,7 @@ METAL_ECO_LEFT_OUT = ["+test=throughput", "+test=sizes", "+test=backpressure"]
 def metal_eco(build="build"):
     """The compact top of release 1.4, changed in metal only, from the second patched copy that
     make eco-compact-sources writes, with the bench runs of that release."""
-    design = derivative(eco(build), build)
+    design = derivative(eco(build, mended=False), build)
     source = build + "/eco/src/"
     second = build + "/eco-compact/src/"
     design["files"] = [second + path[len(source):] for path in design["files"]]
@@ -167,6 +179,6 @@ if __name__ == "__main__":
     write("designs/vtx_tile_1100.json", grade(tile()))
     write("designs/coulee_vtx_1100.json", grade(eco()))
     write("designs/vtx_tile_compact.json", derivative(tile()))
-    write("designs/coulee_vtx_compact.json", derivative(eco()))
+    write("designs/coulee_vtx_compact.json", derivative(eco(mended=False)))
     write("eco/compact/design.json", metal_eco())
     sys.exit(0)

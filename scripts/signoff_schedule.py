@@ -89,10 +89,10 @@ def job_table(build):
     is the measured peak in GB and cores the measured average, rounded up. A top sign-off
     takes the whole memory limit at its peak, and the 57 minutes of the metal-only change's
     whole run stand for its own."""
-    sources = f"{build}/eco/src/applied"
+    sources = (f"{build}/eco/src/applied", f"{build}/eco-csr/src/applied")
     compact_sources = f"{build}/eco-compact/src/applied"
     jobs = [
-        Job("sources", "900", ["eco-sources"], [], "other", 0.1, 0.1, 1, makes=(sources,)),
+        Job("sources", "900", ["eco-sources", "eco-csr-sources"], [], "other", 0.1, 0.1, 1, makes=sources),
         Job("compact-eco sources", "compact", ["eco-compact-sources"], ["sources"], "other", 0.1, 0.1, 1,
             makes=(compact_sources,)),
     ]
