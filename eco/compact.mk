@@ -3,21 +3,20 @@
 ECO_COMPACT_DIR := $(ROOT_BUILD)/eco-compact
 ECO_COMPACT_SRC := $(ECO_COMPACT_DIR)/src
 ECO_COMPACT_PATCHES := eco/compact/rtl.patch $(wildcard eco/compact/tb.patch)
-ECO_COMPACT_BASE_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/*/*.sv $(ECO_SRC)/tb/*.sv \
-  $(ECO_SRC)/tb/*.mk $(ECO_SRC)/tb/models/*.sv))
+ECO_COMPACT_BASE_FILES = $(sort $(wildcard $(ECO_CSR_SRC)/rtl/*.sv $(ECO_CSR_SRC)/rtl/*/*.sv $(ECO_CSR_SRC)/tb/*.sv \
+  $(ECO_CSR_SRC)/tb/*.mk $(ECO_CSR_SRC)/tb/models/*.sv))
 
 .PHONY: eco-compact-sources sim-eco-compact-top ci-eco-compact spare-eco-signoff
 
-# Second patched copy, on top of release 1.1's
-# The copy is remade when the content of the released patched copy or of these patches
-# changes. A patch that doesn't apply exactly, without fuzz, stops the build. The sign-off's
+# Second patched copy, on top of the mended copy of release 1.1
+# The copy is remade when the content of the mended copy or of these patches changes. A patch that doesn't apply exactly, without fuzz, stops the build. The sign-off's
 # description of the changed top, eco/compact/design.json, names the copy's files and is
 # written by scripts/gen_design_json.py (make design-json).
-$(ECO_COMPACT_DIR)/sources.hash: FORCE $(ECO_SRC)/applied
+$(ECO_COMPACT_DIR)/sources.hash: FORCE $(ECO_CSR_SRC)/applied
 	$(call stamp,$(ECO_COMPACT_BASE_FILES) $(ECO_COMPACT_PATCHES),)
 $(ECO_COMPACT_SRC)/applied: $(ECO_COMPACT_DIR)/sources.hash
 	@rm -rf $(ECO_COMPACT_SRC) && mkdir -p $(ECO_COMPACT_SRC)
-	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_COMPACT_SRC)/
+	@cp -r $(ECO_CSR_SRC)/rtl $(ECO_CSR_SRC)/tb $(ECO_COMPACT_SRC)/
 	@for patch in $(ECO_COMPACT_PATCHES); do \
 	  echo "eco-compact: applying $$patch"; \
 	  patch -d $(ECO_COMPACT_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --quiet -i $(abspath $$patch) || exit 1; \
