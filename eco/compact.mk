@@ -24,12 +24,13 @@ $(ECO_COMPACT_SRC)/applied: $(ECO_COMPACT_DIR)/sources.hash
 	@touch $@
 eco-compact-sources: $(ECO_COMPACT_SRC)/applied
 
-# Top testbench on the second copy, with the runs of release 1.4
+# Top testbench on the second copy, with the runs of the slave's mend and of release 1.4
 # TOP_TESTS given to make replaces the whole list.
 ECO_COMPACT_RTL = $(patsubst rtl/%,$(ECO_COMPACT_SRC)/rtl/%,$(TOP_RTL))
 ECO_COMPACT_BENCH = $(patsubst tb/%,$(ECO_COMPACT_SRC)/tb/%,$(TOP_BENCH))
 ECO_COMPACT_NEW_TESTS := status_dropped dropped_clear_race output_idle reset_first_access
-ECO_COMPACT_TESTS = $(if $(filter command line,$(origin TOP_TESTS)),$(TOP_TESTS),$(ECO_TESTS) $(ECO_COMPACT_NEW_TESTS))
+ECO_COMPACT_TESTS = $(if $(filter command line,$(origin TOP_TESTS)),$(TOP_TESTS),$(ECO_TESTS) $(ECO_CSR_NEW_TESTS) \
+  $(ECO_COMPACT_NEW_TESTS))
 sim-eco-compact-top: $(ECO_COMPACT_SRC)/applied
 	@$(MAKE) --no-print-directory sim-top TOP_RTL='$(ECO_COMPACT_RTL)' TOP_BENCH='$(ECO_COMPACT_BENCH)' \
 	  TOP_TESTS='$(ECO_COMPACT_TESTS)' TOP_SIM_DIR=$(BUILD)/sim/eco-compact
