@@ -146,9 +146,12 @@ def derivative(design, build="build"):
 
 
 # Runs of release 1.1's bench that the sign-off of release 1.4 leaves out
-# The sign-off takes twelve runs at most. None of these three was the run that caught a
-# mutant in release 1.3's sign-off, and all three still run in make sim-eco-compact-top.
-METAL_ECO_LEFT_OUT = ["+test=throughput", "+test=sizes", "+test=backpressure"]
+# The sign-off takes twelve runs at most. None of the first three was the run that caught a
+# mutant in release 1.3's sign-off, and neither of the last two was the first to catch one in
+# the mended engine top's sign-off. All of them still run in make sim-eco-compact-top, with
+# csr_reset_read, which no port can tell from the unmended design.
+METAL_ECO_LEFT_OUT = ["+test=throughput", "+test=sizes", "+test=backpressure", "+test=reset_sweep",
+                      "+test=stall_counter"]
 
 
 def metal_eco(build="build"):
@@ -160,7 +163,8 @@ def metal_eco(build="build"):
     design["files"] = [second + path[len(source):] for path in design["files"]]
     design["bench"]["files"] = [second + path[len(source):] for path in design["bench"]["files"]]
     plusargs = [args for args in design["bench"]["plusargs"] if args not in METAL_ECO_LEFT_OUT]
-    design["bench"]["plusargs"] = plusargs + ["+test=status_dropped", "+test=dropped_clear_race",
+    design["bench"]["plusargs"] = plusargs + ["+test=core_reset_alone", "+test=csr_reset_write",
+                                              "+test=status_dropped", "+test=dropped_clear_race",
                                               "+test=output_idle", "+test=reset_first_access"]
     return design
 

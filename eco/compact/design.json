@@ -88,9 +88,9 @@
       "+test=idle_gap",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=reset_sweep",
       "+test=registers",
-      "+test=stall_counter",
+      "+test=core_reset_alone",
+      "+test=csr_reset_write",
       "+test=status_dropped",
       "+test=dropped_clear_race",
       "+test=output_idle",
