@@ -8,8 +8,9 @@ THREADS ?= 8
 # Speed grade and derivative
 # GRADE=1100 builds the 1.1 GHz grade of release 1.1, and GRADE=compact its compact
 # derivative, each in a folder of its own under the build folder, from the patched copy of
-# the sources that the 900 MHz build keeps. The constraints read the grade from SPEED_GRADE
-# and the derivative from DERIVATIVE. The derivative's levels carry spare cells.
+# the sources that the 900 MHz build keeps. The grade's top takes its own files from the
+# copy with the AXI4-Lite slave mended. The constraints read the grade from SPEED_GRADE and
+# the derivative from DERIVATIVE. The derivative's levels carry spare cells.
 GRADE ?= 900
 ROOT_BUILD := $(BUILD)
 ifeq ($(GRADE),1100)
@@ -48,10 +49,11 @@ endif
 all: cases sim
 
 # Top of the current release
-# The checks, the gate-level runs and the views take the top changed by the ECO of 1.1 and
-# its patched bench. TOP_RESULT_DIR=$(BUILD)/coulee_vtx TOP_BENCH_FILE=tb/coulee_vtx_tb.sv
+# The checks, the gate-level runs and the views take the top changed by the ECO and the
+# bench of the mended copy. TOP_RESULT_DIR=$(BUILD)/coulee_vtx TOP_BENCH_FILE=tb/coulee_vtx_tb.sv
 # takes release 1.0's top.
-# The 1.1 GHz grade lays out the patched top in full, so its top is the flow's own.
+# The 1.1 GHz grade lays out the mended top in full, so its top is the flow's own. The
+# compact derivative's top is release 1.1's function, with the bench of that copy.
 TOP_RESULT_DIR ?= $(BUILD)/coulee_vtx$(if $(GRADE_SUFFIX),,_eco)
 
 # Compact top of release 1.4
