@@ -30,6 +30,10 @@ Run                               Level                   Stage        WNS func 
 ``metal-eco-1.4`` (first)         coulee_vtx_compact_eco  routed       +31.9 ps   0          +13.6 ps  0          0          6,691 um2
 ``metal-eco-1.4`` (second)        coulee_vtx_compact_eco  routed       +40.3 ps   0          +13.6 ps  0          0          6,691 um2
 ``metal-eco-1.4`` (sign-off)      coulee_vtx_compact_eco  sign-off     +48.5 ps   0          +12.7 ps  0          0          6,691 um2   +47.7 ps       +12.7 ps
+``csr-mend`` (x2 clock gates)     coulee_vtx_eco          sign-off     +33.2 ps   0          +11.8 ps  0          0          6,733 um2   +41.2 ps       +11.8 ps
+``csr-mend`` (x3 clock gates)     coulee_vtx_eco          sign-off     +33.0 ps   0          +11.8 ps  0          0          6,734 um2   +41.2 ps       +11.8 ps
+``csr-mend`` (grade)              coulee_vtx_1100         sign-off     +27.1 ps   0          +14.6 ps  0          0          6,774 um2   +39.9 ps       +14.6 ps
+``csr-mend`` (compact)            coulee_vtx_compact_eco  sign-off     +48.5 ps   0          +12.7 ps  0          0          6,691 um2   +47.7 ps       +12.7 ps
 ================================  ======================  ===========  =========  =========  ========  =========  =========  ==========  =============  =============
 
 The shift-mode hold columns are filled where a run kept both corners' figures
@@ -37,4 +41,5 @@ The shift-mode hold columns are filled where a run kept both corners' figures
 cells, the die size, the shift mode's setup slack and its hold at SS and FF as further
 columns and the record of each run in the last. The runs of release 1.4's metal-only
 change of the compact top (``metal-eco-1.4.rst``) stand in both: its two stage runs with
-the flow's own timing on its extraction, and its whole sign-off.
+the flow's own timing on its extraction, and its whole sign-off. So do the sign-offs of the
+three tops that carry the AXI4-Lite slave's mend (``csr-mend.rst``).

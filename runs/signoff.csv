@@ -23,24 +23,21 @@ coulee_vtx,wire_length_um,442626
 coulee_vtx_1100,bench_busy_end_ns,17912.3
 coulee_vtx_1100,bench_busy_start_ns,2649.34
 coulee_vtx_1100,bench_cycles_per_pair,50.27
-coulee_vtx_1100,bench_cycles_per_pair_alternate,50.01
-coulee_vtx_1100,bench_cycles_per_pair_pairs1,50.01
-coulee_vtx_1100,bench_cycles_per_pair_pairs3,50.5
 coulee_vtx_1100,bench_idle_end_ns,26346.9
 coulee_vtx_1100,bench_idle_start_ns,20892.9
-coulee_vtx_1100,cell_area_um2,6778.48
+coulee_vtx_1100,cell_area_um2,6773.81
 coulee_vtx_1100,core_area_um2,140931
 coulee_vtx_1100,die_area_um2,142572
 coulee_vtx_1100,excepted_endpoints,314
 coulee_vtx_1100,exceptions,14
-coulee_vtx_1100,hold_slack_ns,0.014408
+coulee_vtx_1100,hold_slack_ns,0.014632
 coulee_vtx_1100,max_delays_ns,2.02
 coulee_vtx_1100,period_ns,0.909
-coulee_vtx_1100,power_mw,159.426
-coulee_vtx_1100,setup_slack_ns,0.027906
-coulee_vtx_1100,synth_cells,24056
+coulee_vtx_1100,power_mw,159.39
+coulee_vtx_1100,setup_slack_ns,0.027141
+coulee_vtx_1100,synth_cells,24042
 coulee_vtx_1100,timed_endpoints,46100
-coulee_vtx_1100,wire_length_um,446660
+coulee_vtx_1100,wire_length_um,446448
 coulee_vtx_compact,bench_busy_end_ns,21876.3
 coulee_vtx_compact,bench_busy_start_ns,3211.51
 coulee_vtx_compact,bench_cycles_per_pair,50
@@ -75,32 +72,29 @@ coulee_vtx_compact_eco,exceptions,14
 coulee_vtx_compact_eco,hold_slack_ns,0.012669
 coulee_vtx_compact_eco,max_delays_ns,1.111
 coulee_vtx_compact_eco,period_ns,1.111
-coulee_vtx_compact_eco,power_mw,130.455
-coulee_vtx_compact_eco,setup_slack_ns,0.04851
-coulee_vtx_compact_eco,synth_cells,24150
+coulee_vtx_compact_eco,power_mw,130.458
+coulee_vtx_compact_eco,setup_slack_ns,0.048491
+coulee_vtx_compact_eco,synth_cells,24153
 coulee_vtx_compact_eco,timed_endpoints,46242
-coulee_vtx_compact_eco,wire_length_um,437335
+coulee_vtx_compact_eco,wire_length_um,439756
 coulee_vtx_eco,bench_busy_end_ns,21876.3
 coulee_vtx_eco,bench_busy_start_ns,3211.51
 coulee_vtx_eco,bench_cycles_per_pair,50
-coulee_vtx_eco,bench_cycles_per_pair_alternate,50
-coulee_vtx_eco,bench_cycles_per_pair_pairs1,50
-coulee_vtx_eco,bench_cycles_per_pair_pairs3,50
 coulee_vtx_eco,bench_idle_end_ns,32064
 coulee_vtx_eco,bench_idle_start_ns,25398
-coulee_vtx_eco,cell_area_um2,6730.39
+coulee_vtx_eco,cell_area_um2,6733.6
 coulee_vtx_eco,core_area_um2,140931
 coulee_vtx_eco,die_area_um2,142572
 coulee_vtx_eco,excepted_endpoints,314
 coulee_vtx_eco,exceptions,14
-coulee_vtx_eco,hold_slack_ns,0.011221
+coulee_vtx_eco,hold_slack_ns,0.0118
 coulee_vtx_eco,max_delays_ns,1.111
 coulee_vtx_eco,period_ns,1.111
-coulee_vtx_eco,power_mw,131.753
-coulee_vtx_eco,setup_slack_ns,0.035308
-coulee_vtx_eco,synth_cells,24163
+coulee_vtx_eco,power_mw,131.754
+coulee_vtx_eco,setup_slack_ns,0.033048
+coulee_vtx_eco,synth_cells,24154
 coulee_vtx_eco,timed_endpoints,46100
-coulee_vtx_eco,wire_length_um,448993
+coulee_vtx_eco,wire_length_um,449323
 vtx_tile,bench_cycles_per_pair,399.9
 vtx_tile,cell_area_um2,5841.19
 vtx_tile,core_area_um2,10084.3

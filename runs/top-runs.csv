@@ -31,3 +31,7 @@ metal-eco-1.4-second,coulee_vtx_compact_eco,routed (layout tool's extraction),24
 metal-eco-1.4-signoff,coulee_vtx_compact_eco,sign-off,24150,405.6 x 306.2,48.5,0.0,12.7,717.4,0,0,6691,47.7,12.7,metal-eco-1.4.rst
 release-1.4-third-run,coulee_vtx_eco,sign-off,24163,430.7 x 331.0,35.3,0.0,11.2,747.9,0,0,6730,41.2,11.2,release-schedule.rst
 release-1.4-scheduler-check,coulee_vtx_1100,sign-off,24056,430.7 x 331.0,27.9,0.0,14.4,585.7,0,0,6778,36.4,14.4,release-schedule.rst
+csr-mend-x2-gates,coulee_vtx_eco,sign-off,24154,430.7 x 331.0,33.2,0.0,11.8,747.9,0,0,6733,41.2,11.8,csr-mend.rst
+csr-mend-x3-gates,coulee_vtx_eco,sign-off,24154,430.7 x 331.0,33.0,0.0,11.8,747.9,0,0,6734,41.2,11.8,csr-mend.rst
+csr-mend-grade,coulee_vtx_1100,sign-off,24042,430.7 x 331.0,27.1,0.0,14.6,492.1,0,0,6774,39.9,14.6,csr-mend.rst
+csr-mend-compact,coulee_vtx_compact_eco,sign-off,24153,405.6 x 306.2,48.5,0.0,12.7,716.3,0,0,6691,47.7,12.7,csr-mend.rst
