@@ -13,8 +13,8 @@ These notes describe the 900 MHz engine of release 1.1, commit ``bc642aa``, whic
 counter 8 to the engine by an ECO on release 1.0's routed top (`Changes in release
 1.1`_), its 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_), and the compact
 derivative of release 1.3, commit ``ab5f6f3`` (`The compact derivative`_). Release 1.4,
-a change of the compact top in metal only that is not yet signed off, is described under
-`Changes in release 1.4`_. At 900 MHz the tile is release 1.0's. A fresh clone of
+which mends the AXI4-Lite slave of every top and changes the compact top in metal only,
+is not yet released and is described under `Changes in release 1.4`_. At 900 MHz the tile is release 1.0's. A fresh clone of
 release 1.3 passed ``make signoff SIGNOFF_RELEASE=1`` at every level of the three builds
 with every project check, and rebuilt the 900 MHz engine and the grade with views equal
 to their releases' (``runs/release-1.3.rst``, ``doc/releases.rst``). Each figure below
@@ -399,12 +399,19 @@ To make a change in metal only:
 Changes in release 1.4
 ======================
 
-Release 1.4 changes the compact derivative's top in metal only, on its spare cells, as the
-level ``coulee_vtx_compact_eco``. Its whole sign-off passed in a working-tree run at
-commit ``1716b0a``, and the release run of all four builds from a clean clone has not been
-made yet (``doc/releases.rst``, ``runs/metal-eco-1.4.rst``).
+Release 1.4 mends the AXI4-Lite slave of every top and changes the compact derivative's
+top in metal only, on its spare cells, as the level ``coulee_vtx_compact_eco``
+(``doc/releases.rst``, ``runs/csr-mend.rst``). It is not yet signed off as a release.
 
-At the registers, two rules of ``status`` change (``doc/interface.rst``):
+In every top a core reset alone now closes the AXI4-Lite side whatever state power-up
+left, and a transfer whose valids drop when ``csr_rst_n`` falls, in the cycle in which the
+readies are high, has no effect (``doc/interface.rst``, "Core reset alone" and "AXI4-Lite
+reset alone"). Nothing that you connect to changes. The 900 MHz engine's ECO on release
+1.0's routed top carries the mend beside the stall counter, so its cells and their places
+outside the ECO stay release 1.0's, and the 1.1 GHz grade's top is laid out again at the
+same outline and pins. Take both tops' Liberty views, SPEF, netlists and GDS anew.
+
+In the compact top, two rules of ``status`` also change (``doc/interface.rst``):
 
 * Bit 3, ``dropped``, reads 1 while counter 2 is not 0. It is set with counter 2's count
   of a dropped track and cleared with counter 2, by a core reset or a write of 1 to
@@ -417,8 +424,9 @@ write the cuts. Until ``vtx_tready`` takes it, a ``status`` read returns 0x00000
 cut write answers SLVERR, and once it has been taken ``status`` reads 0x00000005. While
 ``vtx_tready`` is held low, ``idle`` stays 0. Release 1.3 answers OKAY to such a write.
 
-The change wires 10 spare cells into the logic and reroutes 26 nets, with one neighbour
-moved by the router. Against release 1.3's compact engine:
+The change wires 34 spare cells into the logic, 24 of them for the slave's mend, and
+reroutes 76 nets, with four neighbours moved by the router. Against release 1.3's compact
+engine:
 
 ====================================================== ===================================
 item                                                   release 1.4

@@ -1736,9 +1736,10 @@ The metal-only change
 
 Release 1.4 changes the compact top in metal only, on the spare cells that release 1.3
 placed in it (`Spare cells`_), as the level ``coulee_vtx_compact_eco`` under the limits of
-the compact top. The RTL change is ``eco/compact/rtl.patch`` on the patched copy of
-release 1.1, and ``eco/compact/patch.txt`` states the gates that carry it onto the spares.
-This section was written before layout.
+the compact top. The RTL change is ``eco/compact/rtl.patch`` on the mended copy of release
+1.1 (``eco/csr/rtl.patch``), and ``eco/compact/patch.txt`` states the gates that carry
+both onto the spares. This section was written before layout, except `The slave's mend on
+spares`_.
 
 Function and rules
 ------------------
@@ -1805,10 +1806,43 @@ in groups 19, 18 and 17 carry it about 230 um west to group 16. Because the grou
 AND2, the NAND2 of group 16 joins it with the released next value of ``idle``, and the
 inverter of group 15 drives the D of the idle register in place of the released net.
 
-The change uses 10 of the 455 spares of the top: 1 of the 70 INVx1, 2 of the 70 NAND2x1,
-1 of the 70 NOR2x1, 1 of the 35 AOI21x1, 1 of the 35 OAI21x1, 3 of the 35 BUFx2 and 1 of
-the 70 SDFHx1, and none of the 35 XOR2x1 or the 35 TIELOx1. The ties of groups 15 to 19,
-22 and 27 lose the inputs that it takes.
+These two rules use 10 of the 455 spares of the top: 1 of the 70 INVx1, 2 of the 70
+NAND2x1, 1 of the 70 NOR2x1, 1 of the 35 AOI21x1, 1 of the 35 OAI21x1, 3 of the 35 BUFx2 and
+1 of the 70 SDFHx1. The ties of groups 15 to 19, 22 and 27 lose the inputs that it takes.
+
+The slave's mend on spares
+--------------------------
+
+The mend of the AXI4-Lite slave (``eco/csr/rtl.patch``) changes the next values of nine
+registers of ``u_csr_slave``: the three readies, ``csr_bvalid``, ``csr_rvalid``,
+``request`` and ``state[2:0]``. Each keeps its released flop, and a spare gate after the
+released next value drives its D. The accept states need ``csr_awvalid``, ``csr_wvalid``
+and ``csr_arvalid``, so ``eco/compact/patch.txt`` names input ports as ``port{NAME}``.
+
+================================ ======================================================
+registers                        gates
+================================ ======================================================
+readies                          NAND2 of the released next value and "both resets
+                                 synchronized high", then INV, one pair for each ready
+``csr_bvalid``, ``csr_rvalid``   OAI21 of "in ``S_RESPOND``", "leaving ``S_WAIT_ACK``"
+                                 and the released next value, then INV (a NOR2 with joined
+                                 inputs for ``csr_rvalid``), with a BUF that repeats the
+                                 ``S_RESPOND`` decode
+``request``                      OAI21 of "in ``S_WAIT_ACK``", "in ``S_LAUNCH`` or in
+                                 reset" and the released next value, then INV
+``state[2:0]``                   NAND2, NOR2, AOI21 and NOR2 that find an accept state
+                                 without its valids, NOR2 and NAND2 that find
+                                 ``S_RESPOND`` with no response up, and XOR2, OAI21, NAND2
+                                 and INV that turn the released ``S_LAUNCH`` into ``S_IDLE``
+                                 and the released ``S_RESPOND`` into ``S_DRAIN`` there
+================================ ======================================================
+
+The XOR2s are correct only because the released next state is ``S_LAUNCH`` or
+``S_RESPOND`` wherever they correct it. The map step takes released next values as free,
+so only the proof checks that. The mend takes 24 spares (6 INV, 6 NAND2, 4 NOR2, 4 OAI21,
+2 XOR2, 1 AOI21 and 1 BUF), and the whole change 34 of 455. Seventeen lie in groups 28 and
+29 beside the slave, and seven in groups 21, 22 and 30, 60 to 115 um away. Groups 28 and
+29 have no free INV, NAND2, NOR2, OAI21 or XOR2 left.
 
 Nets that change
 ----------------
@@ -1892,9 +1926,9 @@ Checks of the change
 The make targets of ``flow/spare_eco.mk`` check the change with ``GRADE=compact``, after
 ``spare-eco-synth`` has resynthesized the patched RTL with the released script.
 ``spare-eco-compare`` cuts the released netlist and the resynthesized patched RTL at their
-registers and must find three changed registers, ``idle``, ``access_read_data[3]`` and the
-new ``dropped``. Any other point that differs stops it. ``spare-eco-map`` requires that
-the patch drives those three registers and no other. ``spare-eco-proof`` proves the
+registers and lists those that differ: ``idle``, ``access_read_data[3]``, the new
+``dropped`` and the nine registers of the slave's mend. ``spare-eco-map`` requires that
+the patch drives exactly those registers. ``spare-eco-proof`` proves the
 patched netlist, with the spare flop named as ``dropped``, equal to the resynthesized one
 with ``scan_en`` at 0. ``spare-eco-final`` compares every instance and the GDS layers with
 release 1.3 and asks 10 ps of slack on the nets of the patch after extraction.

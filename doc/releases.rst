@@ -5,13 +5,27 @@ Releases
 1.4 (under way)
 ===============
 
-Release 1.4 changes the top of the compact derivative in metal only, on the base layers
-of release 1.3, as the level ``coulee_vtx_compact_eco``. It makes two changes to the
-``status`` register, which ``doc/interface.rst`` gives in full. The release is not yet
-signed off, and its figures will be added from its runs.
+Release 1.4 mends the AXI4-Lite slave of every top and changes the compact derivative's
+top in metal only. The 900 MHz engine carries the mend in its ECO on release 1.0's routed
+top, beside release 1.1's stall counter, and the 1.1 GHz grade's top is laid out again from
+the mended RTL. The compact top carries the mend and two changes to the ``status`` register
+in metal only, on the base layers of release 1.3, as the level ``coulee_vtx_compact_eco``.
+``doc/interface.rst`` gives every rule in full. The release is not yet signed off.
 
 What changes
 ------------
+
+In every top:
+
+* A core reset alone closes the AXI4-Lite side whatever state power-up left. The readies
+  are low from the fifth ``csr_clk`` edge after ``rst_n`` falls until the core is out of
+  reset, no response comes without a transfer, and the side reopens by itself after
+  ``rst_n`` rises.
+* A transfer whose valids drop when ``csr_rst_n`` falls, in the cycle in which the readies
+  are high, has no effect. The slave goes on from an accept state only with the valids
+  still high at that edge.
+
+In the compact top only:
 
 * ``status`` bit 3, ``dropped``, is sticky. It is set by the same registered count pulse
   as counter 2 and cleared by the same registered clear, which is a core reset or a
@@ -23,108 +37,109 @@ What changes
   needs ``vtx_tready`` and answers SLVERR while the beat waits. While ``vtx_tready`` is
   held low, idle stays 0. Release 1.3 answers OKAY to such a write, so a driver that
   writes the cuts right after a core reset must first let the reset record be taken.
-* The change is made from the derivative's spare cells, so only the masks of M1 to M7
-  and the vias between them differ from release 1.3.
 
 What is equal
 -------------
+
+The engine's top keeps every cell of release 1.0's routed top in its place, as release
+1.1 did, and the ECO now also removes seven released gates of the slave's next-state
+logic. Its outline, ports, pins and their order are release 1.1's, and so are the grade's,
+whose top is laid out again in full. The tiles of all three builds are their releases'
+and their views must equal those releases' digests.
 
 Every cell of release 1.3's compact top keeps its master, place and orientation, and no
 cell is added or removed. The base layers, the outline, the ports and pins with their
 order, the clock tree, the clocks and modes, and the timing budget of every port are
 release 1.3's, and so is the tile ``vtx_tile_compact``. The level is judged against the
-compact top's limits. The 900 MHz engine, the 1.1 GHz grade and release 1.3's
-derivative are not changed by this release, and their builds must stay byte for byte
-equal to their releases.
+compact top's limits. Release 1.3's compact top itself is not changed, and its build must
+stay byte for byte equal to its release.
 
 How the change is built
 -----------------------
 
-The RTL and bench changes stand as ``eco/compact/rtl.patch`` and ``eco/compact/tb.patch``,
-which make applies on top of release 1.1's patched copy into ``build/eco-compact/src/``
-(``make eco-compact-sources``). ``make GRADE=compact spare-eco-final`` checks that release
-1.3's compact top equals its digests, resynthesizes the patched RTL, finds the registers
-that the patch changes, maps ``eco/compact/patch.txt`` onto the nearest free spares,
-proves the patched netlist equal to the resynthesized one, routes the touched nets and
-compares every cell and GDS layer with release 1.3. Its results stand in
-``build/compact/coulee_vtx_metal_eco/``, and ``signoff/coulee_vtx_compact_eco.toml``
-judges them, with ``[frozen]`` starting from release 1.3's final DEF and goals that allow
-no cell to be added, removed, moved or resized. ``make signoff SIGNOFF_GRADES=compact-eco``
-runs the change, its sign-off, the project's checks, the gate-level runs and the views.
+The mend stands as ``eco/csr/rtl.patch`` with three bench runs in ``eco/csr/tb.patch``,
+which ``make eco-csr-sources`` applies on top of release 1.1's patched copy into
+``build/eco-csr/src/``. The engine's ECO (``make eco-final``) and the grade's top
+(``make GRADE=1100 top-final``) are built from that copy.
 
-The sign-off's bench check takes at most 12 runs, so ``eco/compact/design.json`` names the
-12 that carry the changed rules and the resets: ``workload``, ``errors``, ``idle_gap``,
-``core_reset``, ``csr_reset``, ``reset_sweep``, ``registers``, ``stall_counter`` and the
-four new runs. ``throughput``, ``sizes`` and ``backpressure`` are left out there, and all 15
-runs pass in ``make sim-eco-compact-top``, which CI runs with the sign-off's lock, design
-and bench checks of the change (``make ci-eco-compact``).
+The compact top's RTL and bench changes stand as ``eco/compact/rtl.patch`` and
+``eco/compact/tb.patch``, which make applies on top of the mended copy into
+``build/eco-compact/src/`` (``make eco-compact-sources``). ``make GRADE=compact
+spare-eco-final`` checks that release 1.3's compact top equals its digests, resynthesizes
+the patched RTL, finds the registers that the patch changes, maps
+``eco/compact/patch.txt`` onto the nearest free spares, proves the patched netlist equal
+to the resynthesized one, routes the touched nets and compares every cell and GDS layer
+with release 1.3. Its results stand in ``build/compact/coulee_vtx_metal_eco/``, and
+``signoff/coulee_vtx_compact_eco.toml`` judges them, with ``[frozen]`` starting from
+release 1.3's final DEF and goals that allow no cell to be added, removed, moved or
+resized. ``make signoff SIGNOFF_GRADES=compact-eco`` runs the change, its sign-off, the
+project's checks, the gate-level runs and the views.
+
+The sign-off's bench check takes at most 12 runs. The engine's and the grade's sign-offs
+run release 1.1's runs and the three runs of the mend, without ``throughput`` and
+``sizes``. The compact top's runs ``workload``, ``errors``, ``idle_gap``, ``core_reset``,
+``csr_reset``, ``registers``, ``core_reset_alone``, ``csr_reset_write`` and its four own
+runs. Every run passes in ``make sim-csr-top`` and ``make sim-eco-compact-top``, which CI
+runs with the sign-off's lock, design and bench checks of both changed copies
+(``make ci-eco``, ``make ci-eco-compact``). ``core_reset_alone`` starts the design from a
+random power-up state there, once for each of seeds 1 to 16.
 
 Runs so far
 -----------
 
-The change uses 10 of the top's 455 spares, in groups 15 to 19, 22 and 27. The router
-rerouted the 26 nets that it touches and moved one neighbour (``runs/metal-eco-1.4.rst``).
-In the stage's first run the spares were chosen by the plain mean of each gate's pins,
-which put the idle flag's gates 60 to 70 um from the idle register and left its path at
-+31.9 ps of setup at SS, the worst of the top. A released pin now weighs four patch cells
-in the choice, and the path has +106.8 ps, with the whole top at +40.3 ps by the flow's
-own timing (+40.4 ps in release 1.3). The masks of M1 to M7 and V1 to V6 differ from
-release 1.3, and V7, M8, V8 and M9 are equal.
+The three changed tops were signed off in working-tree runs at commit ``822ade8``, run by
+the scheduler as one job graph with the project's checks, the gate-level runs and the
+views (``runs/csr-mend.rst``). Figures that involve the SRAMs are estimates.
 
-These runs passed on the changed top:
+============================== ================== ================== ==================
+figure                         engine top         grade's top        compact top
+============================== ================== ================== ==================
+sign-off                       SIGNOFF PASS, 30   SIGNOFF PASS, 30   SIGNOFF PASS, 30
+setup at SS                    +33.0 ps           +27.1 ps           +48.5 ps
+hold at FF, SS                 +11.8, +41.2 ps    +14.6, +39.9 ps    +12.7, +47.7 ps
+static drop, VDD and VSS       1.59%, 1.76%       1.94%, 2.05%       1.50%, 1.64%
+power at TT with the tiles     131.8 mW           159.4 mW           130.5 mW
+cells added, removed, moved    638, 7, 0          laid out again     0, 0, 0
+flat timing, setup and hold    +22.5, +12.3 ps    +25.0, +14.0 ps    +25.7, +13.6 ps
+views against the sign-off     0.0 ps apart       0.0 ps apart       0.0 ps apart
+============================== ================== ================== ==================
 
-* ``make sim-eco-compact-top``, all 15 top runs on the patched copy, and the sign-off's
-  lock, design and bench checks (``make ci-eco-compact``), both part of ``make ci``.
-* The project's checks (``make GRADE=compact TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco
-  checks``): flat timing +25.7 ps of setup and +13.6 ps of hold, clock insertion 382.2 ps
-  with 42.9 ps of skew at SS, the worst clock-tree pin at 71.2 ps, the scan chains of
-  release 1.3 (8,713 flops on chains 0 to 7, 8,715 on chain 8, 97 on chain 9), an idle
-  ratio of 7.39% with the bench of 1.4, and the spare check with 10 spares in use.
-* ``make sim-gates`` on the final netlist: ``workload``, ``core_reset``,
-  ``stall_counter``, ``status_dropped``, ``output_idle`` and ``reset_first_access``, each
-  from two random start states.
-* A sign-off run of the ``structure``, ``crossings``, ``frozen``, ``equiv`` and ``rtl``
-  checks. ``[frozen]`` found 0 changes in the ports, pins, pin order, outline, clock tree,
-  base layers and the layers V7, M8, V8 and M9, and the goals found no cell added,
-  removed, moved or resized.
+The engine's first sign-off passed, but the project's clock-slew check found eight flops of
+counter 8 at 80.9 ps on one x2 clock gate of the ECO. The ECO's clock gates are now x3, and
+the worst clock pin is a released gate at 77.9 ps. The tiles' views beside the engine and
+the grade equal releases 1.1's and 1.2's digests, and the rebuilt release 1.0 top that the
+ECO starts from equals its digests.
 
-* The whole sign-off at commit ``1716b0a`` (``make GRADE=compact
-  TOP_RESULT_DIR=build/compact/coulee_vtx_metal_eco spare-eco-signoff SIGNOFF_RECORD=1``):
-  SIGNOFF PASS, 30 passed, with the ``[frozen]`` table and the goals met. Setup is
-  +48.5 ps at SS, hold +12.7 ps at FF, the static drop 1.50% on VDD and 1.64% on VSS and
-  the power 130.5 mW at TT with the tiles (an estimate), as in release 1.3. It took 57
-  minutes at 4 jobs and peaked at 43.5 GB.
-* After it, the project's checks, the 12 gate-level runs, the views of the changed top
-  (``build/compact/views-metal-eco``) and their check: the views time within 0.0 ps of
-  the sign-off, and the tile's views beside them equal release 1.3's digests.
+The compact top's change uses 34 spares, 24 of them for the mend, and reroutes 76 nets,
+with four neighbours moved by the router, on M1 to M7 and V1 to V6. V7, M8, V8 and M9 and
+every cell are equal to release 1.3. Seven of the mend's cells sit 60 to 115 um from the
+slave, because the two groups beside it hold too few spares of the types it needs.
 
-No release run of all four builds from a clean clone has ended, so release 1.4 is signed
-off in a working-tree run only. ``make signoff-plan`` predicts 4:44 for it. Three runs
-were started (``runs/release-schedule.rst``). The first stopped at once on the order of the
-feed point checks, which was then mended. The second passed every job that ended, the
-900 MHz top sign-off among them, until its machine was shut down about two hours in. The
-third ran on a slower machine, where every job took 1.2 to 3.8 times as long, and showed
-that the scheduler's fixed window for a top sign-off's memory peak no longer held. It was
-stopped, and the scheduler now follows each top sign-off's measured memory.
+No release run of all four builds from a clean clone has been made for release 1.4. The
+scheduler's ``make signoff-plan`` predicts 4:44 on the machine that measured its job times
+(``runs/release-schedule.rst``).
 
 Open items
 ----------
 
-* No release run of all four builds from a clean clone has ended. On the slower machine
-  the run would take about seven hours, almost all of it in the four top sign-offs.
-* The 1.1 GHz top sign-off peaked at 45.2 GB of the machine's 47 GB with nothing beside
-  it, at 4 jobs, so a top sign-off has little memory to spare.
-* The control mutants of the changed top's sign-off are caught at exactly the 70% bar, as
-  in release 1.3, and the eight survivors are release 1.3's.
+* No release run of all four builds from a clean clone has been made.
+* The top sign-offs peak at 44.6 to 46.6 GB of the machine's 47 GB at 4 jobs, so a top
+  sign-off has little memory to spare, and nothing else may run beside its peak.
+* ``csr_reset_read`` cannot fail at the ports, because an abandoned read has no effect that
+  they show. ``spare-eco-bad`` has no case for the mend, and the metal-only stage does not
+  fail on a slew over the limit in its own report.
+* The control mutants of each changed top's sign-off are caught at exactly the 70% bar,
+  with release 1.1's survivors.
 * ``output_idle`` catches idle without the buffer-count term in one step of its 40-step
   sweep only, because the buffer holds a beat with ``vtx_tvalid`` at 0 for about one
   cycle. A change in the output stage's timing could lose that catch.
-* In the first core cycle after a core reset, the idle register can read 1 for one cycle
-  before the reset record enters the buffer. No access can see it, because the AXI4-Lite
-  side is still closed then, and the specification leaves it out.
-* The released inverter that drove the old next value of ``access_read_data[3]`` stays in
-  place and now drives nothing, since no cell may be removed. The sign-off's structure
-  check passed with it.
+* In the first core cycle after a core reset, the idle register of the compact top can
+  read 1 for one cycle before the reset record enters the buffer. No access can see it,
+  because the AXI4-Lite side is still closed then, and the specification leaves it out.
+* The released inverter that drove the old next value of ``access_read_data[3]`` in the
+  compact top stays in place and now drives nothing, since no cell may be removed.
+* Groups 28 and 29 of the compact top, beside the slave, have no free INV, NAND2, NOR2,
+  OAI21 or XOR2 left for a later change.
 
 1.3
 ===
